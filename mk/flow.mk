@@ -48,8 +48,13 @@ $(call results,$(1))/$(2).png: $(call results,$(1))/$(2).def
 	FLOW_HOME=$(FLOW_HOME) IMAGE_LEFS='$(image_lefs_$(1))' IMAGE_DEF=$(CURDIR)/$$< IMAGE_RESOLUTION=$(3) \
 	  IMAGE_PNG=$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/save_layout_image.tcl
 endef
-$(foreach stage,2_floorplan 3_place,$(eval $(call image_rule,wdb_slice,$(stage),0.1)))
-$(foreach stage,2_floorplan 3_place,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
+$(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_slice,$(stage),0.1)))
+$(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
+
+# Draw the assembled top from its GDS: cell gates and M7
+doc/layout.png: $(call results,wdb_top)/6_final.gds
+	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  --png $@ --width 600 --show 7/0=#5a7fb0 70/0=#e0a030
 
 .PHONY: slice-floorplan slice-place slice-abstract slice-cts slice-grt slice-route slice-final slice-views
 slice_netlist = $(call results,wdb_slice)/1_2_yosys.v
@@ -118,4 +123,9 @@ layout-check: $(foreach level,wdb_slice wdb_top,$(foreach stage,2_floorplan 3_pl
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef --lef $(call results,wdb_slice)/wdb_slice.lef
 	bash tests/cases/check_floorplan_bad.sh
 
-layout-images: $(foreach level,wdb_slice wdb_top,$(foreach stage,2_floorplan 3_place,$(call results,$(level))/$(stage).png))
+layout-images: $(foreach level,wdb_slice wdb_top,$(foreach stage,2_floorplan 3_place 6_final,$(call results,$(level))/$(stage).png))
+
+# Write the top's bump feed points for sign-off from its floorplan
+.PHONY: bump-sources
+bump-sources: $(call results,wdb_top)/2_floorplan.def
+	$(PYTHON) flow/scripts/bump_sources.py --def $< --out signoff/wdb_top.bumps.toml

@@ -129,7 +129,16 @@ dict for {root chains} [dict get $chain_ports $design] {
         odb::dbNet_destroy $old
       }
     }
-    $out_term connect $net
+    # Drive the scan output through a buffer of its own, since the last flop's output
+    # may also feed logic, and a port must not meet logic directly
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] "scan_out_buffer$bit"]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port$bit"]
+    [$buffer findITerm Y] connect $port_net
+    $out_term connect $port_net
     puts [format "scan stitch: chain %d on %s, %d flops" $bit $root [llength $order]]
   }
 }
+global_connect

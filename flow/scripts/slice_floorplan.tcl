@@ -28,10 +28,13 @@ set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 set halo $::env(MACRO_ROWS_HALO_X)
 
-# Put the macro pins on M4 tracks, rows stacked without overlap
+# Put the macro pins on M4 tracks
 set track_m4 0.048
 set pin_offset [expr {0.012 - 0.096}]
-set row_pitch [expr {$track_m4 * ceil($macro_height / $track_m4)}]
+# Keep 0.24 um between the rows, since the macros' edge rails on M4 otherwise stand 32 nm
+# apart once the macro grid ties them, which breaks M4 spacing.
+set row_gap 0.24
+set row_pitch [expr {$track_m4 * ceil(($macro_height + $row_gap) / $track_m4)}]
 set bottom [expr {$pin_offset + $track_m4 * floor(($core_middle - $macro_height - $pin_offset) / $track_m4)}]
 foreach name $macros index {0 1 2 3 4 5 6 7} {
   set column [expr {$index % 4}]

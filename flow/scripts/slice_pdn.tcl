@@ -20,7 +20,12 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# Tie the macros' M4 rails to the M5 straps above them
+# Tie the macros' M4 rails to dense M5 straps over them
+# At the core pitch one or two strap pairs cross a macro, and their few vias carry the
+# macro's whole 2 mW.
 define_pdn_grid -name entry_macros -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+add_pdn_stripe -grid entry_macros -layer M5 -width [dict get $strap_m5_macro width] \
+  -spacing [dict get $strap_m5_macro spacing] -pitch [dict get $strap_m5_macro pitch] -offset [dict get $strap_m5_macro offset]
 add_pdn_connect -grid entry_macros -layers {M4 M5}
+add_pdn_connect -grid entry_macros -layers {M5 M6}

@@ -29,6 +29,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells wdb_slice -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# Tie the staging macros' M4 rails to the M5 straps
+# Tie the staging macros' M4 rails to M5 straps at five times the core pitch over them
+# At the core pitch one strap pair crosses a macro, which dropped 5.5% at the macro.
 define_pdn_grid -name staging -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+add_pdn_stripe -grid staging -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+  -pitch [expr {[dict get $strap_m5 pitch] / 5}] -offset [dict get $strap_m5 offset]
 add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
