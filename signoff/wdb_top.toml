@@ -78,6 +78,17 @@ what = "constant_output"
 names = ["dfi_wrdata_mask_p0", "dfi_wrdata_mask_p1"]
 reason = "writes are full lines, so the DFI write masks are tied low"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset in csr_addr bits 1:0 is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["wr_addr[30]", "wr_addr[31]", "lkp_addr[30]", "lkp_addr[31]"]
+reason = "address bits 31:30 are not used and the fabric drives them low"
+
 [files]
 synth = "build/synth/wdb_top/synth.v"
 def = "build/pd/results/asap7/wdb_top/base/6_final.def"
