@@ -9,6 +9,8 @@ BUILD := build
 include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk
+include mk/checks.mk
+include mk/sim.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff handoff clean
 

@@ -1,0 +1,1 @@
+# Netlist simulations and the idle power ratio
