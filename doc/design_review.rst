@@ -46,7 +46,7 @@ landed it, and of the runs that ``runs/`` records.
        row and refresh before presenting. The arbiter never accepts a
        voided command.
      - ``test=void``
-     - fails, listed in the pending list
+     - passes
    * - R4
      - A flush leaves lines in one bank group only. The rotation finds no
        other group and the flush never ends.
@@ -55,7 +55,7 @@ landed it, and of the runs that ``runs/`` records.
        TCCD_L_WR has passed, and the rank switches when it cannot fill the
        next slot and the other can.
      - ``test=onegroup``
-     - fails, listed in the pending list
+     - passes
    * - R5
      - Lookups hit one slice in each cycle. Its fill never gets the read
        port, and in-order presentation stops the whole drain.
@@ -115,8 +115,8 @@ landed it, and of the runs that ``runs/`` records.
      - No PRE to a bank with a WR requested, prepared or presented. A
        prepared WR whose row is no longer open is cancelled, whatever
        command closed it.
-     - ``test=own_pre``
-     - open: the run test=onegroup fails on its first part
+     - the own-PRE part of ``test=onegroup``
+     - passes
    * - S2
      - A WR request finds no VALID row hit and gets no answer. Its place is
        never released, and the slice clock can stop with the request open.
@@ -133,7 +133,7 @@ landed it, and of the runs that ``runs/`` records.
      - A single-bank command voids that bank's commands, PREA or REF all of
        the rank's. Withdrawal is mandatory, by cycle *m*\ +2.
      - ``test=void``
-     - fails, listed in the pending list
+     - passes
    * - S4
      - The half-width forward return takes two cycles a lookup and cannot
        carry one lookup a cycle.
