@@ -52,10 +52,21 @@ tools_present() {
 echo "ci: checks at $(git rev-parse --short HEAD)"
 step tools tools_present
 
-# Function checks of both levels, beside the layout flow
-for level in wdb_slice wdb_top; do
-    step "signoff_function_$level" signoff_step "$level" "${CI_FUNCTION_CHECKS:-lock,design,bench}" "$CI_DIR/so_${level}_function"
-done
+# Function checks of both levels, in the background beside the layout flow
+function_checks() {
+    local level
+    for level in wdb_slice wdb_top; do
+        local start=$SECONDS
+        signoff_step "$level" "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" "$CI_DIR/so_${level}_function" \
+            >"$CI_DIR/signoff_function_$level.log" 2>&1
+        echo $? >"$CI_DIR/signoff_function_$level.rc"
+        echo $((SECONDS - start)) >"$CI_DIR/signoff_function_$level.seconds"
+    done
+}
+rm -f "$CI_DIR"/signoff_function_*.rc
+echo "ci: function checks of both levels: started in the background"
+function_checks &
+function_pid=$!
 
 # Layout flow at full size, as far as it goes
 # The top's synthesis reads the routed slice's timing view
@@ -68,6 +79,22 @@ step flow_results make -s flow-results
 step floorplan_targets make -s layout-check
 step signoff_early make -s layout-early
 step equivalence_flow make -s eq-flow
+
+# Collect the function checks
+wait "$function_pid"
+for level in wdb_slice wdb_top; do
+    name=signoff_function_$level
+    rc=$(cat "$CI_DIR/$name.rc" 2>/dev/null || echo missing)
+    if [ "$rc" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name: PASS ($(cat "$CI_DIR/$name.seconds") s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAIL (exit $rc), last lines of $CI_DIR/$name.log:"
+        tail -n 25 "$CI_DIR/$name.log" | sed 's/^/    /'
+    fi
+done
 
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"
