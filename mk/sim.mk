@@ -1,1 +1,33 @@
 # Netlist simulations and the idle power ratio
+
+include tools/sim.mk
+
+SIM_DIR := $(BUILD)/sim
+SIM_ENV = SIM_COMMAND='$(SIM_NETLIST_COMMAND)' SIM_TOP='$(SIM_TOP_OPTION)' SIM_INCDIR='$(SIM_INCDIR_OPTION)'
+CELL_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,RVT LVT SLVT, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*)))
+stitch_log = $(LAYOUT_DIR)/logs/asap7/$(1)/base/3_3_place_gp.log
+
+.PHONY: sim-scan sim-scan-slice sim-scan-top sim-scan-bad
+
+# Scan shift through every chain of the routed slice and of the routed top with its slices
+sim-scan: sim-scan-slice sim-scan-top
+
+sim-scan-slice:
+	$(SIM_ENV) LIBERTY='$(CELL_LIBERTY)' tests/scan/run.sh wdb_slice $(SIM_DIR)/scan_slice \
+	  $(call results,wdb_slice)/6_final.v $(call stitch_log,wdb_slice)
+
+sim-scan-top:
+	$(SIM_ENV) LIBERTY='$(CELL_LIBERTY)' tests/scan/run.sh wdb_top $(SIM_DIR)/scan_top \
+	  $(call results,wdb_top)/6_final.v $(call stitch_log,wdb_top) \
+	  $(call results,wdb_slice)/6_final.v $(call stitch_log,wdb_slice)
+
+# The shift check must fail on a slice whose clock gate has lost scan_en
+sim-scan-bad:
+	@if $(SIM_ENV) LIBERTY='$(CELL_LIBERTY)' tests/scan/run.sh wdb_slice $(SIM_DIR)/scan_bad \
+	  tests/cases/scan_gate_cut.v tests/cases/scan_gate_cut.log; then \
+	  echo "sim-scan-bad: the check passed a slice with a cut clock gate"; exit 1; \
+	fi
+	@grep -q "^scan result: chain 5: 3 flops, [0-9]* bits checked, [1-9]" $(SIM_DIR)/scan_bad/judge.log || \
+	  { echo "sim-scan-bad: the check failed, but not on chain 5"; exit 1; }
+	@echo "sim-scan-bad: the check failed on chain 5 as it must"

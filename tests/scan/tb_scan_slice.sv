@@ -1,0 +1,24 @@
+// Slice scan shift testbench
+`timescale 1ns/1ps
+
+module tb_scan_slice;
+
+  `include "chains.svh"
+
+  logic shift_clock = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  // Functional inputs stay unconnected, so that the shift can not depend on them
+  wdb_slice dut (
+    .core_clk (shift_clock),
+    .rst_n    (1'b0),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  `include "shift_check.svh"
+
+endmodule
