@@ -31,3 +31,26 @@ sim-scan-bad:
 	@grep -q "^scan result: chain 5: 3 flops, [0-9]* bits checked, [1-9]" $(SIM_DIR)/scan_bad/judge.log || \
 	  { echo "sim-scan-bad: the check failed, but not on chain 5"; exit 1; }
 	@echo "sim-scan-bad: the check failed on chain 5 as it must"
+
+.PHONY: sim-reset sim-reset-rtl sim-reset-netlist sim-reset-bad
+
+# Four-state reset of the top from an unknown state, on the RTL and the routed netlist
+sim-reset: sim-reset-rtl sim-reset-netlist
+
+sim-reset-rtl:
+	SIM_COMMAND='$(SIM_RTL_COMMAND)' SIM_TOP='$(SIM_TOP_OPTION)' LIBERTY='$(CELL_LIBERTY)' \
+	  tests/reset/run.sh rtl $(SIM_DIR)/reset_rtl
+
+sim-reset-netlist:
+	$(SIM_ENV) LIBERTY='$(CELL_LIBERTY)' tests/reset/run.sh netlist $(SIM_DIR)/reset_netlist \
+	  $(call results,wdb_top)/6_final.v $(call results,wdb_slice)/6_final.v
+
+# The reset check must fail on a top whose lookup answer flop has no reset
+sim-reset-bad:
+	@if SIM_COMMAND='$(SIM_RTL_COMMAND)' SIM_TOP='$(SIM_TOP_OPTION)' LIBERTY='$(CELL_LIBERTY)' \
+	  tests/reset/run.sh case $(SIM_DIR)/reset_bad tests/cases/reset_x_top.sv; then \
+	  echo "sim-reset-bad: the check passed a top with an unknown lkp_hit_valid"; exit 1; \
+	fi
+	@grep -q "^reset result: .* unknown output samples on lkp_hit_valid" $(SIM_DIR)/reset_bad/judge.log || \
+	  { echo "sim-reset-bad: the check failed, but not on lkp_hit_valid"; exit 1; }
+	@echo "sim-reset-bad: the check failed on lkp_hit_valid as it must"
