@@ -54,3 +54,30 @@ sim-reset-bad:
 	@grep -q "^reset result: .* unknown output samples on lkp_hit_valid" $(SIM_DIR)/reset_bad/judge.log || \
 	  { echo "sim-reset-bad: the check failed, but not on lkp_hit_valid"; exit 1; }
 	@echo "sim-reset-bad: the check failed on lkp_hit_valid as it must"
+
+.PHONY: sim-power sim-power-runs sim-power-ratio sim-power-bad
+
+# Standard-cell power of the idle window over that of the workload window, both levels
+POWER_DIR = $(SIM_DIR)/power
+POWER_RUNS = wdb_slice_idle wdb_slice_workload wdb_top_idle wdb_top_workload
+power_inputs_wdb_slice = $(call results,wdb_slice)/6_final.def $(call results,wdb_slice)/6_final.v
+power_inputs_wdb_top = $(call results,wdb_top)/6_final.def $(call results,wdb_top)/6_final.v \
+  $(addprefix $(call results,wdb_slice)/,wdb_slice.lef wdb_slice_typical.lib 6_final.gds)
+sim-power: sim-power-runs
+	$(MAKE) -s sim-power-ratio
+
+sim-power-runs: $(addprefix sim-power-,$(POWER_RUNS))
+
+$(addprefix sim-power-,$(POWER_RUNS)): sim-power-%:
+	POWER_THREADS=$(SIM_THREADS) tests/power/run.sh tests/power/$*.toml $(POWER_DIR)/$* \
+	  $(power_inputs_$(if $(findstring wdb_top,$*),wdb_top,wdb_slice))
+
+sim-power-ratio:
+	python3 tests/power/idle_ratio.py --folder $(POWER_DIR) --limit-pct 15
+
+# The ratio must fail on reports whose idle figures are 30% of the workload's
+sim-power-bad:
+	@if python3 tests/power/idle_ratio.py --folder tests/cases/power_ratio_high --limit-pct 15; then \
+	  echo "sim-power-bad: the check passed a ratio of 30%"; exit 1; \
+	fi
+	@echo "sim-power-bad: the check failed on a ratio of 30% as it must"
