@@ -1,1 +1,85 @@
 # Project checks on the routed levels
+
+CHECKS_DIR := build/checks
+CHECK_INPUTS := $(CHECKS_DIR)/inputs
+CHECK_THREADS ?= 1
+CHECK_JOBS ?= 2
+SIGNOFF_RUNS_wdb_slice ?= build/so_pd_slice_full build/so_wdb_slice_full
+SIGNOFF_RUNS_wdb_top ?= build/so_pd_top_full build/so_wdb_top_full
+check_corners := slow fast
+check_modes := func shift
+check_sessions := $(foreach corner,$(check_corners),$(foreach mode,$(check_modes),$(corner)_$(mode)))
+corner_libs_slow := SLOW_LIB_FILES
+corner_libs_fast := FAST_LIB_FILES
+
+.PHONY: checks checks-bad checks-inputs checks-flat checks-timing checks-budgets checks-skew checks-slvt checks-layout
+
+# Every check on the routed levels, from a fresh copy of their results
+check_results := flat_timing slice_budgets slice_skew slvt_share layout_channels
+checks: checks-inputs
+	status=0; \
+	$(MAKE) --no-print-directory -k checks-flat || status=1; \
+	$(MAKE) --no-print-directory -k checks-timing checks-budgets checks-skew checks-slvt checks-layout || status=1; \
+	echo "checks: results in $(CHECKS_DIR)"; \
+	for result in $(check_results); do \
+	  tail -n 1 $(CHECKS_DIR)/$$result.txt 2>/dev/null || echo "check $$result: FAIL, no result"; \
+	done; \
+	exit $$status
+
+# Each check on a bad input, which it must fail
+checks-bad:
+	bash tests/cases/checks_bad.sh
+
+# Copy one consistent set of routed results, and list the Liberty of each corner
+checks-inputs:
+	rm -rf $(CHECK_INPUTS) $(CHECKS_DIR)/flat $(foreach result,$(check_results),$(CHECKS_DIR)/$(result).txt)
+	$(PYTHON) checks/collect_inputs.py --out $(CHECK_INPUTS) \
+	  $(foreach level,wdb_slice wdb_top,--results $(level) $(call results,$(level)) \
+	    $(foreach run,$(SIGNOFF_RUNS_$(level)),--signoff $(level) $(run)))
+	$(foreach corner,$(check_corners),set -o pipefail; \
+	  for level in wdb_slice wdb_top; do \
+	    $(MAKE) -s --no-print-directory -f checks/platform_libs.mk FLOW_HOME=$(FLOW_HOME) \
+	      LEVEL_CONFIG=flow/$$level/config.mk VAR=$(corner_libs_$(corner)) || exit 1; \
+	  done | tr ' ' '\n' | grep . | sort -u > $(CHECK_INPUTS)/libs_$(corner).txt || exit 1; \
+	  echo "checks-inputs: $$(wc -l < $(CHECK_INPUTS)/libs_$(corner).txt) Liberty files at the $(corner) corner";)
+
+# Time the flat block, one corner and mode a session
+checks-flat:
+	$(MAKE) --no-print-directory -j$(CHECK_JOBS) $(foreach session,$(check_sessions),$(CHECKS_DIR)/flat/$(session)/done)
+
+# Each session runs its own copy of the script, since the timer reads a script as it goes
+$(CHECKS_DIR)/flat/%/done:
+	mkdir -p $(dir $@)
+	cp checks/flat_timing.tcl $(dir $@)flat_timing.tcl
+	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(word 1,$(subst _, ,$*)).txt \
+	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_OUT=$(dir $@) \
+	  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit $(dir $@)flat_timing.tcl > $(dir $@)sta.log 2>&1 \
+	  || { grep -v '^Warning' $(dir $@)sta.log | tail -n 20; exit 1; }
+	grep '^flat_timing:' $(dir $@)sta.log
+	touch $@
+
+# Judge the flat sessions
+checks-timing:
+	$(PYTHON) checks/flat_summary.py --flat $(CHECKS_DIR)/flat --sessions $(check_sessions) --out $(CHECKS_DIR)/flat_timing.txt
+
+checks-budgets:
+	$(PYTHON) checks/slice_budgets.py --session $(CHECKS_DIR)/flat/slow_func --session $(CHECKS_DIR)/flat/fast_func \
+	  --out $(CHECKS_DIR)/slice_budgets.txt
+
+checks-skew:
+	$(PYTHON) checks/slice_skew.py --session $(CHECKS_DIR)/flat/slow_func --session $(CHECKS_DIR)/flat/fast_func \
+	  --out $(CHECKS_DIR)/slice_skew.txt
+
+# Count cells and measure the layout from the copied results
+checks-slvt:
+	$(PYTHON) checks/slvt_share.py --slice $(CHECK_INPUTS)/wdb_slice/6_final.v --top $(CHECK_INPUTS)/wdb_top/6_final.v \
+	  --out $(CHECKS_DIR)/slvt_share.txt
+
+platform_lefs := $(FLOW_HOME)/platforms/asap7/lef
+checks-layout:
+	$(PYTHON) checks/layout_channels.py --top-def $(CHECK_INPUTS)/wdb_top/6_final.def \
+	  --slice-def $(CHECK_INPUTS)/wdb_slice/6_final.def --slice-lef $(CHECK_INPUTS)/wdb_slice/wdb_slice.lef \
+	  $(foreach flavour,L SL R,--lef $(platform_lefs)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  --lef $(platform_lefs)/fakeregfile_64x64.lef --lef $(platform_lefs)/fakeregfile_32x46.lef \
+	  --out $(CHECKS_DIR)/layout_channels.txt

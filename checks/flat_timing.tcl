@@ -1,0 +1,226 @@
+# Flat timing across both levels
+
+# Check the settings of the session
+foreach name {CHECK_CORNER CHECK_MODE CHECK_MANIFEST CHECK_LIBS CHECK_SDC CHECK_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "flat_timing: FAIL, $name is not set"
+        exit 1
+    }
+}
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set out_dir $::env(CHECK_OUT)
+set start [clock seconds]
+file mkdir $out_dir
+
+proc progress {message} {
+    puts "flat_timing: $::corner $::mode: $message ([expr {[clock seconds] - $::start}] s)"
+    flush stdout
+}
+
+proc fail {message} {
+    puts "flat_timing: FAIL, $::corner $::mode: $message"
+    exit 1
+}
+
+# Return what a command reports, and stop on its error
+proc capture {args} {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $args} result]
+    set text [sta::redirect_string_end]
+    if {$status} {
+        fail "$args: $result"
+    }
+    return $text
+}
+
+# Read the manifest of copied inputs
+if {![file readable $::env(CHECK_MANIFEST)]} {
+    fail "no manifest $::env(CHECK_MANIFEST)"
+}
+set manifest [dict create]
+set handle [open $::env(CHECK_MANIFEST)]
+foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        netlist { dict set manifest netlist [lindex $words 1] [lindex $words 2] }
+        spef {
+            if {[lindex $words 2] eq $corner} {
+                dict set manifest spef [lindex $words 1] [lindex $words 3]
+                dict set manifest spef_source [lindex $words 1] [lrange $words 4 end]
+            }
+        }
+    }
+}
+close $handle
+foreach {kind level} {netlist wdb_slice netlist wdb_top spef wdb_slice spef wdb_top} {
+    if {![dict exists $manifest $kind $level]} {
+        fail "the manifest names no $kind of $level for the $corner corner"
+    }
+    set path [dict get $manifest $kind $level]
+    if {![file readable $path]} {
+        fail "$kind $path of $level is missing"
+    }
+}
+
+# Check that each parasitics file belongs to its level
+foreach level {wdb_slice wdb_top} {
+    set path [dict get $manifest spef $level]
+    set handle [open $path]
+    set head [read $handle 4096]
+    close $handle
+    if {![regexp {\*DESIGN\s+"([^"]+)"} $head -> design]} {
+        fail "$path has no *DESIGN line"
+    }
+    if {$design ne $level} {
+        fail "$path is the parasitics of $design, not of $level"
+    }
+}
+
+# Read the Liberty of every cell and macro at the corner
+if {![file readable $::env(CHECK_LIBS)]} {
+    fail "no Liberty list $::env(CHECK_LIBS)"
+}
+set handle [open $::env(CHECK_LIBS)]
+set libs [regexp -all -inline {\S+} [read $handle]]
+close $handle
+if {![llength $libs]} {
+    fail "the Liberty list $::env(CHECK_LIBS) is empty"
+}
+foreach lib $libs {
+    if {[string match *wdb_slice* [file tail $lib]]} {
+        fail "$lib is a timing view of the slice, which flat timing replaces by its netlist"
+    }
+    read_liberty $lib
+}
+progress "read [llength $libs] Liberty files"
+
+# Link both routed netlists, so that the slices are gates
+read_verilog [dict get $manifest netlist wdb_slice]
+read_verilog [dict get $manifest netlist wdb_top]
+link_design wdb_top
+set instances {u_slice0 u_slice1 u_slice2 u_slice3}
+set summary [open $out_dir/summary.txt w]
+foreach instance $instances {
+    set cells [llength [get_cells -quiet $instance/*]]
+    if {$cells == 0} {
+        fail "$instance has no cells, so the slice netlist was not linked"
+    }
+    puts $summary "instance $instance $cells"
+}
+progress "linked wdb_top with [llength [get_cells *]] top cells"
+
+# Read the top's parasitics and the slice's once for each instance
+read_spef [dict get $manifest spef wdb_top]
+puts $summary "parasitics wdb_top [dict get $manifest spef wdb_top] [dict get $manifest spef_source wdb_top]"
+progress "read the top's parasitics"
+foreach instance $instances {
+    read_spef -path $instance [dict get $manifest spef wdb_slice]
+    progress "read the slice's parasitics into $instance"
+}
+puts $summary "parasitics wdb_slice [dict get $manifest spef wdb_slice] [dict get $manifest spef_source wdb_slice]"
+
+# List every driver without parasitics, with its cell
+set text [capture report_parasitic_annotation -report_unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    fail "the annotation report has no count of unannotated drivers"
+}
+puts $summary "unannotated_count $count"
+foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            fail "the annotation report names $name, which is no pin"
+        }
+        set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+        set loads [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] - 1}]
+        puts $summary "unannotated $name $cell [expr {max($loads, 0)}]"
+    }
+}
+progress "$count drivers without parasitics"
+
+# Read the top's constraints of the mode, with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+puts $summary "sdc $::env(CHECK_SDC)"
+foreach clock [all_clocks] {
+    puts $summary "period [get_name $clock] [get_property $clock period]"
+}
+progress "read $::env(CHECK_SDC)"
+
+# Report worst slack and total negative slack
+foreach {side label} {max setup min hold} {
+    puts $summary "${label}_worst [string trim [capture report_worst_slack -$side -digits 3]]"
+    puts $summary "${label}_tns [string trim [capture report_tns -$side -digits 3]]"
+}
+close $summary
+write_sdc $out_dir/constraints.sdc
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/setup_paths.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $out_dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -format end > $out_dir/hold_paths.txt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $out_dir/hold_paths.txt
+progress "wrote the slack summary"
+
+# Boundary paths and clock arrivals come from the functional mode
+if {$mode ne "func"} {
+    progress "done"
+    exit 0
+}
+
+# Write arrival and setup slack at the slice side of every slice pin, with the registers
+# or ports at the far side. A hierarchical pin has no timing of its own, so the first cell
+# inside stands for it.
+set boundary [open $out_dir/boundary.txt w]
+set pin_count 0
+foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+        set port [file tail [get_full_name $pin]]
+        if {$port eq "core_clk"} {
+            continue
+        }
+        set direction [get_property $pin direction]
+        set leaves 0
+        foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $instance/$port]] {
+            if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} {
+                continue
+            }
+            if {$direction eq "input"} {
+                set far [get_fanin -to $leaf -startpoints_only -flat]
+            } else {
+                set far [get_fanout -from $leaf -endpoints_only -flat]
+            }
+            set times {}
+            foreach property {arrival_max_rise arrival_max_fall slack_max_rise slack_max_fall} {
+                lappend times [get_property $leaf $property]
+            }
+            set far_names [join [lmap item $far {get_full_name $item}] " "]
+            puts $boundary [join [list $direction [get_full_name $pin] [get_full_name $leaf] {*}$times $far_names] "\t"]
+            incr leaves
+        }
+        if {!$leaves} {
+            puts $boundary "unconnected\t[get_full_name $pin]"
+        }
+        incr pin_count
+    }
+    progress "wrote the boundary timing of $instance"
+}
+close $boundary
+if {$pin_count == 0} {
+    fail "no slice pins were found"
+}
+
+# Write the clock arrival at every rising-edge register and at each slice's clock root
+set arrivals [open $out_dir/clock_arrivals.txt w]
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    puts $arrivals "register [get_full_name $pin] $cell [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+}
+foreach instance $instances {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/core_clk]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            puts $arrivals "root $instance [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+        }
+    }
+}
+close $arrivals
+progress "done, $pin_count slice pins"

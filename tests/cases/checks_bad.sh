@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Routed-level checks on bad inputs, each of which must fail
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+cases=tests/cases
+out=build/checks/bad
+lefs=/opt/orfs/flow/platforms/asap7/lef
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one check, which must exit 1 and print the expected message
+expect_fail() {
+    local name=$1 message=$2
+    shift 2
+    echo "checks_bad: $name: running"
+    "$@" > "$out/$name.log" 2>&1
+    local status=$?
+    if [ $status -eq 1 ] && grep -q -- "$message" "$out/$name.log"; then
+        echo "checks_bad: $name: PASS, failed as it must ($message)"
+        passed=$((passed + 1))
+    else
+        echo "checks_bad: $name: FAIL, exit $status, expected '$message'; last lines:"
+        tail -n 5 "$out/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+# Flat timing given the top's parasitics as the slice's
+cat > "$out/manifest.txt" <<EOF
+netlist wdb_slice $cases/checks_slvt_slice.v
+netlist wdb_top $cases/checks_slvt_top.v
+spef wdb_slice slow $cases/checks_wrong_design.spef flow $cases
+spef wdb_top slow $cases/checks_wrong_design.spef flow $cases
+EOF
+expect_fail flat_timing "is the parasitics of wdb_top, not of wdb_slice" \
+    env CHECK_CORNER=slow CHECK_MODE=func CHECK_MANIFEST="$out/manifest.txt" CHECK_LIBS="$out/no_libs.txt" \
+    CHECK_SDC=constraints/wdb_top_func.sdc CHECK_OUT="$out/flat" \
+    sta -threads 1 -no_init -no_splash -exit checks/flat_timing.tcl
+
+# Flat timing summary without its hold section
+expect_fail flat_summary "no line matches '^hold_worst" \
+    python3 checks/flat_summary.py --flat $cases --sessions checks_flat_no_hold --out "$out/flat_timing.txt"
+
+# An input path that spends 300 ps inside u_slice1
+expect_fail slice_budgets "miss: checks_boundary_over: u_slice1/wr_valid 300.0 ps" \
+    python3 checks/slice_budgets.py --session $cases/checks_boundary_over --out "$out/slice_budgets.txt"
+
+# Registers of u_slice2 clocked 50 ps after the top's
+expect_fail slice_skew "miss: checks_skew_late: u_slice2 skew 50.0 ps" \
+    python3 checks/slice_skew.py --session $cases/checks_skew_late --out "$out/slice_skew.txt"
+
+# A slice with three SLVT cells in five
+expect_fail slvt_share "miss: wdb_slice 60.0% SLVT" \
+    python3 checks/slvt_share.py --slice $cases/checks_slvt_slice.v --top $cases/checks_slvt_top.v --out "$out/slvt_share.txt"
+
+# Slice rows 14 um apart
+expect_fail layout_channels "miss: channel between u_slice0 and u_slice1 14.000 um" \
+    python3 checks/layout_channels.py --top-def $cases/checks_channel_top.def --slice-def $cases/checks_channel_slice.def \
+    --slice-lef $cases/checks_channel_slice.lef --lef $lefs/asap7sc7p5t_28_R_1x_220121a.lef --out "$out/layout_channels.txt"
+
+echo "checks_bad: $passed of $((passed + failed)) checks failed on their bad input as they must"
+[ $failed -eq 0 ]
