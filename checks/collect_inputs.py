@@ -42,25 +42,21 @@ def signoff_parasitics(level, def_digest, folders):
     """Take parasitics from the first sign-off run that read exactly this DEF."""
     for folder in folders:
         report = folder / "report.json"
-        if not folder.is_dir():
-            progress(f"{level}: no sign-off run in {folder}")
-            continue
         if not report.is_file():
-            progress(f"{level}: {folder} has no report.json yet, so its DEF is unknown")
             continue
         try:
             inputs = json.loads(report.read_text()).get("inputs", {})
         except json.JSONDecodeError as error:
             fail(f"{report} cannot be parsed: {error}")
         if def_digest not in inputs.values():
-            progress(f"{level}: {folder} read another DEF than the current one")
             continue
         files = {corner: folder / "parasitics" / f"{name}.spef" for corner, name in CORNERS.items()}
         missing = [str(path) for path in files.values() if not path.is_file()]
         if missing:
-            progress(f"{level}: {folder} lacks {', '.join(missing)}")
+            progress(f"{level}: {folder} read this DEF but lacks {', '.join(missing)}")
             continue
         return folder, files
+    progress(f"{level}: none of {len(folders)} sign-off folders holds a finished run on this DEF")
     return None, None
 
 
@@ -115,6 +111,14 @@ def main():
                 manifest.append(f"spef {level} {corner} {target / '6_final.spef'} flow {results}")
         source = f"sign-off's extraction in {folder}" if folder else f"the flow's 6_final.spef in {results}"
         progress(f"{level}: parasitics from {source}")
+
+    # Note the order in which the levels were routed
+    routed = {level: Path(results, "6_final.def").stat().st_mtime for level, results in args.results}
+    if {"wdb_slice", "wdb_top"} <= set(routed):
+        lag = (routed["wdb_slice"] - routed["wdb_top"]) / 60
+        order = f"routed {lag:.0f} min after the top, which was built on older views" if lag > 0 else "routed before the top"
+        manifest.append(f"order wdb_slice {order}")
+        progress(f"wdb_slice: {order}")
 
     (out / "manifest.txt").write_text("\n".join(manifest) + "\n")
     progress(f"wrote {out / 'manifest.txt'}")

@@ -81,10 +81,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, help="folder of the sessions")
     parser.add_argument("--sessions", nargs="+", required=True)
+    parser.add_argument("--manifest", required=True, help="manifest of the copied inputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     results = []
+    manifest = Path(args.manifest)
+    if not manifest.is_file():
+        problem(f"{manifest} is missing")
+        orders = []
+    else:
+        orders = re.findall(r"^order (\S+) (.+)$", manifest.read_text(), re.M)
     for session in args.sessions:
         progress(f"reading {session}")
         result = read_session(Path(args.flat) / session)
@@ -112,6 +119,8 @@ def main():
             lines.append(f"{result['name']}: parasitics of {level} from {source}")
         lines.append(f"{result['name']}: {result['cells']} cells in each slice instance; without parasitics "
                      f"{result['ties']} tie cells and {result['unloaded']} drivers without load")
+    for level, order in orders:
+        lines.append(f"note: {level} was {order}")
     for message in misses:
         lines.append(f"miss: {message}")
     for message in problems:

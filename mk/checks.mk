@@ -4,8 +4,10 @@ CHECKS_DIR := build/checks
 CHECK_INPUTS := $(CHECKS_DIR)/inputs
 CHECK_THREADS ?= 1
 CHECK_JOBS ?= 2
-SIGNOFF_RUNS_wdb_slice ?= build/so_pd_slice_full build/so_wdb_slice_full
-SIGNOFF_RUNS_wdb_top ?= build/so_pd_top_full build/so_wdb_top_full
+# Sign-off runs whose extraction may serve, if it was made from exactly the copied DEF
+signoff_runs := $(patsubst %/,%,$(dir $(wildcard build/so_*/report.json)))
+SIGNOFF_RUNS_wdb_slice ?= build/so_pd_slice_full build/so_wdb_slice_full $(signoff_runs)
+SIGNOFF_RUNS_wdb_top ?= build/so_pd_top_full build/so_wdb_top_full $(signoff_runs)
 check_corners := slow fast
 check_modes := func shift
 check_sessions := $(foreach corner,$(check_corners),$(foreach mode,$(check_modes),$(corner)_$(mode)))
@@ -61,7 +63,8 @@ $(CHECKS_DIR)/flat/%/done:
 
 # Judge the flat sessions
 checks-timing:
-	$(PYTHON) checks/flat_summary.py --flat $(CHECKS_DIR)/flat --sessions $(check_sessions) --out $(CHECKS_DIR)/flat_timing.txt
+	$(PYTHON) checks/flat_summary.py --flat $(CHECKS_DIR)/flat --sessions $(check_sessions) \
+	  --manifest $(CHECK_INPUTS)/manifest.txt --out $(CHECKS_DIR)/flat_timing.txt
 
 checks-budgets:
 	$(PYTHON) checks/slice_budgets.py --session $(CHECKS_DIR)/flat/slow_func --session $(CHECKS_DIR)/flat/fast_func \

@@ -41,7 +41,8 @@ expect_fail flat_timing "is the parasitics of wdb_top, not of wdb_slice" \
 
 # Flat timing summary without its hold section
 expect_fail flat_summary "no line matches '^hold_worst" \
-    python3 checks/flat_summary.py --flat $cases --sessions checks_flat_no_hold --out "$out/flat_timing.txt"
+    python3 checks/flat_summary.py --flat $cases --sessions checks_flat_no_hold --manifest "$out/manifest.txt" \
+    --out "$out/flat_timing.txt"
 
 # An input path that spends 300 ps inside u_slice1
 expect_fail slice_budgets "miss: checks_boundary_over: u_slice1/wr_valid 300.0 ps" \
