@@ -607,10 +607,18 @@ lookups hitting in each cycle, which gives the longest fills.
 
 The scheduler requests a WR for a bank whose ``ofr_rowhit`` is 1, when a
 place is free and the slice has a free slot. It asks for the rank in use
-first, in the rotation order given below, and then for the other rank. A
-second request to a bank that already has a place waits until the offers
-show the first lock (five edges after its ``sel_``) and still show a row hit.
-A request that still finds nothing is answered with nothing locked.
+first, in the rotation order given below, and then for the other rank. In
+the last four WRs of a run of RANK_RUN, while the other rank has work, it
+asks for the other rank first, so that the other rank's WRs are prepared
+when the run ends. A slice gives at most one of its places to the rank
+that is not asked for first, so that it always keeps a place for the rank
+in use. When both places of a slice still hold WRs of the other rank
+outside those last four WRs, for example after the rank changed because no
+WR of the old rank was eligible, a PREPARED one is cancelled and its line
+stays buffered. A second request to a bank that already has a place waits
+until the offers show the first lock (five edges after its ``sel_``) and
+still show a row hit. A request that still finds nothing is answered with
+nothing locked.
 
 Command choice
 ~~~~~~~~~~~~~~
@@ -624,12 +632,22 @@ The checks use the bank table, the issued-command register, and the
 presented command. A command reported on ``mon_`` in cycle *m* is therefore
 counted for all commands presented from cycle *m*\ +2 on.
 
-The priority is a legal PREPARED WR, then an ACT, then a PRE. Before a WR is
-presented the tracker checks that its bank is open on the WR's row and that
-its rank is not in refresh. An ACT goes to a closed bank that has a VALID
-entry, on the row of the bank's oldest VALID entry, which the slice returns
-for an ACT request (``sel_act``). The scheduler keeps two ACT
-requests or answers at a time. A PRE goes to an open bank that has a VALID
+A command chosen in cycle *k* is presented in cycle *k*\ +2 at the earliest,
+and a WR must follow the last WR presented by TCCD_S cycles. The scheduler
+therefore chooses a WR first only from TCCD_S - 2 cycles after the last WR
+was presented, and not in the cycle in which the next WR is loaded. In
+those cycles the priority is a legal PREPARED WR, then an ACT, then a PRE,
+and an ACT or PRE that has waited 8 cycles goes before the WR. In the other
+cycles it is an ACT, then a PRE, then a WR, so that ACT and PRE take the
+command slots between WRs without delaying the next WR. The ACT or PRE
+that is being loaded is left out of the next choice, so that it is not
+chosen twice.
+
+Before a WR is presented the tracker checks that its bank is open on the
+WR's row and that its rank is not in refresh. An ACT goes to a closed bank
+that has a VALID entry, on the row of the bank's oldest VALID entry, which
+the slice returns for an ACT request (``sel_act``). The scheduler keeps two
+ACT requests or answers at a time. A PRE goes to an open bank that has a VALID
 entry and no VALID row hit, or to an UNKNOWN bank that has a VALID entry. It
 is sent only when no WR of the block to that bank is requested, prepared or
 presented (rule 8).
