@@ -9,6 +9,7 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_")
 
 
 def fail(message):
@@ -132,7 +133,6 @@ class Tracer:
         self.modules = modules
         self.directions = directions
         self.drivers = {}
-        self.inside = {}
 
     def driver_map(self, module):
         if module.name in self.drivers:
@@ -172,11 +172,28 @@ class Tracer:
             fail(f"{module.name}: {instance}.{pin} is not one bit")
         return nets[0]
 
-    def trace(self, module, output, prefix=""):
+    def clock_root(self, module, net):
+        """Input port that clocks a net, through buffers, inverters and clock gates."""
+        drivers = self.driver_map(module)
+        for _ in range(256):
+            while net in module.aliases:
+                net = module.aliases[net]
+            if module.ports.get(net.split("[")[0]) == "input":
+                return net
+            if net not in drivers:
+                fail(f"{module.name}: clock net {net} has no driver")
+            instance, _ = drivers[net]
+            master, _ = module.instances[instance]
+            if BUFFER.match(master) or INVERTER.match(master):
+                net = self.connection(module, instance, "A")
+            elif CLOCK_GATE.match(master):
+                net = self.connection(module, instance, "CLK")
+            else:
+                fail(f"{module.name}: clock net {net} passes {master} {instance}")
+        fail(f"{module.name}: clock net {net} does not reach a port")
+
+    def trace(self, module, output):
         """Follow a chain back from an output port bit to its input port bit."""
-        key = (module.name, output)
-        if key in self.inside and prefix == "":
-            return self.inside[key]
         drivers = self.driver_map(module)
         flops = []
         inversions = 0
@@ -184,7 +201,7 @@ class Tracer:
         for _ in range(1000000):
             while net in module.aliases:
                 net = module.aliases[net]
-            if net.split("[")[0] in module.ports and module.ports[net.split("[")[0]] == "input":
+            if module.ports.get(net.split("[")[0]) == "input":
                 return net, flops, inversions
             if net not in drivers:
                 fail(f"{module.name}: net {net} on the chain of {output} has no driver")
@@ -192,11 +209,15 @@ class Tracer:
             master, _ = module.instances[instance]
             if master in self.modules:
                 start, inner, inner_inversions = self.trace(self.modules[master], pin)
-                flops.extend(f"{prefix}{instance}/{flop}" for flop in inner)
+                roots = {}
+                for flop, clock in inner:
+                    if clock not in roots:
+                        roots[clock] = self.clock_root(module, self.connection(module, instance, clock))
+                    flops.append((f"{instance}/{flop}", roots[clock]))
                 inversions += inner_inversions
                 net = self.connection(module, instance, start)
             elif SCAN_FLOP.match(master):
-                flops.append(prefix + instance)
+                flops.append((instance, self.clock_root(module, self.connection(module, instance, "CLK"))))
                 inversions += 1
                 net = self.connection(module, instance, "SI")
             elif BUFFER.match(master):
@@ -252,8 +273,12 @@ def main():
             fail(f"chain {bit} starts at {start}, not at scan_in[{bit}]")
         if not flops:
             fail(f"chain {bit} holds no flop")
-        chains[bit] = (flops, inversions % 2)
-        print(f"scan chains: chain {bit}: {len(flops)} flops, {'inverting' if inversions % 2 else 'not inverting'}")
+        clocks = sorted({clock for _, clock in flops})
+        if len(clocks) != 1:
+            fail(f"chain {bit} mixes the clocks {', '.join(clocks)}")
+        chains[bit] = ([name for name, _ in flops], inversions % 2)
+        print(f"scan chains: chain {bit}: {len(flops)} flops on {clocks[0]}, "
+              f"{'inverting' if inversions % 2 else 'not inverting'}")
 
     # Every scan flop sits on exactly one chain
     seen = {}
