@@ -60,9 +60,11 @@ sim-reset-bad:
 # Standard-cell power of the idle window over that of the workload window, both levels
 POWER_DIR = $(SIM_DIR)/power
 POWER_RUNS = wdb_slice_idle wdb_slice_workload wdb_top_idle wdb_top_workload
-power_inputs_wdb_slice = $(call results,wdb_slice)/6_final.def $(call results,wdb_slice)/6_final.v
-power_inputs_wdb_top = $(call results,wdb_top)/6_final.def $(call results,wdb_top)/6_final.v \
-  $(addprefix $(call results,wdb_slice)/,wdb_slice.lef wdb_slice_typical.lib 6_final.gds)
+slice_layout = build/pd/results/asap7/wdb_slice/base
+top_layout = build/pd/results/asap7/wdb_top/base
+power_inputs_wdb_slice = build/synth/wdb_slice/synth.v $(slice_layout)/6_final.def $(slice_layout)/6_final.gds
+power_inputs_wdb_top = build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(top_layout)/6_final.gds \
+  $(addprefix $(slice_layout)/,wdb_slice.lef 6_final.gds wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib)
 sim-power: sim-power-runs
 	$(MAKE) -s sim-power-ratio
 

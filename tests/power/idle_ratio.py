@@ -70,7 +70,20 @@ def read_run(folder, name):
         fail(f"{name}: {standard_mw:.4f} mW of cells by the figures, {cells_mw:.4f} mW by the instance table")
     print(f"idle ratio: {name}: {figures['power_mw']:.3f} mW in all, {figures['macro_power_mw']:.3f} mW of macros, "
           f"{standard_mw:.4f} mW of standard cells, {window[0]:.1f} to {window[1]:.1f} ns")
-    return {"level": level, "standard_mw": standard_mw, "total_mw": figures["power_mw"],
+    # Note the layout files that the run was given
+    inputs = {}
+    try:
+        with open(f"{folder}/{name}.inputs") as handle:
+            for line in handle.read().splitlines():
+                match = re.fullmatch(r"(\S+) (\d{4}-\d\d-\d\d \d\d:\d\d:\d\d)", line)
+                if not match:
+                    fail(f"{name}: unparsed input line '{line}'")
+                inputs[match.group(1)] = match.group(2)
+    except OSError as error:
+        fail(f"{name}: no list of inputs ({error})")
+    if not inputs:
+        fail(f"{name}: the list of inputs is empty")
+    return {"level": level, "standard_mw": standard_mw, "inputs": inputs, "total_mw": figures["power_mw"],
             "macro_mw": figures["macro_power_mw"], "macros": macros, "window": window}
 
 
@@ -81,6 +94,16 @@ def main():
     args = parser.parse_args()
 
     runs = {name: read_run(args.folder, name) for name in RUNS}
+
+    # Every run must have read the same layout of each level
+    written = {}
+    for name, run in runs.items():
+        for path, stamp in run["inputs"].items():
+            written.setdefault(path, set()).add(stamp)
+    for path, stamps in sorted(written.items()):
+        if len(stamps) > 1:
+            fail(f"the runs read {path} as written at {', '.join(sorted(stamps))}")
+        print(f"idle ratio: layout input {path}, written {stamps.pop()}")
 
     # The slices are macros at the top, so their cells are not in its standard-cell figure
     for name in ("wdb_top_idle", "wdb_top_workload"):

@@ -3,17 +3,22 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-usage="usage: run.sh CONFIG OUT [INPUT...]"
+usage="usage: run.sh CONFIG OUT BUILD_INPUT..."
 config=${1:?$usage}
 out=${2:?$usage}
 shift 2
 inputs=("$@")
+[ "${#inputs[@]}" -gt 0 ] || { echo "$usage"; exit 1; }
 threads=${POWER_THREADS:-2}
 start=$SECONDS
 
-# Note the layout that the run reads, and refuse a missing one
+# Refuse a missing input, and note when each was written
 [ -s "$config" ] || { echo "power: missing $config"; exit 1; }
 for file in "${inputs[@]}"; do
+    case $file in
+        build/*) ;;
+        *) echo "power: input $file is not under build/"; exit 1 ;;
+    esac
     [ -s "$file" ] || { echo "power: missing input $file"; exit 1; }
 done
 stamps() {
@@ -22,35 +27,33 @@ stamps() {
     done
 }
 before=$(stamps)
-echo "$before" | sed 's/^/power: input /'
 
-# Run from an export of one commit, so that edits in the tree do not reach the bench, with
-# the same build folder
+# Run from an export of one commit with a copy of the layout, so that neither edits in the
+# tree nor a new layout run reach the figures
 commit=$(git rev-parse --short "${POWER_COMMIT:-HEAD}")
-tree=$(dirname "$out")/tree_$commit
-if [ ! -d "$tree" ]; then
-    mkdir -p "$tree.part"
-    git archive "$commit" | tar -x -C "$tree.part"
-    ln -s "$(realpath build)" "$tree.part/build"
-    mv "$tree.part" "$tree"
+mkdir -p "$(dirname "$out")"
+out=$(realpath -m "$out")
+tree=$out.tree
+rm -rf "$tree"
+mkdir -p "$tree"
+git archive "$commit" | tar -x -C "$tree"
+for file in "${inputs[@]}"; do
+    mkdir -p "$tree/$(dirname "$file")"
+    cp "$file" "$tree/$file"
+done
+if [ "$before" != "$(stamps)" ]; then
+    echo "power: an input changed while it was copied, run again"
+    exit 1
 fi
+echo "$before" | sed 's/^/power: input /'
+echo "$before" >"$out.inputs"
 echo "power: RTL, bench and configuration of commit $commit"
 
 # Run the power check alone, in its own folder
 echo "power: $config into $out on $threads cores"
-mkdir -p "$(dirname "$out")"
-out=$(realpath -m "$out")
 status=0
 (cd "$tree" && signoff run "$config" --only power -j "$threads" --out "$out") >"$out.log" 2>&1 || status=$?
 grep -E "power|SIGNOFF" "$out.log" || true
 [ "$status" -eq 0 ] || { echo "power: the sign-off command exited with $status"; exit 1; }
-
-# A layout run that rewrote an input meanwhile makes the figures of unknown origin
-after=$(stamps)
-if [ "$before" != "$after" ]; then
-    echo "power: an input changed during the run:"
-    diff <(echo "$before") <(echo "$after") || true
-    exit 1
-fi
-echo "$before" >"$out.inputs"
+rm -rf "$tree"
 echo "power: $config done in $((SECONDS - start)) s"
