@@ -98,6 +98,11 @@ def main():
             if not lef.is_file():
                 fail(f"{lef} is missing")
             manifest.append(f"lef {level} {copy(lef, target / lef.name)}")
+            for corner in CORNERS:
+                latency = results / f"wdb_slice_{corner}.latency"
+                if not latency.is_file():
+                    fail(f"{latency} is missing")
+                manifest.append(f"latency {level} {corner} {copy(latency, target / latency.name)}")
         progress(f"{level}: copied the routed netlist, DEF and parasitics from {results}")
 
         # Prefer sign-off's own extraction of the same DEF

@@ -101,6 +101,7 @@ read_verilog [dict get $manifest netlist wdb_top]
 link_design wdb_top
 set instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set summary [open $out_dir/summary.txt w]
+puts $summary "session $corner $mode"
 foreach instance $instances {
     set cells [llength [get_cells -quiet $instance/*]]
     if {$cells == 0} {

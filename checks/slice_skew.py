@@ -2,6 +2,7 @@
 """Boundary clock skew of the four slices."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -11,6 +12,32 @@ from flat_paths import INSTANCES, NOT_SINKS, ParseError, instance_of, read_arriv
 
 def progress(message):
     print(f"slice_skew: {message}", flush=True)
+
+
+def session_corner(folder):
+    summary = folder / "summary.txt"
+    if not summary.is_file():
+        raise ParseError(f"{summary} is missing")
+    match = re.search(r"^session (\S+) func$", summary.read_text(), re.M)
+    if not match:
+        raise ParseError(f"{summary} names no corner of a func session")
+    return match.group(1)
+
+
+def view_latency(manifest, corner):
+    """Mean register clock arrival of the slice's own timing view at a corner."""
+    if not manifest.is_file():
+        raise ParseError(f"{manifest} is missing")
+    match = re.search(rf"^latency wdb_slice {corner} (\S+)$", manifest.read_text(), re.M)
+    if not match:
+        raise ParseError(f"{manifest} names no view latency of the slice at the {corner} corner")
+    path = Path(match.group(1))
+    if not path.is_file():
+        raise ParseError(f"{path} is missing")
+    try:
+        return float(path.read_text().strip())
+    except ValueError:
+        raise ParseError(f"{path} holds no number")
 
 
 def judge(folder):
@@ -44,6 +71,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--session", action="append", required=True, help="folder of a func session")
     parser.add_argument("--budget-ps", type=float, default=30.0)
+    parser.add_argument("--manifest", required=True, help="manifest of the copied inputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -54,20 +82,23 @@ def main():
         folder = Path(session)
         try:
             rows = judge(folder)
+            view = view_latency(Path(args.manifest), session_corner(folder))
         except ParseError as error:
             progress(f"FAIL, {error}")
             lines.append(f"error: {error}")
             failed = True
             continue
         lines.append(f"{folder.name}: budget {args.budget_ps:.0f} ps")
-        lines.append(f"{'instance':<10} {'pin':>7} {'insertion':>9} {'slice mean':>10} {'regs':>6} {'top mean':>9} {'regs':>5} {'skew':>7}")
+        lines.append(f"{'instance':<10} {'pin':>7} {'insertion':>9} {'slice mean':>10} {'regs':>6} {'top mean':>9} {'regs':>5} {'skew':>7} {'view skew':>9}")
         for instance, root, insertion, mean, count, top, partner_count, skew in rows:
+            view_skew = root + view - top
             progress(f"{folder.name}: {instance} slice mean {mean:.1f} ps, top mean {top:.1f} ps, skew {skew:+.1f} ps")
-            lines.append(f"{instance:<10} {root:7.1f} {insertion:9.1f} {mean:10.1f} {count:6d} {top:9.1f} {partner_count:5d} {skew:7.1f}")
+            lines.append(f"{instance:<10} {root:7.1f} {insertion:9.1f} {mean:10.1f} {count:6d} {top:9.1f} {partner_count:5d} {skew:7.1f} {view_skew:9.1f}")
             if abs(skew) > args.budget_ps:
                 lines.append(f"miss: {folder.name}: {instance} skew {skew:.1f} ps")
                 print(lines[-1], flush=True)
                 failed = True
+        lines.append(f"{folder.name}: the view skew takes the slice's insertion from its own timing view ({view:.1f} ps), for reference")
         lines.append("")
         worst = max(rows, key=lambda row: abs(row[7]))
         figures.append(f"{folder.name} worst {worst[7]:+.1f} ps ({worst[0]})")

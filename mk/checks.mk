@@ -72,7 +72,7 @@ checks-budgets:
 
 checks-skew:
 	$(PYTHON) checks/slice_skew.py --session $(CHECKS_DIR)/flat/slow_func --session $(CHECKS_DIR)/flat/fast_func \
-	  --out $(CHECKS_DIR)/slice_skew.txt
+	  --manifest $(CHECK_INPUTS)/manifest.txt --out $(CHECKS_DIR)/slice_skew.txt
 
 # Count cells and measure the layout from the copied results
 checks-slvt:

@@ -50,7 +50,8 @@ expect_fail slice_budgets "miss: checks_boundary_over: u_slice1/wr_valid 300.0 p
 
 # Registers of u_slice2 clocked 50 ps after the top's
 expect_fail slice_skew "miss: checks_skew_late: u_slice2 skew 50.0 ps" \
-    python3 checks/slice_skew.py --session $cases/checks_skew_late --out "$out/slice_skew.txt"
+    python3 checks/slice_skew.py --session $cases/checks_skew_late --manifest $cases/checks_skew_late/manifest.txt \
+    --out "$out/slice_skew.txt"
 
 # A slice with three SLVT cells in five
 expect_fail slvt_share "miss: wdb_slice 60.0% SLVT" \
