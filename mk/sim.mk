@@ -55,24 +55,28 @@ sim-reset-bad:
 	  { echo "sim-reset-bad: the check failed, but not on lkp_hit_valid"; exit 1; }
 	@echo "sim-reset-bad: the check failed on lkp_hit_valid as it must"
 
-.PHONY: sim-power sim-power-runs sim-power-ratio sim-power-bad
+.PHONY: sim-power sim-power-runs sim-power-snapshot sim-power-ratio sim-power-bad
 
 # Standard-cell power of the idle window over that of the workload window, both levels
 POWER_DIR = $(SIM_DIR)/power
 POWER_RUNS = wdb_slice_idle wdb_slice_workload wdb_top_idle wdb_top_workload
 slice_layout = build/pd/results/asap7/wdb_slice/base
 top_layout = build/pd/results/asap7/wdb_top/base
-power_inputs_wdb_slice = build/synth/wdb_slice/synth.v $(slice_layout)/6_final.def $(slice_layout)/6_final.gds
-power_inputs_wdb_top = build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(top_layout)/6_final.gds \
-  $(addprefix $(slice_layout)/,wdb_slice.lef 6_final.gds wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib)
+POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,6_final.def 6_final.gds wdb_slice.lef \
+  wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib) \
+  build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(top_layout)/6_final.gds
 sim-power: sim-power-runs
 	$(MAKE) -s sim-power-ratio
 
-sim-power-runs: $(addprefix sim-power-,$(POWER_RUNS))
+# Copy both levels' layout once, so that all four runs read the same one
+sim-power-runs: sim-power-snapshot
+	$(MAKE) -s $(addprefix sim-power-,$(POWER_RUNS))
+
+sim-power-snapshot:
+	tests/power/snapshot.sh $(POWER_DIR)/tree $(POWER_INPUTS)
 
 $(addprefix sim-power-,$(POWER_RUNS)): sim-power-%:
-	POWER_THREADS=$(SIM_THREADS) tests/power/run.sh tests/power/$*.toml $(POWER_DIR)/$* \
-	  $(power_inputs_$(if $(findstring wdb_top,$*),wdb_top,wdb_slice))
+	POWER_THREADS=$(SIM_THREADS) tests/power/run.sh $(POWER_DIR)/tree tests/power/$*.toml $(POWER_DIR)/$*
 
 sim-power-ratio:
 	python3 tests/power/idle_ratio.py --folder $(POWER_DIR) --limit-pct 15
