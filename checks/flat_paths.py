@@ -55,7 +55,7 @@ def sink_means(registers):
 
 
 def read_boundary(path):
-    """{pin: {"direction", "leaves": [(leaf, arrivals, slacks)], "far": set}} for every slice pin."""
+    """{pin: {"direction", "leaves": [(leaf, arrivals, setup slacks)], "hold": least hold slack, "far": set}}."""
     path = Path(path)
     if not path.is_file():
         raise ParseError(f"{path} is missing")
@@ -64,17 +64,18 @@ def read_boundary(path):
         fields = line.split("\t")
         where = f"{path}:{number}"
         if fields[0] == "unconnected" and len(fields) == 2 and instance_of(fields[1]):
-            pins.setdefault(fields[1], {"direction": None, "leaves": [], "far": set()})
+            pins.setdefault(fields[1], {"direction": None, "leaves": [], "far": set(), "hold": math.inf})
             continue
-        if fields[0] not in ("input", "output") or len(fields) != 8 or not instance_of(fields[1]):
+        if fields[0] not in ("input", "output") or len(fields) != 10 or not instance_of(fields[1]):
             raise ParseError(f"{where}: cannot parse '{line[:120]}'")
         try:
-            values = [float(value) for value in fields[3:7]]
+            values = [float(value) for value in fields[3:9]]
         except ValueError:
-            raise ParseError(f"{where}: the arrivals and slacks '{' '.join(fields[3:7])}' are not numbers")
-        entry = pins.setdefault(fields[1], {"direction": fields[0], "leaves": [], "far": set()})
+            raise ParseError(f"{where}: the arrivals and slacks '{' '.join(fields[3:9])}' are not numbers")
+        entry = pins.setdefault(fields[1], {"direction": fields[0], "leaves": [], "far": set(), "hold": math.inf})
         entry["leaves"].append((fields[2], values[0:2], values[2:4]))
-        entry["far"].update(fields[7].split())
+        entry["hold"] = min(entry["hold"], *values[4:6])
+        entry["far"].update(fields[9].split())
     if not pins:
         raise ParseError(f"{path} lists no slice pins")
     return pins

@@ -168,7 +168,7 @@ if {$mode ne "func"} {
     exit 0
 }
 
-# Write arrival and setup slack at the slice side of every slice pin, with the registers
+# Write arrival and setup and hold slack at the slice side of every slice pin, with the registers
 # or ports at the far side. A hierarchical pin has no timing of its own, so the first cell
 # inside stands for it.
 set boundary [open $out_dir/boundary.txt w]
@@ -191,7 +191,7 @@ foreach instance $instances {
                 set far [get_fanout -from $leaf -endpoints_only -flat]
             }
             set times {}
-            foreach property {arrival_max_rise arrival_max_fall slack_max_rise slack_max_fall} {
+            foreach property {arrival_max_rise arrival_max_fall slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
                 lappend times [get_property $leaf $property]
             }
             set far_names [join [lmap item $far {get_full_name $item}] " "]

@@ -40,6 +40,7 @@ def judge(folder, share, constant):
             if not names:
                 raise ParseError(f"{folder.name}: no {direction} pins of {instance}")
             worst, worst_pin, judged = None, None, 0
+            hold = min(pins[name]["hold"] for name in names)
             for name in names:
                 found = inside_share(pins[name], instance, clock_period, uncertainty, means)
                 if found is None:
@@ -52,7 +53,7 @@ def judge(folder, share, constant):
                     misses.append(f"{name} {value:.1f} ps at {leaf}")
                 if worst is None or value > worst:
                     worst, worst_pin = value, name
-            rows.append((instance, direction, len(names), judged, worst, worst_pin))
+            rows.append((instance, direction, len(names), judged, worst, worst_pin, hold))
     untimed += [name for name, entry in pins.items() if entry["direction"] is None]
     return budget, rows, misses, untimed
 
@@ -78,10 +79,12 @@ def main():
             failed = True
             continue
         lines.append(f"{folder.name}: budget {budget:.1f} ps ({100 * args.share:.0f}% of the period)")
-        lines.append(f"{'instance':<10} {'side':<7} {'pins':>5} {'timed':>6} {'worst':>7}  pin")
-        for instance, direction, count, judged, worst, pin in rows:
+        lines.append(f"{'instance':<10} {'side':<7} {'pins':>5} {'timed':>6} {'worst':>7} {'hold':>7}  pin")
+        for instance, direction, count, judged, worst, pin, hold in rows:
             shown = f"{worst:7.1f}" if worst is not None else "      -"
-            lines.append(f"{instance:<10} {direction:<7} {count:>5} {judged:>6} {shown}  {pin or ''}")
+            lines.append(f"{instance:<10} {direction:<7} {count:>5} {judged:>6} {shown} {hold:7.1f}  {pin or ''}")
+        lines.append(f"{folder.name}: worst is the slice's share of the worst setup path, hold the least hold slack "
+                     "at the pin's first or last cell inside, for reference")
         for number, message in enumerate(misses):
             lines.append(f"miss: {folder.name}: {message}")
             if number < 20:
