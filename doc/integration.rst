@@ -178,21 +178,45 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS, at the ASAP7 core
-voltage (0.7 V, and 0.63 V at the slow corner).
-It is fed from the chip's bumps on M9. The IR drop figures assume that each
-rail's bumps are 50 um apart and model each bump as feed points along the
-M9 straps under its 16 um pad. If your bump map places the bumps farther
-apart or off the straps, the figures do not hold and the drop must be
-checked again. The limit is 2% of the supply per rail, shared as 0.4% inside
-a slice and 1.6% in the top.
+voltage (0.7 V, and 0.63 V at the slow corner). It is fed from the chip's
+bumps on M9, placed as the table below gives. Each bump is modelled as feed
+points along the block's M9 straps under its 16 um pad. If your bump map
+places the bumps farther apart, in other rows or off the straps, the IR drop
+figures do not hold and the drop must be checked again. The limit is 2% of
+the supply per rail, shared as 0.4% inside a slice and 1.6% in the top.
 
-The macro power used for the grid is an estimate: 2.0 mW per 64x64 entry
-macro (32 of them, 64 mW) and 1.0 mW per 32x46 staging macro (4 of them,
-4 mW). The macro models are abstract, so each power and IR figure that
-includes them is an estimate. The cells add a first-cut 30 to 90 mW. With no
-traffic and refresh only, the slice clocks stop, and standard-cell power
-must then be at most 15% of the sustained-drain figure. The measured ratio
-is recorded with the run that made it.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Placement
+   * - pitch
+     - 50 um between the bumps of one rail, in x and in y
+   * - rows
+     - both rails in the same rows, VDD and VSS alternating every 25 um
+       along a row
+   * - origin
+     - the VDD grid centred on the die, the first VDD bump at
+       (12.87, 18.94) um and the first VSS bump at (37.87, 18.94) um
+   * - pads
+     - 16 um, over the block's M9 straps of 2 um at a 6 um pitch
+   * - count
+     - 50 VDD and 45 VSS bumps on the 475.7 x 237.9 um die
+
+The south row stands 18.9 um from the south edge, over the staging macros,
+with VDD pads over the two outer macros and a VSS pad between the two inner
+ones. The staging macros draw the top's densest current. With the rails
+staggered half a pitch in both directions, no VSS bump lay within 25 um of
+them, and VSS dropped nearly twice as much as VDD there.
+
+The macro power used for the grid is an estimate: each macro's Liberty power
+at the workload's activity (about 6 mW), plus 2.0 mW per 64x64 entry macro
+(32 of them) and 1.0 mW per 32x46 staging macro (4 of them). The macro
+models are abstract, so each power and IR figure that includes them is an
+estimate. On that basis a slice draws 71.8 mW, as recorded in the runs
+table. With no traffic and refresh only, the slice clocks stop, and
+standard-cell power must then be at most 15% of the sustained-drain figure.
+The measured ratio is recorded with the run that made it.
 
 Hand-off views
 --------------

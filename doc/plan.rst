@@ -1160,20 +1160,32 @@ Power
 ~~~~~
 
 Slices have rails on M1 and M2, straps on M5 and M6, and their M6 straps as
-supply pins. The top has rails in the spine and the channels, M7 straps that
-tie the slices' M6 pins, and an M8 and M9 mesh. It is fed on M9 at the
-chip's bump pitch, with each rail's bumps 50 um apart. Each bump is modelled
-as feed points along the M9 straps under its 16 um pad, because a single
-point per bump drops more than 2% at this power density.
+supply pins. Over the entry macros the M5 straps stand at 1.08 um and are
+0.216 um wide, because each macro draws about 11 mA through the vias from
+its M4 rails up to M6. The top has rails in the spine and the channels, M7
+straps, and an M8 and M9 mesh. Over the slices the M7 straps stand at the
+slices' M6 pitch of 5.4 um, one pair over each pair of slice pins, and each
+staging macro has M5, M6 and M7 straps of its own at 1.08 to 1.28 um. M8 and
+M9 carry straps of 2 um at a 6 um pitch, the widest strap and the least
+spacing that the DRC deck allows, so that each rail covers a third of both
+layers. Sign-off gives M8 and M9 the sheet resistance of M7 (0.4 ohm a
+square), so the mesh gains only by its width.
 
-The macros draw 68 mW (32 x 2.0 mW and 4 x 1.0 mW, estimates) and the cells
-a first-cut 30 to 90 mW, so the block draws up to about 160 mW, 1.4 W/mm2 on
-0.111 mm2. The drops of the two levels add along the path from bump to
-cell, so the 2% per rail is split. The slice is fed over its whole area by
-its M6 pins, so its drop is the short run from a strap to a cell, and it
-gets 0.4%. The top carries the whole block current from the bumps through
-M9 and M8 and gets 1.6%. The M8 and M9 strap widths are sized from the
-first power estimate.
+The block is fed on M9 at the chip's bump pitch, with each rail's bumps
+50 um apart and both rails in the same rows, as "Flathead-WDB integration
+notes", section "Power", gives. Each bump is modelled as feed points along
+the M9 straps under its 16 um pad, because a single point per bump drops
+more than 2% at this power density.
+
+The first-cut estimate was 68 mW of macros (32 x 2.0 mW and 4 x 1.0 mW) and
+30 to 90 mW of cells, up to about 160 mW, 1.4 W/mm2 on 0.111 mm2. The
+sign-off estimate also counts each macro's Liberty power, about 6 mW, and
+gives 72.5 mW for each slice and about 340 mW for the block, 3.0 W/mm2 on
+0.113 mm2 (run 008). The drops of the two levels add along the path
+from bump to cell, so the 2% per rail is split. The slice is fed over its
+whole area by its M6 pins, so its drop is the short run from a strap to a
+cell, and it gets 0.4%. The top carries the whole block current from the
+bumps through M9 and M8 and gets 1.6%.
 
 LVT is the base cell flavour. SLVT is used only on paths that need it, at
 most 32% of cells. RVT replaces cells with slack after routing, to cut the
