@@ -87,3 +87,7 @@ sim-power-bad:
 	  echo "sim-power-bad: the check passed a ratio of 30%"; exit 1; \
 	fi
 	@echo "sim-power-bad: the check failed on a ratio of 30% as it must"
+
+# Every check of this file on its broken case
+.PHONY: sim-bad
+sim-bad: sim-scan-bad sim-reset-bad sim-power-bad
