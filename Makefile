@@ -41,11 +41,19 @@ eq-flow:
 	$(MAKE) eq-wdb_slice NETLIST=$(CURDIR)/$(call results,wdb_slice)/6_final.v
 	$(MAKE) eq-wdb_top NETLIST=$(CURDIR)/$(call results,wdb_top)/6_final.v
 
-# Every level from a clean checkout to GDS, then the whole sign-off, slice first
+# Every level from a clean checkout to GDS, then the whole sign-off, slice first, and the
+# project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan
+# shift, four-state reset and the idle power ratio, each also on its bad input
 signoff: ci-flow-slice ci-flow-top
+	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --out $(BUILD)/so_$${level}_full; \
-	done
+	    signoff run signoff/$$level.toml --out $(BUILD)/so_$${level}_full || status=1; \
+	done; \
+	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
+	    || status=1; \
+	$(MAKE) -k sim-scan sim-reset sim-power checks-bad sim-bad || status=1; \
+	echo "signoff: own checks and sign-off runs done, status $$status"; \
+	exit $$status
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
