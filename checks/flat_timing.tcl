@@ -162,8 +162,24 @@ report_checks -path_delay min -group_path_count 10 -format end > $out_dir/hold_p
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $out_dir/hold_paths.txt
 progress "wrote the slack summary"
 
+# Report slack again with the top's ports cut, since the port budgets here count from the
+# mean clock arrival of every register in the session, the slices' included, while sign-off
+# holds the top's ports to the mean of the top's own registers.
+proc report_internal {} {
+    set summary [open $::out_dir/summary.txt a]
+    set_false_path -from [all_inputs -no_clocks]
+    set_false_path -to [all_outputs]
+    foreach {side label} {max setup min hold} {
+        puts $summary "internal_${label}_worst [string trim [capture report_worst_slack -$side -digits 3]]"
+        puts $summary "internal_${label}_tns [string trim [capture report_tns -$side -digits 3]]"
+    }
+    close $summary
+    progress "wrote the slack of the paths between registers"
+}
+
 # Boundary paths and clock arrivals come from the functional mode
 if {$mode ne "func"} {
+    report_internal
     progress "done"
     exit 0
 }
@@ -224,4 +240,5 @@ foreach instance $instances {
     }
 }
 close $arrivals
+report_internal
 progress "done, $pin_count slice pins"
