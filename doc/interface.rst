@@ -49,8 +49,9 @@ Both clocks must run while either reset is asserted. The minimum lengths are:
 A core reset alone drops every buffered write, every command in flight and
 the DFI data of every WR that has not finished on DFI. It returns every
 register to its reset value and marks every bank's state unknown, so the
-block sends PRE to a bank before its first ACT there. While the core is in
-reset, ``wr_ready``, ``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``,
+block sends PRE to a bank before its first ACT there. From the third
+``core_clk`` edge at which ``core_rst_n`` is low until the reset ends,
+``wr_ready``, ``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``,
 ``lkp_data_valid`` and ``dfi_wrdata_en_p0``/``_p1`` are low. ``lkp_ready``
 rises at most 8 cycles after ``core_rst_n`` rises, and so does
 ``wr_ready``, because ``CTRL.ENABLE`` resets to 1.
