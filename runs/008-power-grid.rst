@@ -118,7 +118,27 @@ random start (a lookup answer valid during core reset), which the bench and RTL 
 to e314d88 mended. The record row stays open, because a run with ``--record`` did not fit
 before the top's run.
 
-The top's whole sign-off (``build/so_pd_top_full``) was then started on the same tree.
+The top's whole sign-off (``build/so_pd_top_full``) was then started on the same tree. It
+counted each slice at its own run's 72.5 mW, 341 mW in all, and passed the drop on both
+rails. The drc check had not ended when this record was written.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1242 s
+   FAIL  ir           2 of 4 items passed, 2037 s
+           fail pending/drop/VDD: nothing fails under the pending row wdb_top:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row wdb_top:ir:drop/VSS: remove the row
+   VDD: Worstcase IR drop: 7.44e-03 V, Percentage drop: 1.06 %, at u_staging_u_rf1_u_macroclock_buffer (231.4, 26.7)
+   VSS: Worstcase IR drop: 8.28e-03 V, Percentage drop: 1.18 %, at u_staging_u_rf3_u_macroclock_buffer (258.3, 26.5)
+   FAIL  slack        40 of 42 items passed, 988 s
+           fail hold/func/FF: -0.00024 ns (at least 0), wr_data[100] to u_ingress.write_data[100]$_DFFE_PP_/D; 1 of 16809 endpoints miss, by 0.00024 ns in all
+   PASS  lvs          7 of 7 items passed, 1722 s
+   PASS  routing      6 of 6 items passed, 1864 s
+
+The only new miss is the hold of one fabric input at the fast corner, by 0.24 ps, where
+the flow's final report read +0.9 ps. The top's flow keeps 5 ps of hold in hand, and its
+final report fell from +5.9 ps of hold on the former grid to +0.9 ps on this build, so
+that margin no longer covers the fabric inputs. Both rows stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +153,7 @@ The top's whole sign-off (``build/so_pd_top_full``) was then started on the same
      - 0.4%
    * - Top drop, VDD / VSS, slices counted
      - 4.9% VSS (flow's solver)
-     - 1.06% / 1.13% (flow's solver)
+     - 1.06% / 1.18% (sign-off)
      - 1.6%
    * - Slice setup / hold, flow
      - +5.3 / +7.9 ps

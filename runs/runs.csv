@@ -7,3 +7,4 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 007-macro-grid,2026-12-23,wdb_slice,routed,0.0068,0.000,0.0073,0,0,7641,cb94349
 007-macro-grid,2026-12-23,wdb_top,routed,0.0211,0.000,0.0020,0,0,7154,cb94349
 008-power-grid,2026-12-23,wdb_slice,routed,0.0074,0.000,0.0062,0,0,7585,e314d88
+008-power-grid,2026-12-23,wdb_top,routed,0.0158,0.000,-0.0002,0,0,,e314d88
