@@ -71,7 +71,7 @@ landed it, and of the runs that ``runs/`` records.
      - After IDLE_CYCLES without a taken write the buffer is drained to
        empty.
      - ``test=idle``
-     - passes (the idle power ratio is not measured yet)
+     - passes, idle power ratio 12.83% (run 010)
    * - R7
      - At 1.2 to 2 W/mm2 a grid fed at one point per bump drops more than
        the top's share and the 2% total.
@@ -80,7 +80,7 @@ landed it, and of the runs that ``runs/`` records.
        pad. The M8 and M9 straps are sized from a power estimate. The split
        is 0.4% slice and 1.6% top.
      - ``signoff run --only power,ir`` at both levels
-     - open: power and IR drop not run yet
+     - passes: slice 0.289%, top 1.18% on its worse rail (run 008)
    * - R8
      - A trial synthesis of 120,000 cells in a slice is more than sign-off
        runs in one level on this machine.
@@ -99,7 +99,8 @@ landed it, and of the runs that ``runs/`` records.
        slice latency within 30 ps.
      - the flat timing script at the fast corner, and the slice pin skew
        figure
-     - open: the trunk and padding are in the flow, flat timing not run yet
+     - passes: flat hold +4.9 ps between registers, slice pin skew within
+       -9.3 to +6.4 ps (run 010)
    * - R10
      - A 92 um pin edge gives about 1,570 slots for 1,331 pins, 85% full.
      - medium

@@ -136,3 +136,10 @@ Scan capture, shift-mode hold in the flat session, the typical corner in flat
 timing, unequal activity of the four slices in the power ratio, and glitch
 power. The flat session used the flow's SPEF, because no sign-off run had yet
 extracted the same DEFs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 036248a, on which every run above was made or
+whose netlists equal those of these runs. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.

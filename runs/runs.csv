@@ -8,3 +8,7 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 007-macro-grid,2026-12-23,wdb_top,routed,0.0211,0.000,0.0020,0,0,7154,cb94349
 008-power-grid,2026-12-23,wdb_slice,routed,0.0074,0.000,0.0062,0,0,7585,e314d88
 008-power-grid,2026-12-23,wdb_top,routed,0.0158,0.000,-0.0002,0,0,,e314d88
+010-first-full-pass,2026-12-23,wdb_slice,placed,0.0194,0.000,-0.0102,,,9220,6a33418
+010-first-full-pass,2026-12-23,wdb_top,placed,-0.0060,-0.006,-0.0006,,,64142,6a33418
+010-first-full-pass,2026-12-23,wdb_slice,routed,0.0064,0.000,0.0060,0,0,7682,6a33418
+010-first-full-pass,2026-12-23,wdb_top,routed,0.0158,0.000,0.0009,0,0,7335,6a33418
