@@ -143,3 +143,19 @@ RTL freeze
 The RTL is frozen at commit 036248a, on which every run above was made or
 whose netlists equal those of these runs. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+
+Slice sign-off with record
+--------------------------
+
+The slice's whole sign-off was repeated with ``--record`` on a clean checkout
+of f839d47, on the layout of run 008. The command wrote ``runs/signoff.csv``,
+which is committed as it wrote it.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 392 s
+   PASS  drc          3 of 3 items passed, 1652 s
+   PASS  ir           2 of 2 items passed, 1730 s
+   PASS  gatesim      24 of 24 items passed, 1745 s
+   PASS  mutants      2 of 2 items passed, 2048 s
+   SIGNOFF PASS wdb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
