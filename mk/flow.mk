@@ -21,17 +21,32 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # Take the synthesized netlist and constraints as the flow's synthesis results
 # The flow's make is told that its netlist never changes, and it follows databases only, so
 # a new netlist, setting or hook removes the first database, and every later stage is built
-# again. The top also follows the slice's views.
-flow_inputs_wdb_slice = flow/wdb_slice/config.mk $(wildcard flow/scripts/*.tcl)
-flow_inputs_wdb_top = flow/wdb_top/config.mk $(wildcard flow/scripts/*.tcl) $(call results,wdb_slice)/wdb_slice_slow.lib
+# again. The inputs are followed by content: a stamp of their digests is rewritten only when
+# one of them changes, so that a new checkout over a kept build folder redoes only what changed.
+# The top also follows the slice's LEF and timing views.
+slice_view_files = $(call results,wdb_slice)/wdb_slice.lef $(foreach corner,slow fast typical,$(call results,wdb_slice)/wdb_slice_$(corner).lib)
+
+shared_flow_scripts = $(addprefix flow/scripts/,cts_repair.tcl final_corners.tcl place_repair.tcl scan_stitch.tcl \
+  scan_swap.tcl macro_clocks.tcl pin_slots.tcl)
+flow_inputs_wdb_slice = flow/wdb_slice/config.mk $(shared_flow_scripts) $(wildcard flow/scripts/slice_*.tcl) \
+  constraints/wdb_slice_func.sdc
+flow_inputs_wdb_top = flow/wdb_top/config.mk $(shared_flow_scripts) $(wildcard flow/scripts/top_*.tcl) \
+  constraints/wdb_top_func.sdc $(slice_view_files)
 define netlist_rule
-$(call results,$(1))/1_2_yosys.v: build/synth/$(1)/synth.v constraints/$(1)_func.sdc $(flow_inputs_$(1))
+$(call results,$(1))/inputs.sha256: build/synth/$(1)/synth.v $(flow_inputs_$(1)) FORCE
+	mkdir -p $$(dir $$@)
+	sha256sum build/synth/$(1)/synth.v $(flow_inputs_$(1)) >$$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call results,$(1))/1_2_yosys.v: $(call results,$(1))/inputs.sha256
 	mkdir -p $$(dir $$@)
 	cp build/synth/$(1)/synth.v $$@
 	cp constraints/$(1)_func.sdc $$(dir $$@)1_2_yosys.sdc
 	rm -f $$(dir $$@)1_synth.odb
 endef
 $(foreach level,wdb_slice wdb_top,$(eval $(call netlist_rule,$(level))))
+.PHONY: FORCE
+FORCE:
 
 # Write a stage's database as DEF, for sign-off, the checks and pictures
 define def_rule
@@ -89,7 +104,6 @@ slice-views: slice-final
 	$(call abstract_recipe,6_final)
 
 # Top level, on the slice's views
-slice_view_files = $(call results,wdb_slice)/wdb_slice.lef $(foreach corner,slow fast typical,$(call results,wdb_slice)/wdb_slice_$(corner).lib)
 $(slice_view_files) &:
 	$(MAKE) slice-views
 

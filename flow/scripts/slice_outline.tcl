@@ -62,9 +62,27 @@ set core_width [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilizat
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
+# Hold the outline at its size at RTL freeze
+# The frozen RTL and synthesis script give the derived figures above, and the specification
+# fixes utilization at that point, so the outline stays put whatever a later netlist gives. A
+# derived size that differs is reported, and the floorplan check judges the utilization.
+set frozen_rows 410
+set frozen_sites 2375
+if {$rows != $frozen_rows || $sites != $frozen_sites} {
+  utl::warn FLW 931 [format "derived outline of %d rows and %d sites differs from the frozen %d rows and %d sites" \
+    $rows $sites $frozen_rows $frozen_sites]
+}
+set derived_width $core_width
+set rows $frozen_rows
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$frozen_sites * $site_width}]
+set utilization_frozen [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "slice outline: %d pins, %d flops, cells %.1f um2, macros %.1f um2" $pin_count $flop_count $cell_area $macro_area]
-puts [format "slice outline: %d rows, core %.3f x %.3f um, die %s" $rows $core_width $core_height $::env(DIE_AREA)]
+puts [format "slice outline: derived core width %.3f um, frozen %d rows, core %.3f x %.3f um, die %s" \
+  $derived_width $rows $core_width $core_height $::env(DIE_AREA)]
+puts [format "slice outline: utilization %.2f%% at the frozen outline" [expr {100 * $utilization_frozen}]]
