@@ -57,9 +57,12 @@ sim-reset-bad:
 
 .PHONY: sim-power sim-power-runs sim-power-snapshot sim-power-ratio sim-power-bad
 
-# Standard-cell power of the idle window over that of the workload window, both levels
+# Standard-cell power of the idle window over that of the workload window, both levels, with
+# each slice instance's own activity
 POWER_DIR = $(SIM_DIR)/power
-POWER_RUNS = wdb_slice_idle wdb_slice_workload wdb_top_idle wdb_top_workload
+power_windows := idle workload
+power_instances := u_slice0 u_slice1 u_slice2 u_slice3
+POWER_RUNS = $(foreach window,$(power_windows),wdb_top_$(window) $(foreach instance,$(power_instances),wdb_slice_$(window)_$(instance)))
 slice_layout = build/pd/results/asap7/wdb_slice/base
 top_layout = build/pd/results/asap7/wdb_top/base
 POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,6_final.def 6_final.gds wdb_slice.lef \
@@ -75,18 +78,33 @@ sim-power-runs: sim-power-snapshot
 sim-power-snapshot:
 	tests/power/snapshot.sh $(POWER_DIR)/tree $(POWER_INPUTS)
 
-$(addprefix sim-power-,$(POWER_RUNS)): sim-power-%:
+$(foreach window,$(power_windows),sim-power-wdb_top_$(window)): sim-power-%:
 	POWER_THREADS=$(SIM_THREADS) tests/power/run.sh $(POWER_DIR)/tree tests/power/$*.toml $(POWER_DIR)/$*
+
+$(foreach window,$(power_windows),$(foreach instance,$(power_instances),sim-power-wdb_slice_$(window)_$(instance))): sim-power-wdb_slice_%:
+	POWER_THREADS=$(SIM_THREADS) tests/power/run.sh $(POWER_DIR)/tree tests/power/wdb_slice_$(word 1,$(subst _u_, u_,$*)).toml \
+	  $(POWER_DIR)/wdb_slice_$* $(word 2,$(subst _u_, u_,$*))
 
 sim-power-ratio:
 	python3 tests/power/idle_ratio.py --folder $(POWER_DIR) --limit-pct 15
 
-# The ratio must fail on reports whose idle figures are 30% of the workload's
+# The ratio must fail on reports whose idle figures are 30% of the workload's, and on a slice
+# run that took the activity of another instance than its own
 sim-power-bad:
-	@if python3 tests/power/idle_ratio.py --folder tests/cases/power_ratio_high --limit-pct 15; then \
-	  echo "sim-power-bad: the check passed a ratio of 30%"; exit 1; \
-	fi
+	@mkdir -p $(SIM_DIR); python3 tests/power/idle_ratio.py --folder tests/cases/power_ratio_high --limit-pct 15 > $(SIM_DIR)/power_bad.log; \
+	  status=$$?; cat $(SIM_DIR)/power_bad.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^idle ratio: FAIL, 30.00% " $(SIM_DIR)/power_bad.log; then \
+	    echo "sim-power-bad: the check did not fail on a ratio of 30%"; exit 1; \
+	  fi
 	@echo "sim-power-bad: the check failed on a ratio of 30% as it must"
+	@rm -rf $(SIM_DIR)/power_wrong_instance && cp -r tests/cases/power_ratio_high $(SIM_DIR)/power_wrong_instance
+	@cp tests/cases/power_ratio_high/wdb_slice_idle_u_slice0.design.json $(SIM_DIR)/power_wrong_instance/wdb_slice_idle_u_slice3.design.json
+	@python3 tests/power/idle_ratio.py --folder $(SIM_DIR)/power_wrong_instance --limit-pct 15 > $(SIM_DIR)/power_bad.log; \
+	  status=$$?; cat $(SIM_DIR)/power_bad.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "wdb_slice_idle_u_slice3: the run's design file names dut.u_slice0" $(SIM_DIR)/power_bad.log; then \
+	    echo "sim-power-bad: the check did not fail on the activity of another instance"; exit 1; \
+	  fi
+	@echo "sim-power-bad: the check failed on a slice run with the activity of another instance as it must"
 
 # Every check of this file on its broken case
 .PHONY: sim-bad
