@@ -1042,40 +1042,45 @@ south end, and ``core_clk`` in the middle.
 Sizes
 ~~~~~
 
-The first-cut figures below drive the sizes in this section. When a
-synthesis run replaces one, the sizes that follow are recomputed from it.
+The sizes below are derived from the synthesized netlists of the frozen RTL
+(commit 036248a) and from the floorplans of the routed levels that run
+021-flat-timing read. The slice outline script and the top outline script
+compute them in the same way and print them in their floorplan logs. The
+plan's first-cut figures are given beside the measured inputs.
 
 .. list-table::
    :header-rows: 1
 
-   * - First-cut figure
-     - Value
-     - Source
+   * - Input
+     - Measured
+     - First cut
    * - ENTRIES
      - 64
-     - plan
-   * - slice cells
+     - 64
+   * - slice cells, macros included
+     - 41,226
      - 68,000
-     - plan
-   * - top cells
-     - 32,000
-     - plan
-   * - mean cell area
-     - 0.112 um2
-     - plan
-   * - slice flops
+   * - slice flops, all scan flops
+     - 9,461
      - 7,200
-     - plan, from the entry, port and buffer widths
+   * - slice cell area, each flop at the size of its scan flop
+     - 6,833.1 um2 (0.166 um2 a cell)
+     - 7,616 um2 (0.112 um2 a cell)
+   * - top cells of its own, without macros and slices
+     - 31,463
+     - 32,000
+   * - top cell area
+     - 4,491 um2
+     - 3,584 um2
    * - top flops
-     - 6,000 in ``core_clk``, 150 in ``reg_clk``
-     - plan
+     - 6,680
+     - 6,150
 
 The remaining inputs do not depend on synthesis: 1,363 slice signal pins,
 1,095 north, 213 south and 161 west top pins, the 64x64 macro of
 8.36 x 28 um, the 32x46 macro of 6.08 x 16.8 um, a row height of 0.27 um,
-track pitches of 48 nm on M4 and M5 and 64 nm on M6 and M7, and the slice's
-M6 strap pairs at a 5.4 um pitch. The slice outline script computes the
-slice rows of the table from the synthesized netlist in the same way.
+a site width of 0.054 um, track pitches of 48 nm on M4 and M5 and 64 nm on
+M6 and M7, and the slice's M6 strap pairs at a 5.4 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -1084,8 +1089,9 @@ slice rows of the table from the synthesized netlist in the same way.
      - Derivation
      - Value
    * - slice content
-     - 68,000 x 0.112 um2 of cells and 8 x 234 um2 of macros
-     - 9,500 um2
+     - 6,833.1 um2 of cells, 8 x 234.1 um2 of macros and 3,280 well taps of
+       0.029 um2
+     - 8,801 um2
    * - pin slots
      - two tracks a pin on M4 and M6, 1/0.096 + 1/0.128 per um of edge
      - 18.2 per um
@@ -1101,39 +1107,47 @@ slice rows of the table from the synthesized netlist in the same way.
      - 1,363 pins and 147 strap slots in 2,017 slots (pins alone 68%)
      - 74.9%
    * - slice core width
-     - content and well taps at 62% utilization over 110.7 um
-     - 139.9 um
+     - content at 62% utilization over 110.7 um, rounded up to whole sites
+     - 2,375 sites, 128.25 um
+   * - slice utilization at the floorplan
+     - 8,801 um2 over 128.25 x 110.7 um
+     - 61.99%
    * - slice outline
      - core with a 0.54 um margin on each side
-     - 140.9 x 111.8 um
+     - 129.33 x 111.78 um
    * - channel between rows
-     - 161 west pins at 75% on M4 and M6 need 11.8 um
-     - 12 um
+     - at most 12 um, the north row on the 0.192 um grid that the M4 to M7
+       tracks share (161 west pins at 75% on M4 and M6 need 11.8 um)
+     - 11.868 um
    * - die height
-     - 2 x 111.8 um + 12 um
-     - 235.6 um
+     - 2 x 111.78 um and the channel in 873 rows, with a 1.08 um margin
+       on each side
+     - 237.87 um
    * - die width
-     - 2:1 outline
-     - 471.1 um
+     - 2:1 outline, in whole sites
+     - 475.74 um
    * - spine width
-     - 471.1 um - 2 x 140.9 um
-     - 189.2 um
+     - 475.74 um - 2 x 1.08 um - 2 x 129.33 um
+     - 214.92 um
    * - north pin use
-     - 1,095 pins on M5 and M7 in 185 um of spine
-     - 32%
+     - 1,095 pins on M5 and M7 over the 212.5 um of spine that they span
+     - 28%
    * - spine cell use
-     - 32,000 x 0.112 um2 and 4 x 102 um2 of macros in the spine
-     - 9%
+     - 4,491 um2 of cells and 4 x 102.1 um2 of macros in
+       214.92 x 235.71 um
+     - 9.7%
 
-The slice is about 141 x 112 um. With the 512 forward pins kept, its pin
-edge had to grow from the 96 um of the earlier plan, and the slice became
-narrower at the same area. The 2:1 outline then sets the spine at 189 um.
-The north pins need only 84 um of it and its cells fill less than a tenth of it. The
-spare width goes to the bus routing and to the hold buffers of the boundary
-paths. In the north half the spine carries about 1,600 vertical wires: the
-write bus to both rows (546), the lookup address (32), the north row's
-forward returns down to the combine (512) and the combined line up to the
-port (512). The die is about 0.111 mm2.
+The slice is 129.33 x 111.78 um. Its pin edge is set by the 1,363 pins and
+the strap slots, as in the first cut, and its width by the measured cell
+area at 62%. The mean cell is larger than the first cut assumed, because
+every flop is a scan flop, but there are fewer cells, so the slice is 11.6
+um narrower than the first cut. The 2:1 outline then sets the spine at
+214.9 um. The north pins need only 60 um of it and its cells fill about a
+tenth of it. The spare width goes to the bus routing and to the hold
+buffers of the boundary paths. In the north half the spine carries about
+1,600 vertical wires: the write bus to both rows (546), the lookup address
+(32), the north row's forward returns down to the combine (512) and the
+combined line up to the port (512). The die is 0.113 mm2.
 
 If a trial synthesis gives a slice of more than about 100,000 cells, more
 than the sign-off machine runs in one level, ENTRIES is lowered, below 32 if
