@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -34,30 +35,65 @@ def copy(source, target):
     shutil.copy2(source, target)
     after = source.stat()
     if (before.st_mtime_ns, before.st_size) != (after.st_mtime_ns, after.st_size):
-        fail(f"{source} changed while it was copied, so the flow is writing it")
+        fail(f"{source} changed while it was copied, so a tool is writing it")
     return target
 
 
-def signoff_parasitics(level, def_digest, folders):
-    """Take parasitics from the first sign-off run that read exactly this DEF."""
+def git(*arguments):
+    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout
+
+
+def run_commit(inputs):
+    """The newest commit whose tracked files equal the inputs that a sign-off run hashed."""
+    try:
+        tracked = set(git("ls-files", "-z").split("\0"))
+    except (OSError, subprocess.CalledProcessError) as error:
+        return None, f"git could not list the tracked inputs ({error})"
+    paths = sorted(path for path in inputs if path in tracked)
+    if not paths:
+        return None, "the run hashed no tracked file"
+    blobs = {}
+    commits = git("rev-list", "--max-count=400", "HEAD", "--", *paths).split()
+    for number, commit in enumerate(commits):
+        listing = {}
+        for line in git("ls-tree", "-r", commit, "--", *paths).splitlines():
+            meta, path = line.split("\t", 1)
+            listing[path] = meta.split()[2]
+        if set(listing) != set(paths):
+            continue
+        for blob in listing.values():
+            if blob not in blobs:
+                content = subprocess.run(["git", "cat-file", "blob", blob], capture_output=True, check=True).stdout
+                blobs[blob] = hashlib.sha256(content).hexdigest()
+        if all(blobs[listing[path]] == inputs[path] for path in paths):
+            short = git("rev-parse", "--short", commit).strip()
+            since = "unchanged at HEAD" if number == 0 else "changed by later commits"
+            return short, f"its {len(paths)} tracked inputs equal those of {short}, {since}"
+    return None, f"no commit of the last 400 holds the {len(paths)} tracked inputs of the run"
+
+
+def signoff_run(level, folders, def_path, def_digest):
+    """The first sign-off run of the level that holds its netlist and both corners' parasitics."""
     for folder in folders:
         report = folder / "report.json"
+        files = {"netlist": folder / "layout" / "final.v"}
+        files.update({corner: folder / "parasitics" / f"{name}.spef" for corner, name in CORNERS.items()})
         if not report.is_file():
+            progress(f"{level}: {folder} holds no finished run")
             continue
-        try:
-            inputs = json.loads(report.read_text()).get("inputs", {})
-        except json.JSONDecodeError as error:
-            fail(f"{report} cannot be parsed: {error}")
-        if def_digest not in inputs.values():
-            continue
-        files = {corner: folder / "parasitics" / f"{name}.spef" for corner, name in CORNERS.items()}
         missing = [str(path) for path in files.values() if not path.is_file()]
         if missing:
-            progress(f"{level}: {folder} read this DEF but lacks {', '.join(missing)}")
-            continue
-        return folder, files
-    progress(f"{level}: none of {len(folders)} sign-off folders holds a finished run on this DEF")
-    return None, None
+            fail(f"{level}: the sign-off run {folder} lacks {', '.join(missing)}")
+        try:
+            data = json.loads(report.read_text())
+        except json.JSONDecodeError as error:
+            fail(f"{report} cannot be parsed: {error}")
+        inputs = data.get("inputs", {})
+        if inputs.get(def_path) != def_digest:
+            fail(f"{level}: the sign-off run {folder} read {def_path} as {str(inputs.get(def_path))[:12]}, "
+                 f"but it is now {def_digest[:12]}, so the layout was rebuilt since that run")
+        return folder, files, data
+    fail(f"{level}: no finished sign-off run in {', '.join(str(folder) for folder in folders) or 'no folder'}")
 
 
 def main():
@@ -70,29 +106,25 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     manifest = []
+    runs = {}
     for level, results in args.results:
         results = Path(results)
-        files = {suffix: results / f"6_final.{suffix}" for suffix in ("v", "def", "spef")}
-        for path in files.values():
+        def_path = results / "6_final.def"
+        routed = results / "5_route.odb"
+        for path in (def_path, routed):
             if not path.is_file():
                 fail(f"{path} is missing")
-        routed = results / "5_route.odb"
-        if not routed.is_file():
-            fail(f"{routed} is missing")
-        stale = [path.name for path in files.values() if path.stat().st_mtime < routed.stat().st_mtime]
-        if stale:
-            fail(f"{level}: {', '.join(stale)} older than 5_route.odb, so the level is being rebuilt")
+        if def_path.stat().st_mtime < routed.stat().st_mtime:
+            fail(f"{level}: 6_final.def is older than 5_route.odb, so the level is being rebuilt")
 
-        # Copy the netlist, DEF and flow parasitics of one flow run
+        # Copy the routed DEF of the flow, for the layout checks
         target = out / level
         target.mkdir(exist_ok=True)
-        def_digest = digest(files["def"])
-        for suffix, path in files.items():
-            copy(path, target / path.name)
-        if digest(target / "6_final.def") != def_digest:
-            fail(f"{files['def']} changed while it was copied")
-        manifest.append(f"netlist {level} {target / '6_final.v'}")
-        manifest.append(f"def {level} {target / '6_final.def'} sha256 {def_digest}")
+        def_digest = digest(def_path)
+        copy(def_path, target / def_path.name)
+        if digest(target / def_path.name) != def_digest:
+            fail(f"{def_path} changed while it was copied")
+        manifest.append(f"def {level} {target / def_path.name} sha256 {def_digest}")
         if level == "wdb_slice":
             lef = results / "wdb_slice.lef"
             if not lef.is_file():
@@ -103,22 +135,34 @@ def main():
                 if not latency.is_file():
                     fail(f"{latency} is missing")
                 manifest.append(f"latency {level} {corner} {copy(latency, target / latency.name)}")
-        progress(f"{level}: copied the routed netlist, DEF and parasitics from {results}")
+        progress(f"{level}: copied the routed DEF from {results}")
 
-        # Prefer sign-off's own extraction of the same DEF
+        # Take the netlist and parasitics of sign-off's run on that DEF
         folders = [Path(folder) for name, folder in args.signoff if name == level]
-        folder, parasitics = signoff_parasitics(level, def_digest, folders)
+        folder, files, report = signoff_run(level, folders, str(def_path), def_digest)
+        netlist = copy(files["netlist"], target / "final.v")
+        manifest.append(f"netlist {level} {netlist}")
         for corner in CORNERS:
-            if folder:
-                spef = copy(parasitics[corner], target / f"signoff_{CORNERS[corner]}.spef")
-                manifest.append(f"spef {level} {corner} {spef} sign-off {folder}")
-            else:
-                manifest.append(f"spef {level} {corner} {target / '6_final.spef'} flow {results}")
-        source = f"sign-off's extraction in {folder}" if folder else f"the flow's 6_final.spef in {results}"
-        progress(f"{level}: parasitics from {source}")
+            spef = copy(files[corner], target / f"{CORNERS[corner]}.spef")
+            manifest.append(f"spef {level} {corner} {spef} sign-off {folder}")
+        commit, how = run_commit(report.get("inputs", {}))
+        not_run = len(report.get("not_run", []))
+        manifest.append(f"run {level} {folder} verdict {report.get('verdict', 'none')} not_run {not_run} commit {commit or 'unknown'}")
+        manifest.append(f"note {level}: commit of the run: {how}")
+        if not_run:
+            manifest.append(f"note {level}: the sign-off run {folder} left {not_run} checks out (--only), so it was no whole run")
+        runs[level] = report.get("inputs", {})
+        progress(f"{level}: netlist and parasitics of the sign-off run {folder} ({report.get('verdict')}, "
+                 f"{not_run} checks not run), commit {commit or 'unknown'}: {how}")
 
-    # Note the order in which the levels were routed
-    routed = {level: Path(results, "6_final.def").stat().st_mtime for level, results in args.results}
+    # Note whether the top's run read the slice's abstract as it now stands
+    slice_lef = [path for path in runs.get("wdb_top", {}) if path.endswith("/wdb_slice.lef")]
+    results = dict(args.results)
+    if "wdb_slice" in results and slice_lef:
+        current = digest(Path(results["wdb_slice"]) / "wdb_slice.lef")
+        if runs["wdb_top"][slice_lef[0]] != current:
+            manifest.append("note wdb_top: the top's sign-off run read another slice abstract than the slice's results hold now")
+    routed = {level: Path(path, "6_final.def").stat().st_mtime for level, path in args.results}
     if {"wdb_slice", "wdb_top"} <= set(routed):
         lag = (routed["wdb_slice"] - routed["wdb_top"]) / 60
         order = f"routed {lag:.0f} min after the top, which was built on older views" if lag > 0 else "routed before the top"

@@ -12,6 +12,25 @@ class ParseError(Exception):
     pass
 
 
+def read_summary(folder):
+    """The session's corner and mode, clock periods (ps) and sign-off runs, from its summary."""
+    path = Path(folder) / "summary.txt"
+    if not path.is_file():
+        raise ParseError(f"{path} is missing")
+    text = path.read_text()
+    match = re.search(r"^session (\S+) (\S+)$", text, re.M)
+    if not match:
+        raise ParseError(f"{path} names no corner and mode")
+    periods = {}
+    for clock, value in re.findall(r"^period (\S+) (\S+)$", text, re.M):
+        try:
+            periods[clock] = float(value)
+        except ValueError:
+            raise ParseError(f"{path}: the period '{value}' of {clock} is not a number")
+    runs = dict(re.findall(r"^run (wdb_\w+) (.+)$", text, re.M))
+    return {"corner": match.group(1), "mode": match.group(2), "periods": periods, "runs": runs, "text": text}
+
+
 def instance_of(name):
     """The slice instance that holds a pin, or None for the top."""
     head = name.split("/", 1)[0]

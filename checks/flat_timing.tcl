@@ -50,6 +50,7 @@ foreach line [split [read $handle] "\n"] {
                 dict set manifest spef_source [lindex $words 1] [lrange $words 4 end]
             }
         }
+        run { dict set manifest run [lindex $words 1] [lrange $words 2 end] }
     }
 }
 close $handle
@@ -60,6 +61,14 @@ foreach {kind level} {netlist wdb_slice netlist wdb_top spef wdb_slice spef wdb_
     set path [dict get $manifest $kind $level]
     if {![file readable $path]} {
         fail "$kind $path of $level is missing"
+    }
+}
+foreach level {wdb_slice wdb_top} {
+    if {![dict exists $manifest run $level]} {
+        fail "the manifest names no sign-off run of $level"
+    }
+    if {[lindex [dict get $manifest spef_source $level] 0] ne "sign-off"} {
+        fail "the parasitics of $level are not sign-off's own extraction"
     }
 }
 
@@ -102,6 +111,9 @@ link_design wdb_top
 set instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set summary [open $out_dir/summary.txt w]
 puts $summary "session $corner $mode"
+foreach level {wdb_slice wdb_top} {
+    puts $summary "run $level [dict get $manifest run $level]"
+}
 foreach instance $instances {
     set cells [llength [get_cells -quiet $instance/*]]
     if {$cells == 0} {
@@ -130,11 +142,16 @@ puts $summary "unannotated_count $count"
 foreach line [split $text "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
         set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            fail "the annotation report names $name, which is no pin"
+        set port [get_ports -quiet $name]
+        if {[llength $pin]} {
+            set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+            set loads [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] - 1}]
+        } elseif {[llength $port]} {
+            set cell port
+            set loads [llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]
+        } else {
+            fail "the annotation report names $name, which is no pin or port"
         }
-        set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-        set loads [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] - 1}]
         puts $summary "unannotated $name $cell [expr {max($loads, 0)}]"
     }
 }
@@ -149,6 +166,20 @@ foreach clock [all_clocks] {
 }
 progress "read $::env(CHECK_SDC)"
 
+# Take the derates of the slice's own library cells from its constraints of the mode, since the
+# top's constraints derate only the macros of the top
+if {![info exists ::env(CHECK_SLICE_SDC)] || ![file readable $::env(CHECK_SLICE_SDC)]} {
+    fail "no slice constraints to take the cell derates from (CHECK_SLICE_SDC)"
+}
+set handle [open $::env(CHECK_SLICE_SDC)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells [^]]+\]$} $line]} {
+        eval $line
+        puts $summary "slice_derate $line"
+    }
+}
+close $handle
+
 # Report worst slack and total negative slack
 foreach {side label} {max setup min hold} {
     puts $summary "${label}_worst [string trim [capture report_worst_slack -$side -digits 3]]"
@@ -162,24 +193,50 @@ report_checks -path_delay min -group_path_count 10 -format end > $out_dir/hold_p
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $out_dir/hold_paths.txt
 progress "wrote the slack summary"
 
-# Report slack again with the top's ports cut, since the port budgets here count from the
-# mean clock arrival of every register in the session, the slices' included, while sign-off
-# holds the top's ports to the mean of the top's own registers.
-proc report_internal {} {
-    set summary [open $::out_dir/summary.txt a]
-    set_false_path -from [all_inputs -no_clocks]
-    set_false_path -to [all_outputs]
-    foreach {side label} {max setup min hold} {
-        puts $summary "internal_${label}_worst [string trim [capture report_worst_slack -$side -digits 3]]"
-        puts $summary "internal_${label}_tns [string trim [capture report_tns -$side -digits 3]]"
+# Group the paths by where they start and end: top registers, the registers of the slices
+# (macros and clock gates included) and ports. The summary script sorts the worst paths of
+# each group into classes by their pin names.
+proc report_classes {} {
+    set top_registers {}
+    set slice_registers {}
+    foreach cell [all_registers -cells] {
+        if {[lindex [split [get_full_name $cell] /] 0] in $::instances} {
+            lappend slice_registers $cell
+        } else {
+            lappend top_registers $cell
+        }
     }
-    close $summary
-    progress "wrote the slack of the paths between registers"
+    set inputs [all_inputs -no_clocks]
+    set outputs [all_outputs]
+    group_path -name top_only -from $top_registers -to $top_registers
+    group_path -name top_to_slice -from $top_registers -to $slice_registers
+    group_path -name slice_to_top -from $slice_registers -to $top_registers
+    group_path -name slice_internal -from $slice_registers -to $slice_registers
+    group_path -name input_to_register -from $inputs -to [concat $top_registers $slice_registers]
+    group_path -name register_to_output -from [concat $top_registers $slice_registers] -to $outputs
+    group_path -name input_to_output -from $inputs -to $outputs
+    progress "grouped [llength $top_registers] top and [llength $slice_registers] slice registers"
+
+    set handle [open $::out_dir/paths.txt w]
+    foreach side {max min} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay $side -group_path_count 40 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $path_end startpoint]]
+            set end [get_full_name [get_property $path_end endpoint]]
+            puts $handle [join [list $side [get_property $path_end slack] $start $end] "\t"]
+            incr count
+        }
+        if {!$count} {
+            fail "no timed path was found for [expr {$side eq "max" ? "setup" : "hold"}]"
+        }
+    }
+    close $handle
+    progress "wrote the worst paths of each group"
 }
 
 # Boundary paths and clock arrivals come from the functional mode
 if {$mode ne "func"} {
-    report_internal
+    report_classes
     progress "done"
     exit 0
 }
@@ -240,5 +297,5 @@ foreach instance $instances {
     }
 }
 close $arrivals
-report_internal
+report_classes
 progress "done, $pin_count slice pins"

@@ -2,12 +2,14 @@
 """Slice port budgets in the four placed instances."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from flat_paths import INSTANCES, ParseError, inside_share, read_arrivals, read_boundary, read_uncertainty, sink_means  # noqa: E402
+from flat_paths import (INSTANCES, ParseError, inside_share, read_arrivals, read_boundary, read_summary,  # noqa: E402
+                        read_uncertainty, sink_means)
 
 
 def progress(message):
@@ -15,13 +17,16 @@ def progress(message):
 
 
 def period(folder):
-    summary = folder / "summary.txt"
-    if not summary.is_file():
-        raise ParseError(f"{summary} is missing")
-    match = re.search(r"^period core_clk ([\d.]+)$", summary.read_text(), re.M)
-    if not match:
-        raise ParseError(f"{summary} gives no period of core_clk")
-    return float(match.group(1))
+    periods = read_summary(folder)["periods"]
+    if "core_clk" not in periods:
+        raise ParseError(f"{folder / 'summary.txt'} gives no period of core_clk")
+    return periods["core_clk"]
+
+
+def port_group(pin):
+    """Port group of a slice pin: its name up to the first underscore, or the whole name."""
+    port = pin.split("/", 1)[1].split("[", 1)[0]
+    return port.split("_", 1)[0] + "_" if "_" in port and port != "rst_n" else port
 
 
 def judge(folder, share, constant):
@@ -34,6 +39,7 @@ def judge(folder, share, constant):
     pins = read_boundary(folder / "boundary.txt")
     progress(f"{folder.name}: {len(pins)} slice pins, budget {budget:.1f} ps")
     rows, misses, untimed = [], [], []
+    groups = {}
     for instance in INSTANCES:
         for direction in ("input", "output"):
             names = [name for name, entry in pins.items() if entry["direction"] == direction and name.startswith(instance + "/")]
@@ -43,6 +49,13 @@ def judge(folder, share, constant):
             hold = min(pins[name]["hold"] for name in names)
             for name in names:
                 found = inside_share(pins[name], instance, clock_period, uncertainty, means)
+                group = groups.setdefault((port_group(name), direction), {}).setdefault(
+                    instance, {"share": None, "setup": math.inf, "hold": math.inf})
+                slacks = [slack for _, _, pair in pins[name]["leaves"] for slack in pair if not math.isinf(slack)]
+                group["setup"] = min([group["setup"]] + slacks)
+                group["hold"] = min(group["hold"], pins[name]["hold"])
+                if found is not None and (group["share"] is None or found[0] > group["share"]):
+                    group["share"] = found[0]
                 if found is None:
                     if not constant.match(name.split("/", 1)[1]):
                         untimed.append(name)
@@ -55,7 +68,24 @@ def judge(folder, share, constant):
                     worst, worst_pin = value, name
             rows.append((instance, direction, len(names), judged, worst, worst_pin, hold))
     untimed += [name for name, entry in pins.items() if entry["direction"] is None]
-    return budget, rows, misses, untimed
+    return budget, rows, groups, misses, untimed
+
+
+def group_lines(name, budget, period, groups):
+    """Worst slice share and setup slack of each port group in each instance."""
+    lines = [f"{name}: each port group's worst slice share and worst setup slack in ps, in each instance; "
+             f"slice share {budget:.1f}, top share {period - budget:.1f} less uncertainty and skew"]
+    lines.append(f"{'group':<8} {'side':<7} " + " ".join(f"{instance:>15}" for instance in INSTANCES))
+    for (group, direction), entries in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
+        cells = []
+        for instance in INSTANCES:
+            entry = entries.get(instance)
+            if entry is None or entry["share"] is None:
+                cells.append(f"{'-':>15}")
+            else:
+                cells.append(f"{entry['share']:7.1f} {entry['setup']:7.1f}")
+        lines.append(f"{group:<8} {direction:<7} " + " ".join(cells))
+    return lines
 
 
 def main():
@@ -72,7 +102,7 @@ def main():
     for session in args.session:
         folder = Path(session)
         try:
-            budget, rows, misses, untimed = judge(folder, args.share, re.compile(args.constant))
+            budget, rows, groups, misses, untimed = judge(folder, args.share, re.compile(args.constant))
         except ParseError as error:
             progress(f"FAIL, {error}")
             lines.append(f"error: {error}")
@@ -85,6 +115,8 @@ def main():
             lines.append(f"{instance:<10} {direction:<7} {count:>5} {judged:>6} {shown} {hold:7.1f}  {pin or ''}")
         lines.append(f"{folder.name}: worst is the slice's share of the worst setup path, hold the least hold slack "
                      "at the pin's first or last cell inside, for reference")
+        lines.append("")
+        lines += group_lines(folder.name, budget, period(folder), groups)
         for number, message in enumerate(misses):
             lines.append(f"miss: {folder.name}: {message}")
             if number < 20:

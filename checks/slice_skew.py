@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from flat_paths import INSTANCES, NOT_SINKS, ParseError, instance_of, read_arrivals, read_boundary, sink_means  # noqa: E402
+from flat_paths import (INSTANCES, NOT_SINKS, ParseError, instance_of, read_arrivals, read_boundary,  # noqa: E402
+                        read_summary, sink_means)
 
 
 def progress(message):
@@ -15,13 +16,10 @@ def progress(message):
 
 
 def session_corner(folder):
-    summary = folder / "summary.txt"
-    if not summary.is_file():
-        raise ParseError(f"{summary} is missing")
-    match = re.search(r"^session (\S+) func$", summary.read_text(), re.M)
-    if not match:
-        raise ParseError(f"{summary} names no corner of a func session")
-    return match.group(1)
+    summary = read_summary(folder)
+    if summary["mode"] != "func":
+        raise ParseError(f"{folder.name} is a {summary['mode']} session, not a func one")
+    return summary["corner"]
 
 
 def view_latency(manifest, corner):

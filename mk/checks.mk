@@ -4,10 +4,9 @@ CHECKS_DIR := build/checks
 CHECK_INPUTS := $(CHECKS_DIR)/inputs
 CHECK_THREADS ?= 1
 CHECK_JOBS ?= 2
-# Sign-off runs whose extraction may serve, if it was made from exactly the copied DEF
-signoff_runs := $(patsubst %/,%,$(dir $(wildcard build/so_*/report.json)))
-SIGNOFF_RUNS_wdb_slice ?= build/so_pd_slice_full build/so_wdb_slice_full $(signoff_runs)
-SIGNOFF_RUNS_wdb_top ?= build/so_pd_top_full build/so_wdb_top_full $(signoff_runs)
+# Whole sign-off runs of each level, whose netlist and extraction the flat timing reads
+SIGNOFF_RUNS_wdb_slice ?= build/so_wdb_slice_full
+SIGNOFF_RUNS_wdb_top ?= build/so_wdb_top_full
 check_corners := slow fast
 check_modes := func shift
 check_sessions := $(foreach corner,$(check_corners),$(foreach mode,$(check_modes),$(corner)_$(mode)))
@@ -32,7 +31,7 @@ checks: checks-inputs
 checks-bad:
 	bash tests/cases/checks_bad.sh
 
-# Copy one consistent set of routed results, and list the Liberty of each corner
+# Copy the routed DEFs and the sign-off runs' netlists and parasitics, and list the Liberty of each corner
 checks-inputs:
 	rm -rf $(CHECK_INPUTS) $(CHECKS_DIR)/flat $(foreach result,$(check_results),$(CHECKS_DIR)/$(result).txt)
 	$(PYTHON) checks/collect_inputs.py --out $(CHECK_INPUTS) \
@@ -55,7 +54,8 @@ $(CHECKS_DIR)/flat/%/done:
 	cp checks/flat_timing.tcl $(dir $@)flat_timing.tcl
 	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
 	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(word 1,$(subst _, ,$*)).txt \
-	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_OUT=$(dir $@) \
+	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_SLICE_SDC=constraints/wdb_slice_$(word 2,$(subst _, ,$*)).sdc \
+	  CHECK_OUT=$(dir $@) \
 	  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit $(dir $@)flat_timing.tcl > $(dir $@)sta.log 2>&1 \
 	  || { grep -v '^Warning' $(dir $@)sta.log | tail -n 20; exit 1; }
 	grep '^flat_timing:' $(dir $@)sta.log
@@ -76,7 +76,7 @@ checks-skew:
 
 # Count cells and measure the layout from the copied results
 checks-slvt:
-	$(PYTHON) checks/slvt_share.py --slice $(CHECK_INPUTS)/wdb_slice/6_final.v --top $(CHECK_INPUTS)/wdb_top/6_final.v \
+	$(PYTHON) checks/slvt_share.py --slice $(CHECK_INPUTS)/wdb_slice/final.v --top $(CHECK_INPUTS)/wdb_top/final.v \
 	  --out $(CHECKS_DIR)/slvt_share.txt
 
 platform_lefs := $(FLOW_HOME)/platforms/asap7/lef

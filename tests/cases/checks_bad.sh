@@ -27,21 +27,55 @@ expect_fail() {
     fi
 }
 
+# A sign-off run of the top without its fast-corner parasitics
+results=$out/collect/results
+run=$out/collect/so_top
+rm -rf "$out/collect"
+mkdir -p "$results" "$run/layout" "$run/parasitics"
+touch -d '1 minute ago' "$results/5_route.odb"
+echo "DESIGN wdb_top ;" > "$results/6_final.def"
+def_digest=$(sha256sum "$results/6_final.def" | cut -d' ' -f1)
+echo "{\"verdict\": \"PASS\", \"not_run\": [], \"inputs\": {\"$results/6_final.def\": \"$def_digest\"}}" > "$run/report.json"
+cp $cases/checks_slvt_top.v "$run/layout/final.v"
+cp $cases/checks_wrong_design.spef "$run/parasitics/SS.spef"
+expect_fail collect_no_spef "so_top lacks $run/parasitics/FF.spef" \
+    python3 checks/collect_inputs.py --out "$out/collect/inputs" --results wdb_top "$results" --signoff wdb_top "$run"
+
+# No sign-off run of the top, where the flow's results alone are at hand
+expect_fail collect_no_run "wdb_top: no finished sign-off run in $out/collect/so_none" \
+    python3 checks/collect_inputs.py --out "$out/collect/inputs" --results wdb_top "$results" \
+    --signoff wdb_top "$out/collect/so_none"
+
 # Flat timing given the top's parasitics as the slice's
 cat > "$out/manifest.txt" <<EOF
 netlist wdb_slice $cases/checks_slvt_slice.v
 netlist wdb_top $cases/checks_slvt_top.v
-spef wdb_slice slow $cases/checks_wrong_design.spef flow $cases
-spef wdb_top slow $cases/checks_wrong_design.spef flow $cases
+spef wdb_slice slow $cases/checks_wrong_design.spef sign-off $out/collect/so_slice
+spef wdb_top slow $cases/checks_wrong_design.spef sign-off $run
+run wdb_slice $out/collect/so_slice verdict PASS not_run 0 commit unknown
+run wdb_top $run verdict PASS not_run 0 commit unknown
 EOF
 expect_fail flat_timing "is the parasitics of wdb_top, not of wdb_slice" \
     env CHECK_CORNER=slow CHECK_MODE=func CHECK_MANIFEST="$out/manifest.txt" CHECK_LIBS="$out/no_libs.txt" \
     CHECK_SDC=constraints/wdb_top_func.sdc CHECK_OUT="$out/flat" \
     sta -threads 1 -no_init -no_splash -exit checks/flat_timing.tcl
 
+# Flat timing given the flow's parasitics of the slice
+grep -v "^spef wdb_slice" "$out/manifest.txt" > "$out/manifest_flow.txt"
+echo "spef wdb_slice slow $cases/checks_wrong_design.spef flow build/pd" >> "$out/manifest_flow.txt"
+expect_fail flat_timing_flow_spef "the parasitics of wdb_slice are not sign-off's own extraction" \
+    env CHECK_CORNER=slow CHECK_MODE=func CHECK_MANIFEST="$out/manifest_flow.txt" CHECK_LIBS="$out/no_libs.txt" \
+    CHECK_SDC=constraints/wdb_top_func.sdc CHECK_OUT="$out/flat" \
+    sta -threads 1 -no_init -no_splash -exit checks/flat_timing.tcl
+
 # Flat timing summary without its hold section
 expect_fail flat_summary "no line matches '^hold_worst" \
     python3 checks/flat_summary.py --flat $cases --sessions checks_flat_no_hold --manifest "$out/manifest.txt" \
+    --out "$out/flat_timing.txt"
+
+# A hold miss of 3 ps from a top register into u_slice2
+expect_fail flat_summary_class "miss: hold -3.0 ps, top to slice, in checks_flat_slice_hold" \
+    python3 checks/flat_summary.py --flat $cases --sessions checks_flat_slice_hold --manifest "$out/manifest.txt" \
     --out "$out/flat_timing.txt"
 
 # An input path that spends 300 ps inside u_slice1
