@@ -71,10 +71,10 @@ def judge(folder, share, constant):
     return budget, rows, groups, misses, untimed
 
 
-def group_lines(name, budget, period, groups):
+def group_lines(name, budget, top_share, groups):
     """Worst slice share and setup slack of each port group in each instance."""
     lines = [f"{name}: each port group's worst slice share and worst setup slack in ps, in each instance; "
-             f"slice share {budget:.1f}, top share {period - budget:.1f} less uncertainty and skew"]
+             f"slice share at most {budget:.1f}, top share {top_share:.1f} with its flops' clock-to-output and setup"]
     lines.append(f"{'group':<8} {'side':<7} " + " ".join(f"{instance:>15}" for instance in INSTANCES))
     for (group, direction), entries in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
         cells = []
@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--session", action="append", required=True, help="folder of a func session")
     parser.add_argument("--share", type=float, default=0.30, help="slice share of the period on each side")
     parser.add_argument("--constant", default=r"^scan_en$", help="pins that are constant in the mode")
+    parser.add_argument("--skew-ps", type=float, default=30.0, help="boundary skew budget, taken from the top's share")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -116,7 +117,8 @@ def main():
         lines.append(f"{folder.name}: worst is the slice's share of the worst setup path, hold the least hold slack "
                      "at the pin's first or last cell inside, for reference")
         lines.append("")
-        lines += group_lines(folder.name, budget, period(folder), groups)
+        top_share = period(folder) - budget - read_uncertainty(folder / "constraints.sdc") - args.skew_ps
+        lines += group_lines(folder.name, budget, top_share, groups)
         for number, message in enumerate(misses):
             lines.append(f"miss: {folder.name}: {message}")
             if number < 20:
