@@ -66,9 +66,11 @@ def run_commit(inputs):
                 content = subprocess.run(["git", "cat-file", "blob", blob], capture_output=True, check=True).stdout
                 blobs[blob] = hashlib.sha256(content).hexdigest()
         if all(blobs[listing[path]] == inputs[path] for path in paths):
-            short = git("rev-parse", "--short", commit).strip()
-            since = "unchanged at HEAD" if number == 0 else "changed by later commits"
-            return short, f"its {len(paths)} tracked inputs equal those of {short}, {since}"
+            # Name the newest commit that still holds these inputs, just before the next change
+            newest = "HEAD" if number == 0 else commits[number - 1] + "^"
+            short = git("rev-parse", "--short", newest).strip()
+            last = git("rev-parse", "--short", commit).strip()
+            return short, f"its {len(paths)} tracked inputs equal those of {short}, as last changed in {last}"
     return None, f"no commit of the last 400 holds the {len(paths)} tracked inputs of the run"
 
 
