@@ -1127,14 +1127,16 @@ M6 and M7, and the slice's M6 strap pairs at a 5.4 um pitch.
      - 2:1 outline, in whole sites
      - 475.74 um
    * - spine width
-     - 475.74 um - 2 x 1.08 um - 2 x 129.33 um
-     - 214.92 um
+     - 475.74 um less two slices and their margins to the die edge, 1.152 um
+       on the west and 1.194 um on the east, where the slice origins meet
+       the 0.192 um grid
+     - 214.73 um
    * - north pin use
      - 1,095 pins on M5 and M7 over the 212.5 um of spine that they span
      - 28%
    * - spine cell use
      - 4,491 um2 of cells and 4 x 102.1 um2 of macros in
-       214.92 x 235.71 um
+       214.73 x 235.71 um
      - 9.7%
 
 The slice is 129.33 x 111.78 um. Its pin edge is set by the 1,363 pins and
@@ -1142,7 +1144,7 @@ the strap slots, as in the first cut, and its width by the measured cell
 area at 62%. The mean cell is larger than the first cut assumed, because
 every flop is a scan flop, but there are fewer cells, so the slice is 11.6
 um narrower than the first cut. The 2:1 outline then sets the spine at
-214.9 um. The north pins need only 60 um of it and its cells fill about a
+214.7 um. The north pins need only 60 um of it and its cells fill about a
 tenth of it. The spare width goes to the bus routing and to the hold
 buffers of the boundary paths. In the north half the spine carries about
 1,600 vertical wires: the write bus to both rows (546), the lookup address
