@@ -180,6 +180,29 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# Hold each scan flop's SE at 1 in shift in place of the scan_en port. The timer takes a constant 1
+# on a clock gate's SE as stopping the gate's clock (CLK to GCLK is disabled), which leaves every
+# gated register, the four slices included, without a clock and untimed. scan_en stays constant
+# through the shift, so its paths to the gates are cut.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    set scan_pins {}
+    foreach cell [all_registers -cells] {
+        foreach pin [get_pins -quiet -of_objects $cell] {
+            if {[lindex [split [get_full_name $pin] /] end] eq "SE"} {
+                lappend scan_pins $pin
+            }
+        }
+    }
+    if {![llength $scan_pins]} {
+        fail "no scan flop has an SE pin"
+    }
+    set_case_analysis 1 $scan_pins
+    puts $summary "shift_model scan_en free, SE held at 1 on [llength $scan_pins] scan flops"
+    progress "held SE at 1 on [llength $scan_pins] scan flops"
+}
+
 # Report worst slack and total negative slack
 foreach {side label} {max setup min hold} {
     puts $summary "${label}_worst [string trim [capture report_worst_slack -$side -digits 3]]"
