@@ -21,6 +21,9 @@ read_sdc $::env(WDB_FLOW_SDC)
 if {[info exists ::env(WDB_FLOW_EXCEPTIONS)]} {
   source $::env(WDB_FLOW_EXCEPTIONS)
 }
+if {[info exists ::env(WDB_PORT_HOLD_TCL)]} {
+  source $::env(WDB_PORT_HOLD_TCL)
+}
 estimate_parasitics -placement
 
 # Report the tree

@@ -53,9 +53,12 @@ export PRE_CTS_TCL = $(scripts)/top_cts.tcl
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/cts_repair.tcl
+# Input ports are repaired to 10 ps more hold margin than registers, from the tree to routing.
 export HOLD_SLACK_MARGIN = 5
+export WDB_PORT_HOLD_TCL = $(scripts)/top_port_hold.tcl
+export WDB_INPUT_HOLD_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # final report
-export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(scripts)/top_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(scripts)/final_corners.tcl
