@@ -43,11 +43,15 @@ eq-flow:
 
 # Every level from a clean checkout to GDS, then the whole sign-off, slice first, and the
 # project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan
-# shift, four-state reset and the idle power ratio, each also on its bad input
+# shift, four-state reset and the idle power ratio, each also on its bad input. The top's
+# run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record renews the figures
+# in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: ci-flow-slice ci-flow-top
 	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --out $(BUILD)/so_$${level}_full || status=1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_$${level}_full || status=1; \
 	done; \
 	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
 	    || status=1; \

@@ -12,4 +12,4 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 010-first-full-pass,2026-12-23,wdb_top,placed,-0.0060,-0.006,-0.0006,,,64142,6a33418
 010-first-full-pass,2026-12-23,wdb_slice,routed,0.0064,0.000,0.0060,0,0,7682,6a33418
 010-first-full-pass,2026-12-23,wdb_top,routed,0.0158,0.000,0.0009,0,0,7335,6a33418
-015-top-input-hold,2026-12-24,wdb_top,routed,0.0243,0.000,0.0035,0,0,,2481c37+
+015-top-input-hold,2026-12-24,wdb_top,routed,0.0243,0.000,0.0035,0,0,,f3f3d92

@@ -1,6 +1,9 @@
 include = ["signoff/wdb_top.limits.toml", "signoff/wdb_top.bumps.toml"]
 design = "designs/wdb_top.json"
 
+# The top's DRC and mutant runs take several times the default time-outs
+patience = 3
+
 # Modes
 [[mode]]
 name = "func"
@@ -26,6 +29,7 @@ name = "wdb_slice"
 lef = "build/pd/results/asap7/wdb_slice/base/wdb_slice.lef"
 gds = "build/pd/results/asap7/wdb_slice/base/6_final.gds"
 lib = { slow = "build/pd/results/asap7/wdb_slice/base/wdb_slice_slow.lib", typical = "build/pd/results/asap7/wdb_slice/base/wdb_slice_typical.lib", fast = "build/pd/results/asap7/wdb_slice/base/wdb_slice_fast.lib" }
+report = "build/so_wdb_slice_full/report.json"
 
 # Scan
 [[inserted]]
