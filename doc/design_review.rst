@@ -4,7 +4,8 @@ Flathead-WDB design review
 The plan of Flathead-WDB was reviewed twice by working concrete cases
 through it. Each row below gives a failing case that the review showed, its severity, the fix that "Flathead-WDB specification" now
 carries, and the test or run that covers it. Rows R1 to R10 come from the
-first review and S1 to S6 from the second. A test name is a run of the
+first review and S1 to S6 from the second, and L1 on from faults that the
+layout's closure found. A test name is a run of the
 top-level testbench (``test=NAME``). The status gives the result of the bench on the RTL at the commit that
 landed it, and of the runs that ``runs/`` records.
 
@@ -160,3 +161,14 @@ landed it, and of the runs that ``runs/`` records.
        Both reset minimums cover a crossing in each direction.
      - ``test=core_reset``, ``test=csr``
      - passes
+   * - L1
+     - The top's input ports are repaired to the flow's 5 ps hold margin,
+       and then lose about 4 ps in routing and 1.2 ps more in sign-off's
+       own extraction, because the reference register of the budget shares
+       no clock path with the capturing one. ``wr_data[100]`` failed hold
+       by 0.24 ps at the fast corner.
+     - medium
+     - Every clocked input of the top is repaired to 10 ps more hold
+       margin than its registers, from the tree to routing.
+     - run 015, and the top's whole sign-off run
+     - passes, +4.3 ps at the fast corner
