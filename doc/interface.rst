@@ -268,6 +268,11 @@ The block sends no PRE to a bank for which it has a WR requested,
 prepared or presented. Each WR writes the row that was open in its bank when it was
 accepted, and that row is the row of the line's address.
 
+Other sources' ACTs to one rank do not move the block's commands to the
+other rank, because TRRD_S, TRRD_L and TFAW count within a rank. The only
+exception is the cycle in which the arbiter reports another source's
+command, in which it accepts no block command.
+
 Monitor port
 ------------
 
@@ -534,6 +539,21 @@ Values are clamped where they are used, and read back as written.
 HIGH is used as at most ENTRIES - 8, and LOW as at most HIGH - 1.
 TCCD_S is used as at least 4, WLAT as 12 to 28, and a timing field of 0 as 1.
 
+STATUS.EMPTY falls in the second cycle after a write is taken, and it is 0
+while a line is buffered or a DFI beat is still to come. If the last DFI
+beat of the last line is in cycle *L*, EMPTY is 1 by cycle
+*L* + max(2, 25 - WLAT) at the latest, with WLAT as used: 13 cycles after
+the beat at WLAT 12, 6 at the reset value, and 2 from WLAT 23 on. The late
+rise at small WLAT comes from the delay line that times each WR's data,
+which runs its full length whatever WLAT is. Note that after a core reset
+EMPTY reads 0 in the two cycles before ``lkp_ready`` rises, although
+nothing is buffered.
+
+A read returns the value that the register holds in the ``core_clk`` cycle
+that ends at the third rising ``core_clk`` edge after the second rising
+``reg_clk`` edge at which ``csr_req`` is high, when the previous access has
+finished.
+
 Drain behaviour
 ---------------
 
@@ -549,6 +569,16 @@ after RANK_RUN WRs. WRs to one bank are issued in the order in which the
 block prepared them, and two writes to one address reach DRAM in the order
 in which they were taken. After a flush or an idle drain, every buffered
 line has been written to DRAM.
+
+An idle drain runs at a fixed pace when every buffered line hits the open
+row of its bank, all in one rank and at most two in a slice, each of those
+banks was opened 40 or more cycles before the lines were written, and the
+arbiter takes every command in the cycle in which it is presented. The
+first WR is then presented IDLE_CYCLES + 15 cycles after the cycle in which
+the last write was taken. With lines in more than one slice, each further
+WR follows in the first cycle that TCCD_S and TCCD_L_WR allow for a line
+that is still waiting. With lines in one slice only, its second WR follows
+within 13 cycles of the first.
 
 Scan
 ----
