@@ -13,3 +13,4 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 010-first-full-pass,2026-12-23,wdb_slice,routed,0.0064,0.000,0.0060,0,0,7682,6a33418
 010-first-full-pass,2026-12-23,wdb_top,routed,0.0158,0.000,0.0009,0,0,7335,6a33418
 015-top-input-hold,2026-12-24,wdb_top,routed,0.0243,0.000,0.0035,0,0,,f3f3d92
+019-top-mutants,2026-12-24,wdb_top,function,,,,,,,11947f8
