@@ -109,6 +109,31 @@ holds lines. Both fail in ``test=idle``:
    +gate_test_enable: BENCH FAIL: slice clock gating: slice 1 clock runs in cycle 155, idle and empty since the reset
    +gate_shut:        BENCH FAIL: slice clock gating: slice 2 clock stopped in cycle 722 with a line held since cycle 720
 
+The gating bench now runs from ``make sim-gate``. It builds the bench on the
+RTL files of the design with a model of the clock gate cell
+(``ICGx4_ASAP7_75t_R``) written from the kit's Liberty, as the reset check
+does, and runs each test of the sign-off bench within the bench's 40 s
+time-out. A test passes only with its ``GATE CHECK PASS`` line and a clean
+exit of the simulator. On the RTL and bench of f81e91a, all 12 tests passed
+and the whole target took 30 s on two cores (1 to 3 s a test, the rest in
+writing the cell model). The longest runs after going idle were those given
+above. ``make sim-gate-bad`` runs ``test=idle`` with each bad input and
+passes only when the check fails there on the slice that the input breaks.
+It took 15 s:
+
+.. code-block:: text
+
+   +gate_shut:        GATE CHECK FAIL, 85008 slice cycles judged, ... 20688 errors
+                      BENCH FAIL: slice clock gating: slice 2 clock stopped in cycle 717 with a line held since cycle 715
+   +gate_test_enable: GATE CHECK FAIL, 33592 slice cycles judged, stopped 0 0 0 0 cycles, ... 21714 errors
+                      BENCH FAIL: slice clock gating: slice 0 clock runs in cycle 153, idle and empty since the reset
+
+In this simulator the force on the test enable of ``u_icg1`` reaches the
+``scan_en`` net that all four gates share, so every slice clock runs, not
+only slice 1's as in mutant 16. The target still requires slice 1's errors
+in the log. The failing cycles differ from those of the run by hand above,
+whose simulator command was not recorded.
+
 STATUS.EMPTY
 ------------
 
@@ -183,8 +208,9 @@ lock,design,bench`` passed at both levels (top 16 of 16 items, slice 15 of
 Not checked
 -----------
 
-- ``tb/wdb_gate_tb.sv`` is not yet part of ``make`` or CI. It was built and
-  run by hand with the simulator, on the RTL with the sign-off cell models.
+- The gating bench runs from ``make sim-gate`` but not in CI, and only on
+  the RTL. Its ``+gate_test_enable`` input opens all four gates in the
+  simulator, so no bad input opens one gate alone.
 - Mutant 17's effect on slice 2's clock was not shown in the gating bench,
   which runs on the RTL and not on the mutated netlist.
 - The EMPTY dip after a core reset rests on the probe run only.
