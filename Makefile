@@ -11,6 +11,7 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/checks.mk
 include mk/sim.mk
+include mk/gate.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff handoff clean
 
@@ -43,7 +44,7 @@ eq-flow:
 
 # Every level from a clean checkout to GDS, then the whole sign-off, slice first, and the
 # project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan
-# shift, four-state reset and the idle power ratio, each also on its bad input. The top's
+# shift, four-state reset, slice clock gating and the idle power ratio, each also on its bad input. The top's
 # run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record renews the figures
 # in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -55,7 +56,7 @@ signoff: ci-flow-slice ci-flow-top
 	done; \
 	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
 	    || status=1; \
-	$(MAKE) -k sim-scan sim-reset sim-power checks-bad sim-bad || status=1; \
+	$(MAKE) -k sim-scan sim-reset sim-gate sim-power checks-bad sim-bad sim-gate-bad || status=1; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 
