@@ -44,9 +44,9 @@ eq-flow:
 
 # Every level from a clean checkout to GDS, then the whole sign-off, slice first, and the
 # project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan
-# shift, four-state reset, slice clock gating and the idle power ratio, each also on its bad input. The top's
-# run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record renews the figures
-# in runs/signoff.csv.
+# shift, four-state reset, slice clock gating and the idle power ratio, each also on its
+# bad input. The top's run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record
+# renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 signoff: ci-flow-slice ci-flow-top
