@@ -4,11 +4,17 @@ Flathead-WDB integration notes
 Flathead-WDB (``wdb_top``) buffers the full-line writes of one DDR5-4800 x32
 subchannel with two ranks and drains them to DRAM through the channel's
 command arbiter and DFI write data path. You place one instance for each
-subchannel. The block is a hard macro with its fabric ports on the north
-edge, its command and DFI ports on the south edge toward the PHY, and its
-register, scan, reset and ``reg_clk`` ports on the west edge. Its behaviour at
+subchannel. The block is a hard macro of 475.74 x 237.87 um with its fabric
+ports on the north edge, its command and DFI ports on the south edge toward
+the PHY, and its register, scan, reset and ``reg_clk`` ports on the west
+edge. Inside it, four instances of the hardened slice ``wdb_slice`` sit in
+two rows on either side of a central spine of top logic. Its behaviour at
 the ports is given in "Flathead-WDB interface", and its design in
 "Flathead-WDB specification".
+
+The figures in these notes come from the routed databases that run
+021-flat-timing read (the slice and the top from the tree of commit 2481c37)
+and from the runs named beside them.
 
 Instantiation
 -------------
@@ -53,32 +59,108 @@ packed vectors.
      - the register clock and the two resets
      -
 
-The budgets are the external delays in the block's constraints. Your
-connection must fit in the rest of the cycle. The fabric pins are on M5 and
-M7 over the middle 185 um of the north edge, and the command and DFI pins on
-M5 and M7 at the middle of the south edge. The west pins are on M4 and M6 in
-the 12 um between the two west slices. The first-cut outline is
-471 x 236 um.
+The budgets are the external delays in the block's constraints. Your logic
+and wiring outside the block may take that long, from the clock edge to an
+input pin and from an output pin to the capturing edge, counted from the
+mean clock arrival at the block's own registers. The ``dfi_wrdata_mask_p0`` and ``_p1`` outputs are
+tied low, because each write is a full line. They are listed as constant
+outputs in the constraints.
 
-The ``dfi_wrdata_mask_p0`` and ``_p1`` outputs are tied low, because each
-write is a full line. They are listed as constant outputs in the constraints.
+Pins
+----
 
-Clocks and resets
------------------
+Every signal pin is on the die edge, as the routed top's DEF places it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Span along the edge
+     - Groups
+   * - north
+     - M5 (653), M7 (442)
+     - 1,095
+     - x = 131.5 to 344.0 um, over the spine
+     - ``wr_``, ``lkp_``
+   * - south
+     - M5 (128), M7 (85)
+     - 213
+     - x = 131.5 to 342.9 um, over the spine
+     - ``cmd_``, ``mon_``, ``dfi_``, ``core_clk``
+   * - west
+     - M4 (98), M6 (63)
+     - 161
+     - y = 113.1 to 124.6 um, in the channel between the two west slices
+     - ``csr_``, ``scan_``, ``reg_clk``, ``reg_rst_n``, ``core_rst_n``
+
+``core_clk`` is on M7 at x = 237.90 um, the middle of the south edge. VDD and
+VSS are M9 pins over the whole die (see "Power"). The block uses M1 to M7 for
+signals and M8 and M9 for power, every layer of the kit, so chip wiring must
+go around it. Inside, each slice uses M1 to M6, and its 1,363 signal pins are
+on M4 (836) and M6 (527) along the edge that faces the spine.
+
+Clocks
+------
 
 ``core_clk`` runs at 1.2 GHz (0.833 ns), half the DRAM clock, and ``reg_clk``
 at 200 MHz, asynchronous to it. There is no divided clock and no clock
 output. Both clocks must run while either reset is asserted.
 
-Both resets are active low and may be asserted at any time. ``core_rst_n``
-must stay low for at least 64 ``core_clk`` cycles and 4 ``reg_clk`` cycles,
-and ``reg_rst_n`` for at least 16 ``reg_clk`` cycles, as "Flathead-WDB
-interface", section "Clocks and resets", states. The minimums cover the
-register crossing in both directions, and their derivation is in
-"Flathead-WDB specification", section "Resets". You can assert the two
-resets separately. A core reset alone drops all buffered lines, and you
-should flush the buffer first if the lines must reach DRAM. A register reset
-alone leaves the registers and traffic as they are.
+The ``core_clk`` tree runs from the south pin up the spine. One clock gate
+for each slice (``u_clkrst.u_icg0`` to ``u_icg3``, ICGx4) stands in the
+spine 1.1 um from that slice's clock pin, in the middle of its pin edge, and
+stops the whole slice tree when the slice is empty and idle. Every other
+register bank has its own clock gate, and ``scan_en`` opens all gates. The
+insertion delay from the ``core_clk`` pin is given below as the mean clock
+arrival at the registers, with the early and late derates of 5% averaged,
+from the flat sessions of run 021-flat-timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, top registers
+     - slice clock pins
+     - inside a slice
+     - slice registers
+     - ``reg_clk`` registers
+   * - slow (SS)
+     - 415.4 ps
+     - 223.8 to 236.1 ps
+     - 184.0 ps
+     - 407.9 to 420.1 ps
+     - 120.6 ps
+   * - fast (FF)
+     - 254.4 ps
+     - 135.8 to 142.5 ps
+     - 107.9 ps
+     - 243.7 to 250.4 ps
+     - 68.7 ps
+
+The ``reg_clk`` figures are those of the top's sign-off run. The slice clock
+pins are the input of each slice's first clock buffer, behind its gate.
+
+When you balance ``core_clk`` to this block, use the top's figure, since the
+port budgets count from the mean arrival at the block's own registers. The
+slices' registers are padded to lead or follow the top's registers that
+they talk to by at most 30 ps.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time. They are
+asserted asynchronously and released through a synchronizer in their own
+domain. The minimum lengths are stated in "Flathead-WDB interface", section
+"Clocks and resets": ``core_rst_n`` at least 64 ``core_clk`` cycles and 4
+``reg_clk`` cycles, and ``reg_rst_n`` at least 16 ``reg_clk`` cycles. They
+cover the synchronizers, the reset pipeline to the slices and the register
+crossing in both directions, and their derivation is in "Flathead-WDB
+specification", section "Resets". You can assert the two resets separately.
+A core reset alone drops all buffered lines, and you should flush the buffer
+first if the lines must reach DRAM. A register reset alone leaves the
+registers and traffic as they are.
 
 Command arbiter
 ---------------
@@ -108,6 +190,33 @@ sends no RD, PREA or REF.
 
 DFI write data
 --------------
+
+The block drives the write data signals of both DFI phases directly. Connect
+them to the PHY's signals of the same name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block port
+     - DFI signal
+     - Width
+     - Note
+   * - ``dfi_wrdata_en_p0``, ``_p1``
+     - ``dfi_wrdata_en_p0``, ``_p1``
+     - 1 each
+     - high in the four cycles of a line, both phases together
+   * - ``dfi_wrdata_p0``, ``_p1``
+     - ``dfi_wrdata_p0``, ``_p1``
+     - 64 each
+     - phase 0 carries the low half of each 128-bit beat
+   * - ``dfi_wrdata_cs_p0``, ``_p1``
+     - ``dfi_wrdata_cs_p0``, ``_p1``
+     - 2 each
+     - active low, one bit for each rank
+   * - ``dfi_wrdata_mask_p0``, ``_p1``
+     - ``dfi_wrdata_mask_p0``, ``_p1``
+     - 8 each
+     - tied low
 
 A WR accepted in cycle *t* has its line on DFI in cycles *t*\ +WLAT to
 *t*\ +WLAT+3, 128 bits a cycle over two phases, with the rank select of the
@@ -148,31 +257,36 @@ The fields and their reset values are in "Flathead-WDB interface", section
 Scan and test
 -------------
 
-All flops are scan flops except the reset synchronizers and the first
-stage of each crossing synchronizer. The block has 41 chains, and
-``scan_in[n]`` and ``scan_out[n]`` belong to one chain.
+All flops are scan flops except the reset synchronizers and the first stage
+of each crossing synchronizer. The block has 41 chains, and ``scan_in[n]``
+and ``scan_out[n]`` belong to chain *n*. The lengths are those that the
+scan stitch of the routed levels reports.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Chains
+     - Flops in a chain
      - Clock
    * - 0 to 31
      - eight in each slice, slice *s* on bits 8\ *s* to 8\ *s*\ +7
+     - 1,182 or 1,183
      - ``core_clk``
    * - 32 to 39
      - the top's ``core_clk`` chains
+     - 819 or 820
      - ``core_clk``
    * - 40
      - the top's ``reg_clk`` chain
+     - 118
      - ``reg_clk``
 
-To shift, drive ``scan_en`` high and both clocks at up to 100 MHz. No chain
-mixes clocks, so the two clocks need no fixed phase to each other.
-``scan_en`` is also the test enable of all clock gates, so all gated clocks
-run while it is high. In functional mode tie ``scan_en`` low. The chain
-lengths are in the scan report of the hand-off.
+To shift, drive ``scan_en`` high and both clocks at up to 100 MHz, the shift
+clock. No chain mixes clocks, so the two clocks need no fixed phase to each
+other. ``scan_en`` is also the test enable of all clock gates, so all gated
+clocks run while it is high. The scan ports are timed at 40% of the shift
+period on either side. In functional mode tie ``scan_en`` low.
 
 Power
 -----
@@ -182,8 +296,7 @@ voltage (0.7 V, and 0.63 V at the slow corner). It is fed from the chip's
 bumps on M9, placed as the table below gives. Each bump is modelled as feed
 points along the block's M9 straps under its 16 um pad. If your bump map
 places the bumps farther apart, in other rows or off the straps, the IR drop
-figures do not hold and the drop must be checked again. The limit is 2% of
-the supply per rail, shared as 0.4% inside a slice and 1.6% in the top.
+figures do not hold and the drop must be checked again.
 
 .. list-table::
    :header-rows: 1
@@ -201,22 +314,268 @@ the supply per rail, shared as 0.4% inside a slice and 1.6% in the top.
    * - pads
      - 16 um, over the block's M9 straps of 2 um at a 6 um pitch
    * - count
-     - 50 VDD and 45 VSS bumps on the 475.7 x 237.9 um die
+     - 50 VDD and 45 VSS bumps on the 475.74 x 237.87 um die
 
 The south row stands 18.9 um from the south edge, over the staging macros,
 with VDD pads over the two outer macros and a VSS pad between the two inner
-ones. The staging macros draw the top's densest current. With the rails
-staggered half a pitch in both directions, no VSS bump lay within 25 um of
-them, and VSS dropped nearly twice as much as VDD there.
+ones. The staging macros draw the top's densest current.
 
-The macro power used for the grid is an estimate: each macro's Liberty power
-at the workload's activity (about 6 mW), plus 2.0 mW per 64x64 entry macro
-(32 of them) and 1.0 mW per 32x46 staging macro (4 of them). The macro
-models are abstract, so each power and IR figure that includes them is an
-estimate. On that basis a slice draws 71.8 mW, as recorded in the runs
-table. With no traffic and refresh only, the slice clocks stop, and
-standard-cell power must then be at most 15% of the sustained-drain figure.
-The measured ratio is recorded with the run that made it.
+The block draws 340.6 mW in the bench's sustained workload at the typical
+corner (run 021-flat-timing's sign-off run of the top, ``power_mw``), of
+which 320.5 mW is macros and the four slices, each slice counted with the
+72.53 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
+traffic the slice clocks stop, and the standard cells draw the fraction that
+run 022-idle-power gives.
+
+The limit on static IR drop is 2% of the supply on each rail. The drops of
+the two levels add along the path from bump to cell, so the limit is shared:
+0.4% inside a slice, which is fed over its whole area by its M6 pins, and
+1.6% in the top, which carries the whole block current from the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, limit 1.6%
+     - Slice, limit 0.4%
+     - Sum, limit 2%
+   * - VDD
+     - 1.063% (7.44 mV)
+     - 0.289% (2.02 mV)
+     - 1.35%
+   * - VSS
+     - 1.142% (8.00 mV)
+     - 0.285% (2.00 mV)
+     - 1.43%
+
+The drops are those of the whole sign-off runs of each level that run
+021-flat-timing read, static, at the workload's power. The top's worst VDD
+drop is at the clock buffer of a staging macro and its worst VSS drop at
+``u_slice3``.
+
+Timing at the ports
+-------------------
+
+The port budgets above are the specification's. Sign-off times the top with
+the slices as their timing views, at the slow corner (SS, 0.63 V, 100 C) and
+the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
+hold uncertainty, and each input driven by a BUFx4 and each output loaded
+with 10 fF. The block's side of each port path has the rest of the
+cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
+sign-off run meets it at both corners.
+
+Flat timing
+~~~~~~~~~~~
+
+The whole block was also timed flat, with the routed netlists of both levels
+linked so that the four slices are gates, sign-off's own extraction of each
+level, the slice's read once into each instance, and the top's constraints
+of each mode. Each class below is the worst path between registers of that
+kind, macros and clock gates counted as registers. Port paths are counted
+from the mean clock arrival of every register in the session, the slices'
+included, while sign-off counts them from the top's own registers, so their
+figures here differ by a few ps from sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, ``func``
+     - Hold, ``func``
+     - Setup, ``shift``
+     - Hold, ``shift``
+   * - top only
+     - +33.8 (slow)
+     - +4.3 (fast)
+     - +189.6 (slow)
+     - +4.3 (fast)
+   * - top to slice
+     - +41.3 (slow, ``u_slice2``)
+     - +53.1 (fast, ``u_slice2``)
+     - +9,208 (slow)
+     - +53.1 (fast)
+   * - slice to top
+     - +38.2 (slow, ``u_slice1``)
+     - +27.4 (fast, ``u_slice0``)
+     - +9,205 (slow)
+     - +27.4 (fast)
+   * - slice internal
+     - +63.7 (slow)
+     - +6.2 (fast)
+     - +9,231 (slow)
+     - +6.2 (fast)
+   * - input to a register
+     - +40.1 (slow, ``scan_in[22]``)
+     - +3.5 (fast, ``wr_data[97]``)
+     - +654.7 (slow)
+     - +11.2 (fast)
+   * - register to output
+     - +103.5 (slow, ``lkp_ready``)
+     - +63.2 (fast)
+     - +5,609 (slow)
+     - +55.5 (fast)
+
+Slack is in ps, worst over both corners, with the corner and, where it
+matters, the instance or port. No path misses, and the total negative slack
+is 0 in all four sessions. The worst setup path between the levels runs from
+``u_slice1``'s ``prep_wr_tag`` to the scheduler, and the worst hold path of
+the block is inside the scheduler. In ``shift`` each scan flop's SE is held at
+1 and ``scan_en`` itself is not timed, because the timer stops a clock gate's
+clock when its SE is a constant 1. The runs are the whole sign-off runs of
+the slice (SIGNOFF PASS, commit 2481c37) and of the top (SIGNOFF FAIL on DRC
+and a stale pending row, timing passed, commit f8cafee) on the slice routed
+at 23:58 and the top routed at 00:09 (run 021-flat-timing).
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Each slice port is registered inside the slice. The specification gives the
+slice at most 30% of the period on each side of a boundary path (249.9 ps at
+0.833 ns) and the top the rest, 833 - 250 - 25 ps of setup uncertainty - 30
+ps of boundary skew, or 528 ps with the top flop's clock-to-output and setup.
+The table gives, for every slice port group at the slow corner, the worst
+measured slice share and the worst setup slack of its paths in each placed
+instance. The slice share of an input is the delay from the first cell
+inside to the capture register with its setup time, and that of an output
+the delay from the slice's mean clock arrival to the last cell inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dir
+     - Slice share
+     - Top share
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - ``bev_``
+     - in
+     - 250
+     - 528
+     - 220.2 / 106.5
+     - 216.5 / 275.9
+     - 216.6 / 111.8
+     - 215.7 / 243.5
+   * - ``cmt_``
+     - in
+     - 250
+     - 528
+     - 207.7 / 203.1
+     - 211.0 / 370.6
+     - 205.6 / 160.5
+     - 208.7 / 240.8
+   * - ``lkp_``
+     - in
+     - 250
+     - 528
+     - 208.6 / 145.7
+     - 219.7 / 121.4
+     - 210.2 / 97.3
+     - 222.3 / 125.6
+   * - ``rst_n``
+     - in
+     - 250
+     - 528
+     - 176.5 / 426.4
+     - 179.5 / 358.0
+     - 177.3 / 390.5
+     - 179.1 / 434.0
+   * - ``scan_``
+     - in
+     - 250
+     - 528
+     - 204.2 / 51.6
+     - 204.5 / 101.8
+     - 194.8 / 40.1
+     - 199.4 / 66.6
+   * - ``sel_``
+     - in
+     - 250
+     - 528
+     - 192.6 / 147.1
+     - 197.0 / 392.1
+     - 190.3 / 137.4
+     - 192.9 / 246.8
+   * - ``wr_``
+     - in
+     - 250
+     - 528
+     - 222.5 / 45.2
+     - 231.7 / 67.4
+     - 220.1 / 41.3
+     - 226.5 / 72.4
+   * - ``drn_``
+     - out
+     - 250
+     - 528
+     - 181.4 / 93.0
+     - 183.7 / 128.4
+     - 181.2 / 131.0
+     - 181.1 / 160.2
+   * - ``fwd_``
+     - out
+     - 250
+     - 528
+     - 186.9 / 179.0
+     - 187.4 / 71.0
+     - 186.2 / 180.0
+     - 187.8 / 84.0
+   * - ``ofr_``
+     - out
+     - 250
+     - 528
+     - 179.1 / 58.9
+     - 182.7 / 54.7
+     - 176.3 / 54.6
+     - 182.4 / 52.4
+   * - ``prep_``
+     - out
+     - 250
+     - 528
+     - 192.5 / 69.1
+     - 199.0 / 38.2
+     - 196.2 / 63.2
+     - 198.8 / 55.8
+   * - ``scan_``
+     - out
+     - 250
+     - 528
+     - 166.8 / 115.5
+     - 167.5 / 158.2
+     - 158.2 / 114.8
+     - 160.1 / 114.4
+   * - ``sts_``
+     - out
+     - 250
+     - 528
+     - 180.0 / 126.8
+     - 183.3 / 136.2
+     - 181.4 / 231.5
+     - 182.0 / 244.5
+
+Each cell gives the worst slice share and the worst setup slack in ps at the
+slow corner, from the flat ``func`` session of run 021-flat-timing. Every
+share is within the 250 ps, the largest being 231.7 ps on ``wr_`` in
+``u_slice1``, and at the fast corner none exceeds 118.5 ps. ``scan_en`` is
+constant in ``func`` and is not in the table. The shares of one group differ by
+up to 14 ps between the instances, because the slew at each pin and the
+clock arrival inside differ with the placement, and the budgets hold in all
+four.
+
+Estimates
+---------
+
+The register file macros (``fakeregfile_64x64`` and ``fakeregfile_32x46``)
+have abstract views with typical timing only. Their slow and fast timing is
+the typical view with a 10% derate, and their power is each macro's Liberty
+power plus the specification's 2.0 mW per 64x64 macro and 1.0 mW per 32x46
+macro. Every figure that includes the macros' delay or power is therefore an
+estimate: the timing of paths into and out of the macros, the block's total
+power, the supply current and the IR drop. The idle power ratio counts
+standard cells alone, so it does not rest on the macro power. The bump
+placement is an assumption of these notes, not the chip's bump map.
 
 Hand-off views
 --------------
