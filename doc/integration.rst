@@ -13,8 +13,9 @@ the ports is given in "Flathead-WDB interface", and its design in
 "Flathead-WDB specification".
 
 The figures in these notes come from the routed databases that run
-021-flat-timing read (the slice and the top from the tree of commit 2481c37)
-and from the runs named beside them.
+021-flat-timing read (the slice routed at 23:58 on 2026-12-23 and the top
+at 00:09 on 2026-12-24), from the whole sign-off runs of both levels on
+them, and from the runs named beside them.
 
 Instantiation
 -------------
@@ -321,7 +322,7 @@ with VDD pads over the two outer macros and a VSS pad between the two inner
 ones. The staging macros draw the top's densest current.
 
 The block draws 340.6 mW in the bench's sustained workload at the typical
-corner (run 021-flat-timing's sign-off run of the top, ``power_mw``), of
+corner (the top's whole sign-off run that run 021-flat-timing read), of
 which 320.5 mW is macros and the four slices, each slice counted with the
 72.53 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
 traffic the slice clocks stop, and the standard cells draw the fraction that

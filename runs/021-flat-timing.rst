@@ -4,8 +4,8 @@
 The flat timing of the block now reads the netlist (``layout/final.v``) and
 the extraction (``parasitics/SS.spef`` and ``FF.spef``) of each level's whole
 sign-off run, in place of the flow's SPEF. It ran with ``make checks`` on the
-slice routed at 23:58 and the top routed at 00:09 on 2026-12-24, with these
-runs of the same layouts:
+slice routed at 23:58 on 2026-12-23 and the top routed at 00:09 on
+2026-12-24, with these runs of the same layouts:
 
 .. list-table::
    :header-rows: 1
