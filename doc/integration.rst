@@ -144,9 +144,10 @@ The ``reg_clk`` figures are those of the top's sign-off run. The slice clock
 pins are the input of each slice's first clock buffer, behind its gate.
 
 When you balance ``core_clk`` to this block, use the top's figure, since the
-port budgets count from the mean arrival at the block's own registers. The
-slices' registers are padded to lead or follow the top's registers that
-they talk to by at most 30 ps.
+port budgets count from the mean arrival at the block's own registers. Each
+slice's clock branch is padded so that its registers' mean arrival lies
+within 30 ps of that of the top registers that talk to it. Run
+021-flat-timing measured at most 10.5 ps (``u_slice3``, fast corner).
 
 Resets
 ------
@@ -287,7 +288,9 @@ To shift, drive ``scan_en`` high and both clocks at up to 100 MHz, the shift
 clock. No chain mixes clocks, so the two clocks need no fixed phase to each
 other. ``scan_en`` is also the test enable of all clock gates, so all gated
 clocks run while it is high. The scan ports are timed at 40% of the shift
-period on either side. In functional mode tie ``scan_en`` low.
+period on either side. The least hold slack of the chains is +4.3 ps at the
+fast corner in the flat ``shift`` timing of run 021-flat-timing. In
+functional mode tie ``scan_en`` low.
 
 Power
 -----
