@@ -216,9 +216,9 @@ report_checks -path_delay min -group_path_count 10 -format end > $out_dir/hold_p
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $out_dir/hold_paths.txt
 progress "wrote the slack summary"
 
-# Group the paths by where they start and end: top registers, the registers of the slices
-# (macros and clock gates included) and ports. The summary script sorts the worst paths of
-# each group into classes by their pin names.
+# Group the paths by where they start and end: the top's registers and macros, the slices'
+# and ports. Paths into clock gates stay in their clock's group. The summary script sorts the
+# worst paths of every group into classes by their pin names, clock gates included.
 proc report_classes {} {
     set top_registers {}
     set slice_registers {}
