@@ -11,8 +11,9 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/checks.mk
 include mk/sim.mk
+include mk/handoff.mk
 
-.PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff handoff clean
+.PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff clean
 
 all: handoff
 
@@ -54,19 +55,6 @@ signoff: ci-flow-slice ci-flow-top
 	$(MAKE) -k sim-scan sim-reset sim-power checks-bad sim-bad || status=1; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
-
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-handoff: ci-flow-slice ci-flow-top
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	    dir=$(LAYOUT_DIR)/results/asap7/$$level/base; \
-	    cp $$dir/6_final.gds $(HANDOFF)/$$level.gds; \
-	    cp $$dir/6_final.v $(HANDOFF)/$$level.v; \
-	    cp $$dir/6_final.spef $(HANDOFF)/$$level.spef; \
-	    cp $$dir/6_final.sdc $(HANDOFF)/$$level.sdc; \
-	done
-	cp $(call results,wdb_slice)/wdb_slice.lef $(call results,wdb_slice)/wdb_slice_*.lib $(HANDOFF)/
 
 # Continuous integration
 ci:

@@ -1,0 +1,112 @@
+# Hand-off views
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_SIGNOFF_wdb_slice ?= $(BUILD)/so_wdb_slice_full
+HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_wdb_top_full
+handoff_corners := slow fast typical
+handoff_modes := func shift
+platform_dir = $(FLOW_HOME)/platforms/asap7
+
+# Kit Liberty of each corner, and sign-off's name for it
+kit_libs_slow := WC_NLDM_LIB_FILES
+kit_libs_fast := BC_NLDM_LIB_FILES
+kit_libs_typical := TC_NLDM_LIB_FILES
+signoff_corner_slow := SS
+signoff_corner_fast := FF
+signoff_corner_typical := TT
+
+# Cell layouts and LEFs of each level; the top also takes the slice's hand-off views
+handoff_cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(platform_dir)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+handoff_cell_gds = $(foreach flavour,L SL R,$(platform_dir)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+handoff_lefs_wdb_slice = $(handoff_cell_lefs) $(platform_dir)/lef/fakeregfile_64x64.lef
+handoff_lefs_wdb_top = $(handoff_cell_lefs) $(platform_dir)/lef/fakeregfile_32x46.lef $(HANDOFF)/wdb_slice/wdb_slice.lef
+handoff_gds_wdb_slice = $(handoff_cell_gds)
+handoff_gds_wdb_top = $(handoff_cell_gds) $(HANDOFF)/wdb_slice/wdb_slice.gds
+
+.PHONY: handoff handoff-clean handoff-wdb_slice handoff-wdb_top handoff-manifest handoff-readback handoff-bad
+
+# Views of both levels from their routed databases and sign-off runs, then the read-back
+handoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory handoff-clean && \
+	$(MAKE) --no-print-directory handoff-wdb_slice && \
+	$(MAKE) --no-print-directory handoff-wdb_top && \
+	$(MAKE) --no-print-directory handoff-manifest && \
+	$(MAKE) --no-print-directory handoff-readback; \
+	status=$$?; \
+	echo "handoff: views in $(HANDOFF), exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+handoff-clean:
+	rm -rf $(HANDOFF)
+
+# Write the views of one level. Each corner's timing view is written in a session of its own.
+handoff-wdb_slice handoff-wdb_top: handoff-%:
+	@test -n "$(PYTHON_EXE)" || { echo "handoff: PYTHON_EXE is not set"; exit 1; }
+	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+	$(PYTHON) scripts/handoff_inputs.py --level $* --results $(call results,$*) \
+	  --signoff $(HANDOFF_SIGNOFF_$*) --out $(HANDOFF_WORK)/$*/inputs.txt
+
+# List each corner's Liberty
+	$(foreach corner,$(handoff_corners),set -o pipefail; \
+	  { $(foreach var,$(kit_libs_$(corner)) ADDITIONAL_LIBS,$(MAKE) -s --no-print-directory -f checks/platform_libs.mk \
+	      FLOW_HOME=$(FLOW_HOME) LEVEL_CONFIG=flow/$*/config.mk VAR=$(var) print &&) true; \
+	    $(if $(filter wdb_top,$*),echo $(HANDOFF)/wdb_slice/wdb_slice_$(corner).lib;) \
+	  } | tr ' ' '\n' | grep . > $(HANDOFF_WORK)/$*/libs_$(corner).txt || exit 1;)
+
+# Copy sign-off's parasitics and the routed netlist
+	$(foreach corner,$(handoff_corners),\
+	  cp $(HANDOFF_SIGNOFF_$*)/parasitics/$(signoff_corner_$(corner)).spef $(HANDOFF)/$*/$*_$(corner).spef || exit 1; \
+	  echo "$(HANDOFF)/$*/$*_$(corner).spef $* SPEF $(corner) - signoff" >> $(HANDOFF_WORK)/rows.txt;)
+	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	echo "$(HANDOFF)/$*/$*.v $* netlist - - netlist" >> $(HANDOFF_WORK)/rows.txt
+
+# Resolve the constraints of each mode, and the functional ones without drivers for the views
+	$(foreach mode,$(handoff_modes),\
+	  HANDOFF_LEVEL=$* HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$*_$(mode).sdc \
+	  HANDOFF_DB=$(call results,$*)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$*/$*_$(mode).sdc \
+	  HANDOFF_VIEWS_OUT=$(if $(filter func,$(mode)),$(HANDOFF_WORK)/$*/views.sdc) \
+	  $(foreach corner,$(handoff_corners),HANDOFF_LIBS_$(corner)=$(HANDOFF_WORK)/$*/libs_$(corner).txt \
+	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$*/$*_$(corner).spef) \
+	  $(PNR) -no_init -exit flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$*/sdc_$(mode).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$*/sdc_$(mode).log; exit 1; }; \
+	  grep '^handoff_sdc:' $(HANDOFF_WORK)/$*/sdc_$(mode).log; \
+	  echo "$(HANDOFF)/$*/$*_$(mode).sdc $* SDC - $(mode) constraints/$*_$(mode).sdc" >> $(HANDOFF_WORK)/rows.txt;)
+
+# Write the timing views, one corner a session, and the LEF with the slow one
+	$(foreach corner,$(handoff_corners),\
+	  HANDOFF_LEVEL=$* HANDOFF_CORNER=$(corner) HANDOFF_LIBS=$(HANDOFF_WORK)/$*/libs_$(corner).txt \
+	  HANDOFF_DB=$(call results,$*)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/$*/$*_$(corner).spef \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/$*/views.sdc HANDOFF_LIB_OUT=$(HANDOFF)/$*/$*_$(corner).lib \
+	  HANDOFF_LEF_OUT=$(if $(filter slow,$(corner)),$(HANDOFF)/$*/$*.lef) \
+	  $(PNR) -no_init -exit flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$*/views_$(corner).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$*/views_$(corner).log; exit 1; }; \
+	  grep '^handoff_views:' $(HANDOFF_WORK)/$*/views_$(corner).log; \
+	  echo "$(HANDOFF)/$*/$*_$(corner).lib $* Liberty $(corner) func database+signoff" >> $(HANDOFF_WORK)/rows.txt;)
+	echo "$(HANDOFF)/$*/$*.lef $* LEF - - database" >> $(HANDOFF_WORK)/rows.txt
+
+# Merge the layout from the routed DEF
+	$(PYTHON_EXE) scripts/handoff_gds.py --def $(call results,$*)/6_final.def --top $* \
+	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(handoff_lefs_$*)) \
+	  $(addprefix --gds ,$(handoff_gds_$*)) --allow-empty 'fakeregfile.*' \
+	  --empty-list $(HANDOFF_WORK)/$*/empty_cells.txt --out $(HANDOFF)/$*/$*.gds
+	echo "$(HANDOFF)/$*/$*.gds $* GDS - - def" >> $(HANDOFF_WORK)/rows.txt
+
+# List every view with its level, corner or mode, digest and origin
+handoff-manifest:
+	$(PYTHON) scripts/handoff_manifest.py --rows $(HANDOFF_WORK)/rows.txt \
+	  --inputs wdb_slice $(HANDOFF_WORK)/wdb_slice/inputs.txt --inputs wdb_top $(HANDOFF_WORK)/wdb_top/inputs.txt \
+	  --empty wdb_slice $(HANDOFF_WORK)/wdb_slice/empty_cells.txt --empty wdb_top $(HANDOFF_WORK)/wdb_top/empty_cells.txt \
+	  --out $(HANDOFF)/manifest.csv
+
+# Read every view back as chip integration will: the layout, and each level timed at each
+# corner and mode from its netlist, LEF, Liberty, parasitics and standalone constraints
+handoff-readback:
+	$(PYTHON_EXE) scripts/handoff_readback.py --manifest $(HANDOFF)/manifest.csv --pnr $(PNR) \
+	  --platform $(platform_dir) --out $(HANDOFF)/readback
+
+# The read-back on broken views, which it must fail
+handoff-bad:
+	PNR=$(PNR) FLOW_HOME=$(FLOW_HOME) bash tests/cases/handoff_bad.sh $(HANDOFF)

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Hand-off read-back on broken views, each of which it must fail
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+views=${1:-build/handoff}
+out=build/handoff_bad
+pnr=${PNR:?PNR names the place-and-route tool}
+python=${PYTHON_EXE:?PYTHON_EXE names the Python with the klayout module}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+if [ ! -f "$views/manifest.csv" ]; then
+    echo "handoff_bad: FAIL, no views in $views; run make handoff first"
+    exit 1
+fi
+passed=0
+failed=0
+
+# Copy the manifest and link every view, then replace one file by a broken copy whose
+# digest the manifest takes, so that the read-back meets the fault in the file itself
+make_case() {
+    local name=$1 file=$2
+    rm -rf "$out/$name"
+    mkdir -p "$out/$name"
+    (cd "$views" && find wdb_slice wdb_top -maxdepth 1 -type f) | while read -r path; do
+        mkdir -p "$out/$name/$(dirname "$path")"
+        ln -s "$(realpath "$views/$path")" "$out/$name/$path"
+    done
+    cp "$views/manifest.csv" "$out/$name/manifest.csv"
+    rm "$out/$name/$file"
+}
+
+take_digest() {
+    local name=$1 file=$2
+    local sum
+    sum=$(sha256sum "$out/$name/$file" | cut -d' ' -f1)
+    awk -F, -v OFS=, -v file="$file" -v sum="$sum" '$1 == file { $6 = sum } { print }' \
+        "$views/manifest.csv" > "$out/$name/manifest.csv"
+}
+
+# Run the read-back, which must exit 1 with the expected message
+expect_fail() {
+    local name=$1 message=$2
+    echo "handoff_bad: $name: running the read-back"
+    "$python" scripts/handoff_readback.py --manifest "$out/$name/manifest.csv" --pnr "$pnr" \
+        --platform "$platform" --out "$out/$name/readback" > "$out/$name.log" 2>&1
+    local status=$?
+    if [ $status -eq 1 ] && grep -q -- "$message" "$out/$name.log"; then
+        echo "handoff_bad: $name: PASS, failed as it must ($message)"
+        passed=$((passed + 1))
+    else
+        echo "handoff_bad: $name: FAIL, exit $status, expected '$message'; last lines:"
+        tail -n 5 "$out/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+# The slice's fast timing view cut off after its first 200 lines
+make_case truncated_liberty wdb_slice/wdb_slice_fast.lib
+head -n 200 "$views/wdb_slice/wdb_slice_fast.lib" > "$out/truncated_liberty/wdb_slice/wdb_slice_fast.lib"
+take_digest truncated_liberty wdb_slice/wdb_slice_fast.lib
+expect_fail truncated_liberty "wdb_top_fast_func: exit 1, no result; .*wdb_slice_fast.lib"
+
+# The top's netlist placing a slice under a module that neither netlist nor library defines
+make_case missing_module wdb_top/wdb_top.v
+sed '0,/^ *wdb_slice u_slice2 /s//  wdb_slice_spare u_slice2 /' "$views/wdb_top/wdb_top.v" \
+    > "$out/missing_module/wdb_top/wdb_top.v"
+take_digest missing_module wdb_top/wdb_top.v
+expect_fail missing_module "wdb_top_slow_func: exit 1, no result; .*wdb_slice_spare"
+
+echo "handoff_bad: $passed passed, $failed failed"
+[ $failed -eq 0 ]
