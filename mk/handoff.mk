@@ -45,7 +45,10 @@ handoff-clean:
 # Write the views of one level. Each corner's timing view is written in a session of its own.
 handoff-wdb_slice handoff-wdb_top: handoff-%:
 	@test -n "$(PYTHON_EXE)" || { echo "handoff: PYTHON_EXE is not set"; exit 1; }
+	$(if $(filter wdb_top,$*),@test -f $(HANDOFF)/wdb_slice/wdb_slice.gds \
+	  || { echo "handoff: the top takes the slice's views; run make handoff-wdb_slice first"; exit 1; })
 	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+	rm -f $(HANDOFF_WORK)/$*/rows.txt
 	$(PYTHON) scripts/handoff_inputs.py --level $* --results $(call results,$*) \
 	  --signoff $(HANDOFF_SIGNOFF_$*) --out $(HANDOFF_WORK)/$*/inputs.txt
 
@@ -59,9 +62,9 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 # Copy sign-off's parasitics and the routed netlist
 	$(foreach corner,$(handoff_corners),\
 	  cp $(HANDOFF_SIGNOFF_$*)/parasitics/$(signoff_corner_$(corner)).spef $(HANDOFF)/$*/$*_$(corner).spef || exit 1; \
-	  echo "$(HANDOFF)/$*/$*_$(corner).spef $* SPEF $(corner) - signoff" >> $(HANDOFF_WORK)/rows.txt;)
+	  echo "$(HANDOFF)/$*/$*_$(corner).spef $* SPEF $(corner) - signoff" >> $(HANDOFF_WORK)/$*/rows.txt;)
 	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
-	echo "$(HANDOFF)/$*/$*.v $* netlist - - netlist" >> $(HANDOFF_WORK)/rows.txt
+	echo "$(HANDOFF)/$*/$*.v $* netlist - - netlist" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # Resolve the constraints of each mode, and the functional ones without drivers for the views
 	$(foreach mode,$(handoff_modes),\
@@ -73,7 +76,7 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 	  $(PNR) -no_init -exit flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$*/sdc_$(mode).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$*/sdc_$(mode).log; exit 1; }; \
 	  grep '^handoff_sdc:' $(HANDOFF_WORK)/$*/sdc_$(mode).log; \
-	  echo "$(HANDOFF)/$*/$*_$(mode).sdc $* SDC - $(mode) constraints/$*_$(mode).sdc" >> $(HANDOFF_WORK)/rows.txt;)
+	  echo "$(HANDOFF)/$*/$*_$(mode).sdc $* SDC - $(mode) constraints/$*_$(mode).sdc" >> $(HANDOFF_WORK)/$*/rows.txt;)
 
 # Write the timing views, one corner a session, and the LEF with the slow one
 	$(foreach corner,$(handoff_corners),\
@@ -84,19 +87,19 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 	  $(PNR) -no_init -exit flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$*/views_$(corner).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$*/views_$(corner).log; exit 1; }; \
 	  grep '^handoff_views:' $(HANDOFF_WORK)/$*/views_$(corner).log; \
-	  echo "$(HANDOFF)/$*/$*_$(corner).lib $* Liberty $(corner) func database+signoff" >> $(HANDOFF_WORK)/rows.txt;)
-	echo "$(HANDOFF)/$*/$*.lef $* LEF - - database" >> $(HANDOFF_WORK)/rows.txt
+	  echo "$(HANDOFF)/$*/$*_$(corner).lib $* Liberty $(corner) func database+signoff" >> $(HANDOFF_WORK)/$*/rows.txt;)
+	echo "$(HANDOFF)/$*/$*.lef $* LEF - - database" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # Merge the layout from the routed DEF
 	$(PYTHON_EXE) scripts/handoff_gds.py --def $(call results,$*)/6_final.def --top $* \
 	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(handoff_lefs_$*)) \
 	  $(addprefix --gds ,$(handoff_gds_$*)) --allow-empty 'fakeregfile.*' \
 	  --empty-list $(HANDOFF_WORK)/$*/empty_cells.txt --out $(HANDOFF)/$*/$*.gds
-	echo "$(HANDOFF)/$*/$*.gds $* GDS - - def" >> $(HANDOFF_WORK)/rows.txt
+	echo "$(HANDOFF)/$*/$*.gds $* GDS - - def" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # List every view with its level, corner or mode, digest and origin
 handoff-manifest:
-	$(PYTHON) scripts/handoff_manifest.py --rows $(HANDOFF_WORK)/rows.txt \
+	$(PYTHON) scripts/handoff_manifest.py --rows $(HANDOFF_WORK)/wdb_slice/rows.txt --rows $(HANDOFF_WORK)/wdb_top/rows.txt \
 	  --inputs wdb_slice $(HANDOFF_WORK)/wdb_slice/inputs.txt --inputs wdb_top $(HANDOFF_WORK)/wdb_top/inputs.txt \
 	  --empty wdb_slice $(HANDOFF_WORK)/wdb_slice/empty_cells.txt --empty wdb_top $(HANDOFF_WORK)/wdb_top/empty_cells.txt \
 	  --out $(HANDOFF)/manifest.csv

@@ -49,7 +49,7 @@ def read_inputs(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rows", required=True)
+    parser.add_argument("--rows", action="append", required=True)
     parser.add_argument("--inputs", nargs=2, action="append", metavar=("LEVEL", "FILE"), required=True)
     parser.add_argument("--empty", nargs=2, action="append", metavar=("LEVEL", "FILE"), default=[])
     parser.add_argument("--out", required=True)
@@ -61,10 +61,15 @@ def main():
     revision = commit()
 
     rows = []
-    for line in Path(args.rows).read_text().splitlines():
+    lines = []
+    for rows_file in args.rows:
+        if not Path(rows_file).is_file():
+            fail(f"{rows_file} is missing, so a level's views were not written")
+        lines += Path(rows_file).read_text().splitlines()
+    for line in lines:
         words = line.split()
         if len(words) != 6:
-            fail(f"unparsed row '{line}' in {args.rows}")
+            fail(f"unparsed row '{line}'")
         path, level, view, corner, mode, source = words
         if level not in inputs:
             fail(f"no inputs of {level} for {path}")
