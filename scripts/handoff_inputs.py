@@ -57,6 +57,10 @@ def main():
     inputs = content.get("inputs", {})
     if def_digest not in inputs.values():
         fail(level, f"the sign-off run in {run} did not read {files['def']} as it is now (SHA-256 {def_digest[:12]})")
+    for mode in ("func", "shift"):
+        constraints = Path(f"constraints/{level}_{mode}.sdc")
+        if inputs.get(constraints.as_posix()) != digest(constraints):
+            fail(level, f"the sign-off run in {run} read another {constraints} than this checkout's")
     for corner, name in SIGNOFF_CORNERS.items():
         spef = run / "parasitics" / f"{name}.spef"
         if not spef.is_file():
