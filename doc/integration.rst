@@ -221,27 +221,113 @@ The measured ratio is recorded with the run that made it.
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder for each level. It takes each level's routed database
+(``build/pd/results/asap7/LEVEL/base/6_final.*``) and the whole sign-off run
+of that level, by default ``build/so_wdb_slice_full`` and
+``build/so_wdb_top_full``, which ``make signoff`` builds. It stops with a
+message if a database or a run is missing, or if the run did not read the
+routed DEF as it is now. Set ``HANDOFF_SIGNOFF_wdb_slice`` and
+``HANDOFF_SIGNOFF_wdb_top`` to take other runs. The slice is written first,
+because the top's timing views, constraints and layout take the slice's own.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Content
    * - GDS
-     - the assembled layout of ``wdb_top`` with the four slices and all
-       macros merged
+     - ``LEVEL.gds``
+     - the routed DEF merged with the kit's cell layouts; the top contains the
+       four slices from ``wdb_slice.gds``
    * - LEF
-     - the abstract of ``wdb_top``, with pins, blockages and M9 supply pins
+     - ``LEVEL.lef``
+     - abstract of the routed database, with every layer in use blocked over
+       the outline, and supply pins on M6 (slice) or M9 (top)
    * - Liberty
-     - timing views of ``wdb_top`` at the slow and fast corners
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing view of the functional mode at each corner
    * - netlist
-     - the routed Verilog netlist of ``wdb_top`` and ``wdb_slice``
+     - ``LEVEL.v``
+     - the routed netlist
    * - SPEF
-     - extracted parasitics of the top and of the slice
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - sign-off's extraction at each corner
    * - SDC
-     - the constraints of ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - standalone constraints of each mode
+   * - manifest
+     - ``manifest.csv``
+     - each file with its level, view, corner or mode, SHA-256, the commit
+       that wrote it, the routed database, and the sign-off run it came from
+       with that run's verdict
 
-The hand-off target of the Makefile builds all six from a clean checkout.
-The figures that these views carry, and whether the block has signed off,
-are in the runs table and the README of the release. At the time of these
-notes no view has been built and none of the figures above comes from a
-run.
+Views are written from a sign-off run whatever its verdict, so you should
+read the verdict in the manifest before you use them. Only a run that ends in
+SIGNOFF PASS is signed off.
+
+The register-file macros (``fakeregfile_64x64`` and ``fakeregfile_32x46``)
+have no layout in the ASAP7 kit. They are empty cells in both GDS files, and
+the manifest says so in its note on each GDS.
+
+Each timing view is written in a session with only its own corner loaded,
+because with several corners loaded every view gets the slow corner's
+clock-to-output. The views are written on sign-off's parasitics, from the
+functional constraints without ``set_driving_cell``, because a driver on the
+clock port adds its delay (about 25 ps) to every arc. The top's views time
+the slices by the slice's views, so they leave out the paths inside the
+slices, as the top's own sign-off does.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` source ``/opt/signoff/sdc.tcl``, which
+comes with the sign-off command, and read flow variables, so they are not
+handed off as they stand. ``flow/scripts/handoff_sdc.tcl`` reads each of them
+on the routed database with sign-off's parasitics at the slow, fast and
+typical corners, and writes out what the timer holds, as plain SDC: clocks,
+uncertainty, derates, case analysis of the mode, loads, drivers, exceptions,
+and every port delay as a figure. Each port delay names with
+``-reference_pin`` the register whose clock arrival is nearest the mean at all
+three corners, so that the budget counts from the mean register clock arrival,
+as the block was signed off. The file's header gives that mean arrival for
+each clock at each corner. If your timer does not take ``-reference_pin``, add
+the figure of your corner to each input delay and subtract it from each output
+delay.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` ends by reading every view back, as listed in the
+manifest. Any failure below fails the target, and the results are in
+``build/handoff/readback/summary.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Passes when
+   * - digests
+     - every file of the manifest is present with its SHA-256
+   * - GDS, opened in KLayout
+     - the file has one top cell, of the level, with the LEF's size; the top
+       places four laid-out ``wdb_slice`` cells; no cell but a register file
+       is empty
+   * - level timing, each level at each corner and mode
+     - the LEFs, the corner's Liberty (the slice's view at the top) and the
+       netlist link with a Liberty cell for every instance, the corner's SPEF
+       leaves no loaded driver without parasitics, and the mode's standalone
+       SDC reads without a warning; setup and hold are reported
+   * - own views, each level at each corner
+     - the level's LEF and Liberty, placed in a wrapper with the netlist's
+       ports, have exactly the netlist's pins, and the view times paths
+       against the functional port budgets counted from the mean clock
+       arrival
+
+``make handoff-bad`` runs the read-back on two broken copies of the views, a
+slice Liberty cut off after 200 lines and a top netlist that places
+``u_slice2`` under a module that nothing defines. It passes only when the
+read-back fails on each. The read-back does not run DRC or LVS on the merged
+GDS, and it does not compare the Liberty views with flat timing, which
+``make checks`` runs on the netlists and parasitics.
