@@ -52,12 +52,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 signoff: ci-flow-slice ci-flow-top
 	status=0; \
+	echo "signoff: idle power simulation started beside the sign-off runs, log $(BUILD)/sim_power.log"; \
+	$(MAKE) -k sim-power >$(BUILD)/sim_power.log 2>&1 & power=$$!; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_$${level}_full || status=1; \
 	done; \
 	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
 	    || status=1; \
-	$(MAKE) -k sim-scan sim-reset sim-gate sim-power checks-bad sim-bad sim-gate-bad || status=1; \
+	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad || status=1; \
+	wait $$power || { echo "signoff: sim-power failed"; status=1; }; \
+	tail -n 30 $(BUILD)/sim_power.log; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 
