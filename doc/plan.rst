@@ -615,10 +615,13 @@ that is not asked for first, so that it always keeps a place for the rank
 in use. When both places of a slice still hold WRs of the other rank
 outside those last four WRs, for example after the rank changed because no
 WR of the old rank was eligible, a PREPARED one is cancelled and its line
-stays buffered. A second request to a bank that already has a place waits
-until the offers show the first lock (five edges after its ``sel_``) and
-still show a row hit. A request that still finds nothing is answered with
-nothing locked.
+stays buffered. Outside those four WRs a PREPARED WR of the other rank is
+also cancelled when the rank in use has a row hit in its slice that finds
+no free place, so that it does not hold the place through a whole run while
+the slice serves its two bank groups with one place. A second request to a
+bank that already has a place waits until the offers show the first lock
+(five edges after its ``sel_``) and still show a row hit. A request that
+still finds nothing is answered with nothing locked.
 
 Command choice
 ~~~~~~~~~~~~~~
