@@ -650,10 +650,13 @@ Before a WR is presented the tracker checks that its bank is open on the
 WR's row and that its rank is not in refresh. An ACT goes to a closed bank
 that has a VALID entry, on the row of the bank's oldest VALID entry, which
 the slice returns for an ACT request (``sel_act``). The scheduler keeps two
-ACT requests or answers at a time. A PRE goes to an open bank that has a VALID
-entry and no VALID row hit, or to an UNKNOWN bank that has a VALID entry. It
-is sent only when no WR of the block to that bank is requested, prepared or
-presented (rule 8).
+ACT requests or answers at a time. It takes the banks that need an ACT in
+turn over the bank groups, one bank of each group before the next bank of
+any group, so that a rank whose banks are all closed after a refresh has
+row hits in six groups after six ACTs, spaced by TRRD_S rather than TRRD_L.
+A PRE goes to an open bank that has a VALID entry and no VALID row hit, or
+to an UNKNOWN bank that has a VALID entry. It is sent only when no WR of the
+block to that bank is requested, prepared or presented (rule 8).
 
 Bank-group rotation
 ~~~~~~~~~~~~~~~~~~~
