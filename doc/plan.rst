@@ -669,6 +669,13 @@ has passed, so a drain whose lines all sit in one bank group still ends. WRs
 can then follow each other every TCCD_S cycles while six or more groups have
 row hits.
 
+The round robin first looks only at the groups of the fullest slices, by
+the ``sts_count`` values that the top last saw, and then at all groups. The
+room of the fullest slice holds ``wr_ready``, so a WR from it lets writes
+in. While the other rank is in refresh, half of those writes refill the row
+hits of the rank that drains alone, which would otherwise run short of bank
+groups.
+
 Rank grouping
 ~~~~~~~~~~~~~
 
