@@ -254,6 +254,25 @@ lost cycles fall as follows.
      - 173
      - row hit, no WR requested (60), and 18 slots taken by the arbiter
 
+Baseline placement
+------------------
+
+The top was synthesized and placed at 3 threads on this RTL, on the slice
+laid out in the same build, as the baseline for the changes that follow.
+The same flow run twice on the same netlist gave the same figures.
+
+.. code-block:: text
+
+   tns max -5.96
+   wns max -5.96
+   scan_out[16] (output)                 474.80  480.76   -5.96 (VIOLATED)
+   u_sched.next_col[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  767.25  756.82   10.43 (MET)
+
+The worst path is the scan output ``scan_out[16]`` from ``u_slice2``. The
+scheduler's worst endpoint is ``next_col[1]`` at +10.4 ps, from an endpoint
+report of the placed database. Hold reads -0.62 ps at the fast corner
+before the clock tree, and the instances take 64,142 um2.
+
 Not checked
 -----------
 

@@ -92,9 +92,10 @@ at +1.7 ps.
 Checks
 ------
 
-Every bench run passes at both levels (``signoff run --only lock,design,bench``,
-16 of 16 items each), and coverage passes at both levels (``--only
-coverage``): 99.67% of lines and 99.27% of branches at the top, 100% and
-100% in the slice, as before. The top was synthesized and placed at 3 threads on the slice
-of this build, as the baseline of run 011. Routing, mutants and the
-netlist simulations were not run.
+Every bench run passes at both levels (``signoff run --only
+lock,design,bench``, 16 of 16 items at the top and 15 of 15 in the slice),
+and coverage passes at both levels (``--only coverage``): 99.67% of lines
+and 99.27% of branches at the top, 100% and 100% in the slice, as before.
+The top was synthesized and placed at 3 threads on the slice of this build,
+as the baseline of run 011. Routing, mutants and the netlist simulations
+were not run.
