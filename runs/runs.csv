@@ -12,5 +12,9 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 010-first-full-pass,2026-12-23,wdb_top,placed,-0.0060,-0.006,-0.0006,,,64142,6a33418
 010-first-full-pass,2026-12-23,wdb_slice,routed,0.0064,0.000,0.0060,0,0,7682,6a33418
 010-first-full-pass,2026-12-23,wdb_top,routed,0.0158,0.000,0.0009,0,0,7335,6a33418
+011-drain-trace,2026-12-24,wdb_top,placed,-0.0060,-0.006,-0.0006,,,64142,cf02742
+012-drain-reclaim,2026-12-24,wdb_top,placed,-0.0067,-0.011,-0.0006,,,64152,25571c1
+013-drain-act-order,2026-12-24,wdb_top,placed,-0.0073,-0.011,0.0030,,,64109,13789cb
+014-drain-fullest-slice,2026-12-24,wdb_top,placed,0.0020,0.000,0.0019,,,64125,704e821
 015-top-input-hold,2026-12-24,wdb_top,routed,0.0243,0.000,0.0035,0,0,,f3f3d92
 019-top-mutants,2026-12-24,wdb_top,function,,,,,,,11947f8
