@@ -615,10 +615,13 @@ that is not asked for first, so that it always keeps a place for the rank
 in use. When both places of a slice still hold WRs of the other rank
 outside those last four WRs, for example after the rank changed because no
 WR of the old rank was eligible, a PREPARED one is cancelled and its line
-stays buffered. A second request to a bank that already has a place waits
-until the offers show the first lock (five edges after its ``sel_``) and
-still show a row hit. A request that still finds nothing is answered with
-nothing locked.
+stays buffered. Outside those four WRs a PREPARED WR of the other rank is
+also cancelled when the rank in use has a row hit in its slice that finds
+no free place, so that it does not hold the place through a whole run while
+the slice serves its two bank groups with one place. A second request to a
+bank that already has a place waits until the offers show the first lock
+(five edges after its ``sel_``) and still show a row hit. A request that
+still finds nothing is answered with nothing locked.
 
 Command choice
 ~~~~~~~~~~~~~~
@@ -647,10 +650,13 @@ Before a WR is presented the tracker checks that its bank is open on the
 WR's row and that its rank is not in refresh. An ACT goes to a closed bank
 that has a VALID entry, on the row of the bank's oldest VALID entry, which
 the slice returns for an ACT request (``sel_act``). The scheduler keeps two
-ACT requests or answers at a time. A PRE goes to an open bank that has a VALID
-entry and no VALID row hit, or to an UNKNOWN bank that has a VALID entry. It
-is sent only when no WR of the block to that bank is requested, prepared or
-presented (rule 8).
+ACT requests or answers at a time. It takes the banks that need an ACT in
+turn over the bank groups, one bank of each group before the next bank of
+any group, so that a rank whose banks are all closed after a refresh has
+row hits in six groups after six ACTs, spaced by TRRD_S rather than TRRD_L.
+A PRE goes to an open bank that has a VALID entry and no VALID row hit, or
+to an UNKNOWN bank that has a VALID entry. It is sent only when no WR of the
+block to that bank is requested, prepared or presented (rule 8).
 
 Bank-group rotation
 ~~~~~~~~~~~~~~~~~~~
@@ -662,6 +668,13 @@ no other group is eligible, the last group is used again once its TCCD_L_WR
 has passed, so a drain whose lines all sit in one bank group still ends. WRs
 can then follow each other every TCCD_S cycles while six or more groups have
 row hits.
+
+The round robin first looks only at the groups of the fullest slices, by
+the ``sts_count`` values that the top last saw, and then at all groups. The
+room of the fullest slice holds ``wr_ready``, so a WR from it lets writes
+in. While the other rank is in refresh, half of those writes refill the row
+hits of the rank that drains alone, which would otherwise run short of bank
+groups.
 
 Rank grouping
 ~~~~~~~~~~~~~
