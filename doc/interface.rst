@@ -580,6 +580,16 @@ WR follows in the first cycle that TCCD_S and TCCD_L_WR allow for a line
 that is still waiting. With lines in one slice only, its second WR follows
 within 13 cycles of the first.
 
+A WR that the arbiter holds does not hold up the WRs of its rank. While it
+waits, the block goes on preparing WRs of that rank, in the held WR's own
+slice too, where a prepared WR of the other rank gives up its place to them.
+Take lines of the same rank in other bank groups, past TCCD_L_WR, that hit
+the open rows of their banks, opened 40 or more cycles before the lines
+were written, and written 40 or more cycles before the held WR is accepted.
+If no WR of the other rank can become legal in that time (RANK_GAP has not
+passed since the held WR was presented), a WR of one of these lines is
+presented TCCD_S cycles after the held WR is accepted.
+
 Scan
 ----
 
