@@ -205,6 +205,135 @@ lock,design,bench`` passed at both levels (top 16 of 16 items, slice 15 of
      - 0.62 s / 0.47 s
      - 1.10 s / 0.76 s
 
+After the scheduler changes
+---------------------------
+
+The three scheduler changes of runs 012 to 014 moved the draw. On the
+merged tree at 1f32e9b, with the bench of run 019, ``signoff run
+signoff/wdb_top.toml --only lock,design,bench,coverage,mutants`` passed
+its bench and coverage (99.67% of lines, 99.28% of branches) and gave:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 584 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+The control draw passed at 14 of 20 (survivors 90, 93, 94, 96, 97, 105).
+Mutants 10, 16, 17 and 24 are the clock-gating survivors described above,
+under new numbers. The two new survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What it does
+   * - 0
+     - ``rtl/wdb_slice_age.sv:70``, bit 4 of ``~new_entry`` stuck at 1 in row 25 of slice 1's age matrix
+     - when entry 4 is taken again, entry 25 keeps it as an older entry of its bank
+   * - 27
+     - ``rtl/wdb_sched.sv:339``, ``slice_short[0]`` stuck at 0 in ``place_crowded``
+     - slice 0 no longer cancels a prepared WR of the other rank when a row hit of the rank in use finds no place
+
+The draw's text for mutant 0 names the expression, which the loop over the
+rows repeats once per row. The mutated netlist shows that the draw took the
+copy of row 25. A first form of the new test, which reused entries 2 to 8
+with the younger line in entry 0, passed with the mutant and was not kept.
+A temporary probe of slice 1's allocations (not committed) showed the
+entries taken in the order that the test assumes.
+
+Mutant 0 needs the entries of a slice in a set order. After a core reset a
+slice takes its free entries from entry 0 up, one chosen a write ahead, so
+``test=core_reset`` now resets the core and writes lines L0 to L24 of slice
+1 (L4 in rank 0, bank group 2, bank 1), flushes them, and then writes B and
+lines D0 to D3 and C to that bank's open row. B takes entry 25 and C takes
+entry 4. With the mutant B and C each wait for the other as the older line,
+so the bank never drains. The same sequence runs for entries 12 and 2 and
+for 40 and 7.
+
+Mutant 27 only costs pace. ``test=drain_empty`` now holds, in each slice, a
+WR of rank 0 at the arbiter (``cmd_ready`` low for its bank) beside a
+prepared WR of rank 1 in the slice's other place, with RANK_GAP at 200 so
+that the rank 1 WR cannot be presented. It writes a rank 0 line to the
+slice's other bank group 40 cycles into the hold and releases the hold 40
+cycles later. The slice must give the rank 1 place to the new line, whose
+WR then follows the held WR after TCCD_S. The interface now states this
+rule. The real RTL presents it after exactly 4 cycles in all four slices.
+
+.. code-block:: text
+
+   mutant 0:  BENCH FAIL: entry reuse 25 to 4, lines of one bank: buffer not empty after 2000 cycles (6 lines, occupancy 0 6 0 0)
+   mutant 27: BENCH FAIL: held WR in slice 0: WR r0 bg1 b0 col 1 presented in cycle 58971, 13 cycles after the held WR, expected WR r0 bg1 after 4
+
+The run on the bench of 99fe531 caught 26 of 30 (control 14 of 20). After
+the change to ``test=void`` described below, the run on the bench of
+9c8df67, ``signoff run signoff/wdb_top.toml --only lock,design,mutants
+-j 4``, gave the following (the lock item did not apply in this checkout):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  mutants      2 of 2 items passed, 692 s
+           pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+           pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+In that run mutant 27 failed first in ``test=void``, where the flush after
+the storm left one line of slice 3 buffered for 12000 cycles, and mutant 0
+failed in ``test=core_reset`` with the line above. The control survivors
+are 90, 93, 94, 96, 97 and 105, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (bench 1f32e9b)
+     - After (bench 9c8df67)
+   * - mutants, all
+     - 24 of 30 (80.0%)
+     - 26 of 30 (86.7%)
+   * - mutants, control
+     - 14 of 20
+     - 14 of 20
+   * - bench, top and slice
+     - pass, not run
+     - pass (16 of 16 items), pass (15 of 15)
+   * - coverage at the top, lines / branches
+     - 99.67% / 99.28%
+     - 99.67% / 99.28%
+   * - coverage of the slice, lines / branches
+     - 100% / 100% (run 014)
+     - 100% / 100%
+   * - CPU time of ``test=core_reset`` / ``test=drain_empty`` / ``test=void`` in the bench
+     - 1.91 s / 1.76 s / 3.25 s
+     - 2.01 s / 2.10 s / 3.09 s
+   * - CPU time of all 12 bench runs
+     - 21.5 s
+     - 21.7 s
+   * - ``make sim-gate``
+     - 11 of 12 runs
+     - 12 of 12 runs
+
+The four clock-gating survivors (10, 16, 17, 24) stay uncaught, for the
+reasons given under "Slice clock gating".
+
+``make sim-gate`` on the merged tree at 1f32e9b passed 11 of its 12 runs.
+Its ``test=void`` failed inside the gating bench, with no gating error,
+because the void storm of that simulator's random stream voided no presented
+command (the sign-off simulator's stream voided one):
+
+.. code-block:: text
+
+   [5583] 0 commands voided, 0 withdrawn, 19 refreshes
+   BENCH FAIL: no presented command was voided (cycle 5583)
+
+``test=void`` now also voids one WR on purpose after the storm. It holds
+every command from a WR that the arbiter did not take, reports a RD of
+another source to the WR's bank, and fails unless the WR is voided. The
+DDR5 checker fails a voided command still presented two cycles after the
+report. With this, ``make sim-gate`` passed all 12 runs in 51 s on two
+cores, and ``make sim-gate-bad`` still fails both bad inputs on the slice
+that each breaks.
+
 Not checked
 -----------
 
@@ -214,3 +343,13 @@ Not checked
 - Mutant 17's effect on slice 2's clock was not shown in the gating bench,
   which runs on the RTL and not on the mutated netlist.
 - The EMPTY dip after a core reset rests on the probe run only.
+- The entry reuse sequence of ``test=core_reset`` relies on the order in
+  which a slice takes free entries after a core reset, which the interface
+  does not state. If that order changes, the sequence still passes but may
+  no longer give C the entry of an older line of B's bank.
+- The void storm alone is no longer required to void a command. Its count
+  is printed, but the check that follows also counts the void made on
+  purpose.
+- The held-WR rule is checked with one waiting line of the rank in use, in
+  one bank group, at RANK_GAP 200, and not with several lines or with a
+  RANK_GAP that passes during the hold.
