@@ -17,4 +17,4 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 013-drain-act-order,2026-12-24,wdb_top,placed,-0.0073,-0.011,0.0030,,,64109,13789cb
 014-drain-fullest-slice,2026-12-24,wdb_top,placed,0.0020,0.000,0.0019,,,64125,704e821
 015-top-input-hold,2026-12-24,wdb_top,routed,0.0243,0.000,0.0035,0,0,,f3f3d92
-019-top-mutants,2026-12-24,wdb_top,function,,,,,,,11947f8
+019-top-mutants,2026-12-24,wdb_top,function,,,,,,,227b966
