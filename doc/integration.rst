@@ -328,8 +328,11 @@ The block draws 340.6 mW in the bench's sustained workload at the typical
 corner (the top's whole sign-off run that run 021-flat-timing read), of
 which 320.5 mW is macros and the four slices, each slice counted with the
 72.53 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
-traffic the slice clocks stop, and the standard cells draw the fraction that
-run 022-idle-power gives.
+traffic and refresh only, all four slice clocks stop at their gates, and the
+standard cells draw 7.50 mW against 57.94 mW in the workload, 12.95%, within
+the specification's 15% (run 022-idle-power, each slice with its own
+activity). The top's own clock tree keeps running and is 4.80 mW of the idle
+figure.
 
 The limit on static IR drop is 2% of the supply on each rail. The drops of
 the two levels add along the path from bump to cell, so the limit is shared:
