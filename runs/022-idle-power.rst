@@ -71,8 +71,9 @@ Not checked
 -----------
 
 Glitch power, since the activity comes from a run without cell delays, and
-any corner but the typical one. The bench of main gained runs after 2481c37
-(commits a93cecb to ac07ec3); the idle and workload windows of the runs used
-here are those of the top's whole sign-off run on main at f8cafee (idle 4035.7
-to 7371.7 ns, workload 1884 to 6864 ns), but the runs were not repeated on
-that bench.
+any corner but the typical one. Main changed after 2481c37: the bench gained
+runs (commits a93cecb to ac07ec3), and the scheduler changed in run 014
+(commit 704e821). The idle and workload windows of these runs are those of
+the top's whole sign-off run at f8cafee (idle 4035.7 to 7371.7 ns, workload
+1884 to 6864 ns), but the ratio was not repeated on the later RTL, bench or
+layouts.
