@@ -66,10 +66,11 @@ endef
 $(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_slice,$(stage),0.1)))
 $(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
 
-# Draw the assembled top from its GDS: cell gates and M7
-doc/layout.png: $(call results,wdb_top)/6_final.gds
-	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  --png $@ --width 600 --show 7/0=#5a7fb0 70/0=#e0a030
+# Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
+doc/layout.png: $(call results,wdb_top)/6_final.gds $(call results,wdb_top)/6_final.def
+	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/6_final.def \
+	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 
 .PHONY: slice-floorplan slice-place slice-abstract slice-cts slice-grt slice-route slice-final slice-views
 slice_netlist = $(call results,wdb_slice)/1_2_yosys.v
