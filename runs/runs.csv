@@ -18,3 +18,5 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 014-drain-fullest-slice,2026-12-24,wdb_top,placed,0.0020,0.000,0.0019,,,64125,704e821
 015-top-input-hold,2026-12-24,wdb_top,routed,0.0243,0.000,0.0035,0,0,,f3f3d92
 019-top-mutants,2026-12-24,wdb_top,function,,,,,,,227b966
+021-flat-timing,2026-12-24,flat,routed,0.0338,0.000,0.0043,,,,f8cafee
+022-idle-power,2026-12-24,wdb_top,routed,,,,,,,2481c37
