@@ -50,10 +50,12 @@ eq-flow:
 # renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
+# Power runs at a time beside the sign-off runs, each on SIM_THREADS cores
+SIGNOFF_POWER_JOBS ?= 3
 signoff: ci-flow-slice ci-flow-top
 	status=0; \
 	echo "signoff: idle power simulation started beside the sign-off runs, log $(BUILD)/sim_power.log"; \
-	$(MAKE) -k sim-power >$(BUILD)/sim_power.log 2>&1 & power=$$!; \
+	$(MAKE) -k sim-power POWER_JOBS=$(SIGNOFF_POWER_JOBS) >$(BUILD)/sim_power.log 2>&1 & power=$$!; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_$${level}_full || status=1; \
 	done; \

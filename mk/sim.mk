@@ -71,9 +71,10 @@ POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,6_fina
 sim-power: sim-power-runs
 	$(MAKE) -s sim-power-ratio
 
-# Copy both levels' layout once, so that all four runs read the same one
+# Copy both levels' layout once, so that all runs read the same one, then run POWER_JOBS at a time
+POWER_JOBS ?= 1
 sim-power-runs: sim-power-snapshot
-	$(MAKE) -s $(addprefix sim-power-,$(POWER_RUNS))
+	$(MAKE) -s -j $(POWER_JOBS) $(addprefix sim-power-,$(POWER_RUNS))
 
 sim-power-snapshot:
 	tests/power/snapshot.sh $(POWER_DIR)/tree $(POWER_INPUTS)

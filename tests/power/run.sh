@@ -18,7 +18,12 @@ done
 sed 's/^/power: input /' "$tree/inputs.txt"
 echo "power: RTL, bench and configuration of commit $(cat "$tree/commit.txt")"
 
-# Point the slice's bench instance at the asked slice, in a linked copy of the tree.
+# Give each run a linked copy of the tree, so that runs can go side by side
+run_tree=$tree.$(basename "$out")
+rm -rf "$run_tree"
+cp -al "$tree" "$run_tree"
+
+# Point the slice's bench instance at the asked slice in its copy.
 # The sign-off command takes a hardened block's activity from the one instance that
 # its design file names, and the four slices see different traffic.
 if [ -n "$instance" ]; then
@@ -26,9 +31,6 @@ if [ -n "$instance" ]; then
         u_slice[0-3]) ;;
         *) echo "power: $instance is no slice instance"; exit 1 ;;
     esac
-    run_tree=$tree.$instance
-    rm -rf "$run_tree"
-    cp -al "$tree" "$run_tree"
     design=$run_tree/designs/wdb_slice.json
     rm "$design"
     python3 - "$tree/designs/wdb_slice.json" "$design" "dut.$instance" <<'EOF'
@@ -46,8 +48,6 @@ with open(target, "w") as handle:
 EOF
     grep -q "\"instance\": \"dut.$instance\"" "$design" || { echo "power: $design does not name dut.$instance"; exit 1; }
     echo "power: activity of dut.$instance, from $design"
-else
-    run_tree=$tree
 fi
 
 # Run the power check alone, in its own folder
