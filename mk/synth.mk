@@ -11,10 +11,10 @@ include tools/equiv.mk
 # Sources from the design description, without the macros' simulation models
 design_sources = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' designs/$(1).json))
 
-# Macro views of each level; the top reads the slice's slow view once the slice is laid out
+# Macro views of each level; the top reads the slice's slow view, so the slice is laid out first
 SLICE_VIEW = build/pd/results/asap7/wdb_slice/base/wdb_slice_slow.lib
 macro_libs_wdb_slice = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-macro_libs_wdb_top = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(wildcard $(SLICE_VIEW))
+macro_libs_wdb_top = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(SLICE_VIEW)
 clocks_wdb_slice = core_clk
 clocks_wdb_top = core_clk reg_clk
 
@@ -37,6 +37,7 @@ eq-$(1): $(call folder,$(1))/synth.v
 	  $(parameters_$(1)),$(abspath $(macro_libs_$(1))),$(call design_sources,$(1)),$(if $(NETLIST),,$(abspath $(call folder,$(1))/hints)))
 endef
 $(foreach level,wdb_slice wdb_top,$(eval $(call synth_rule,$(level))))
+$(call folder,wdb_top)/synth.v: $(SLICE_VIEW)
 
 .PHONY: synth synth-slice synth-top eq
 synth-slice: $(call folder,wdb_slice)/synth.v
