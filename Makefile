@@ -54,11 +54,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_POWER_JOBS ?= 3
 signoff: ci-flow-slice ci-flow-top
 	status=0; \
-	echo "signoff: idle power simulation started beside the sign-off runs, log $(BUILD)/sim_power.log"; \
+	signoff run signoff/wdb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_wdb_slice_full || status=1; \
+	echo "signoff: idle power simulation started beside the top's sign-off run, log $(BUILD)/sim_power.log"; \
 	$(MAKE) -k sim-power POWER_JOBS=$(SIGNOFF_POWER_JOBS) >$(BUILD)/sim_power.log 2>&1 & power=$$!; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_$${level}_full || status=1; \
-	done; \
+	signoff run signoff/wdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_wdb_top_full || status=1; \
 	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
 	    || status=1; \
 	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad || status=1; \

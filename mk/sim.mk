@@ -60,6 +60,8 @@ sim-reset-bad:
 # Standard-cell power of the idle window over that of the workload window, both levels, with
 # each slice instance's own activity
 POWER_DIR = $(SIM_DIR)/power
+# The top's configuration reads the slice's whole sign-off run, which must be done first
+SLICE_SIGNOFF_REPORT = build/so_wdb_slice_full/report.json
 power_windows := idle workload
 power_instances := u_slice0 u_slice1 u_slice2 u_slice3
 POWER_RUNS = $(foreach window,$(power_windows),wdb_top_$(window) $(foreach instance,$(power_instances),wdb_slice_$(window)_$(instance)))
@@ -67,7 +69,7 @@ slice_layout = build/pd/results/asap7/wdb_slice/base
 top_layout = build/pd/results/asap7/wdb_top/base
 POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,6_final.def 6_final.gds wdb_slice.lef \
   wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib) \
-  build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(top_layout)/6_final.gds
+  build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(top_layout)/6_final.gds $(SLICE_SIGNOFF_REPORT)
 sim-power: sim-power-runs
 	$(MAKE) -s sim-power-ratio
 
