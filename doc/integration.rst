@@ -277,7 +277,7 @@ scan stitch of the routed levels reports.
      - ``core_clk``
    * - 32 to 39
      - the top's ``core_clk`` chains
-     - 819 or 820
+     - 812 or 813
      - ``core_clk``
    * - 40
      - the top's ``reg_clk`` chain
