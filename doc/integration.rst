@@ -262,7 +262,8 @@ Scan and test
 All flops are scan flops except the reset synchronizers and the first stage
 of each crossing synchronizer. The block has 41 chains, and ``scan_in[n]``
 and ``scan_out[n]`` belong to chain *n*. The lengths are those that the
-scan stitch of the routed levels reports.
+scan stitch of the routed levels reports in run 023-release-1.0 (commit
+3a6c44b), whose scan shift passed on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -348,17 +349,19 @@ the two levels add along the path from bump to cell, so the limit is shared:
      - Sum, limit 2%
    * - VDD
      - 1.063% (7.44 mV)
-     - 0.289% (2.02 mV)
+     - 0.290% (2.03 mV)
      - 1.35%
    * - VSS
      - 1.142% (8.00 mV)
-     - 0.285% (2.00 mV)
+     - 0.286% (2.00 mV)
      - 1.43%
 
-The drops are those of the whole sign-off runs of each level that run
-021-flat-timing read, static, at the workload's power. The top's worst VDD
-drop is at the clock buffer of a staging macro and its worst VSS drop at
-``u_slice3``.
+The drops are static, at the workload's power. The slice's are those of its
+whole sign-off run in run 023-release-1.0 (commit 3a6c44b). The top's are
+those of the top's whole sign-off run that run 021-flat-timing read, because
+the top's run of 023-release-1.0 was stopped before its IR check reported, so
+the sums add the drops of two layouts. The top's worst VDD drop is at the
+clock buffer of a staging macro and its worst VSS drop at ``u_slice3``.
 
 Timing at the ports
 -------------------
