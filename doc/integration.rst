@@ -15,7 +15,10 @@ the ports is given in "Flathead-WDB interface", and its design in
 The figures in these notes come from the routed databases that run
 021-flat-timing read (the slice routed at 23:58 on 2026-12-23 and the top
 at 00:09 on 2026-12-24), from the whole sign-off runs of both levels on
-them, and from the runs named beside them.
+them, and from the runs named beside them. Run 023-release-1.0 (commit
+3a6c44b) rebuilt both levels from a clean checkout, with the slice routed at
+02:58 and the top at 03:01 on 2026-12-24, and each figure that it measured
+names it.
 
 Instantiation
 -------------
@@ -330,10 +333,13 @@ corner (the top's whole sign-off run that run 021-flat-timing read), of
 which 320.5 mW is macros and the four slices, each slice counted with the
 72.53 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
 traffic and refresh only, all four slice clocks stop at their gates, and the
-standard cells draw 7.50 mW against 57.94 mW in the workload, 12.95%, within
-the specification's 15% (run 022-idle-power, each slice with its own
-activity). The top's own clock tree keeps running and is 4.80 mW of the idle
-figure.
+standard cells draw 7.25 mW against 58.46 mW in the workload, 12.41%, within
+the specification's 15% (run 023-release-1.0, each slice with its own
+activity, from the release layouts in power runs repeated at commit 8a912d6,
+which changed only when they start). Of the idle figure, the top's cells are
+6.90 mW (95.1%) and each slice's 0.09 mW (1.2%), against 38.7% and 15.2 to
+15.5% of the workload figure. The top's own clock tree keeps running and is
+4.61 mW of the idle figure.
 
 The limit on static IR drop is 2% of the supply on each rail. The drops of
 the two levels add along the path from bump to cell, so the limit is shared:
