@@ -135,16 +135,17 @@ from the flat sessions of run 021-flat-timing.
      - 223.8 to 236.1 ps
      - 184.0 ps
      - 407.9 to 420.1 ps
-     - 120.6 ps
+     - 119.4 ps
    * - fast (FF)
      - 254.4 ps
      - 135.8 to 142.5 ps
      - 107.9 ps
      - 243.7 to 250.4 ps
-     - 68.7 ps
+     - 69.4 ps
 
-The ``reg_clk`` figures are those of the top's sign-off run. The slice clock
-pins are the input of each slice's first clock buffer, behind its gate.
+The ``reg_clk`` figures are those of the top's sign-off run in run
+023-release-1.0. The slice clock pins are the input of each slice's first
+clock buffer, behind its gate.
 
 When you balance ``core_clk`` to this block, use the top's figure, since the
 port budgets count from the mean arrival at the block's own registers. Each
@@ -328,10 +329,10 @@ The south row stands 18.9 um from the south edge, over the staging macros,
 with VDD pads over the two outer macros and a VSS pad between the two inner
 ones. The staging macros draw the top's densest current.
 
-The block draws 340.6 mW in the bench's sustained workload at the typical
-corner (the top's whole sign-off run that run 021-flat-timing read), of
-which 320.5 mW is macros and the four slices, each slice counted with the
-72.53 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
+The block draws 341.1 mW in the bench's sustained workload at the typical
+corner (the top's whole sign-off run in run 023-release-1.0), of
+which 320.9 mW is macros and the four slices, each slice counted with the
+72.63 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
 traffic and refresh only, all four slice clocks stop at their gates, and the
 standard cells draw 7.25 mW against 58.46 mW in the workload, 12.41%, within
 the specification's 15% (run 023-release-1.0, each slice with its own
@@ -354,20 +355,18 @@ the two levels add along the path from bump to cell, so the limit is shared:
      - Slice, limit 0.4%
      - Sum, limit 2%
    * - VDD
-     - 1.063% (7.44 mV)
+     - 1.098% (7.69 mV)
      - 0.290% (2.03 mV)
-     - 1.35%
+     - 1.39%
    * - VSS
-     - 1.142% (8.00 mV)
+     - 1.328% (9.30 mV)
      - 0.286% (2.00 mV)
-     - 1.43%
+     - 1.61%
 
-The drops are static, at the workload's power. The slice's are those of its
-whole sign-off run in run 023-release-1.0 (commit 3a6c44b). The top's are
-those of the top's whole sign-off run that run 021-flat-timing read, because
-the top's run of 023-release-1.0 was stopped before its IR check reported, so
-the sums add the drops of two layouts. The top's worst VDD drop is at the
-clock buffer of a staging macro and its worst VSS drop at ``u_slice3``.
+The drops are those of the whole sign-off runs of each level in run
+023-release-1.0 (commit 3a6c44b), static, at the workload's power. The top's
+worst drop on both rails is at the clock buffer of a staging macro
+(``u_staging.u_rf3``).
 
 Timing at the ports
 -------------------
@@ -378,7 +377,7 @@ the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
 hold uncertainty, and each input driven by a BUFx4 and each output loaded
 with 10 fF. The block's side of each port path has the rest of the
 cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
-sign-off run meets it at both corners.
+sign-off run in run 023-release-1.0 meets it at both corners.
 
 Flat timing
 ~~~~~~~~~~~
