@@ -15,7 +15,10 @@ the ports is given in "Flathead-WDB interface", and its design in
 The figures in these notes come from the routed databases that run
 021-flat-timing read (the slice routed at 23:58 on 2026-12-23 and the top
 at 00:09 on 2026-12-24), from the whole sign-off runs of both levels on
-them, and from the runs named beside them.
+them, and from the runs named beside them. Run 023-release-1.0 (commit
+3a6c44b) rebuilt both levels from a clean checkout, with the slice routed at
+02:58 and the top at 03:01 on 2026-12-24, and each figure that it measured
+names it.
 
 Instantiation
 -------------
@@ -132,16 +135,17 @@ from the flat sessions of run 021-flat-timing.
      - 223.8 to 236.1 ps
      - 184.0 ps
      - 407.9 to 420.1 ps
-     - 120.6 ps
+     - 119.4 ps
    * - fast (FF)
      - 254.4 ps
      - 135.8 to 142.5 ps
      - 107.9 ps
      - 243.7 to 250.4 ps
-     - 68.7 ps
+     - 69.4 ps
 
-The ``reg_clk`` figures are those of the top's sign-off run. The slice clock
-pins are the input of each slice's first clock buffer, behind its gate.
+The ``reg_clk`` figures are those of the top's sign-off run in run
+023-release-1.0. The slice clock pins are the input of each slice's first
+clock buffer, behind its gate.
 
 When you balance ``core_clk`` to this block, use the top's figure, since the
 port budgets count from the mean arrival at the block's own registers. Each
@@ -262,7 +266,8 @@ Scan and test
 All flops are scan flops except the reset synchronizers and the first stage
 of each crossing synchronizer. The block has 41 chains, and ``scan_in[n]``
 and ``scan_out[n]`` belong to chain *n*. The lengths are those that the
-scan stitch of the routed levels reports.
+scan stitch of the routed levels reports in run 023-release-1.0 (commit
+3a6c44b), whose scan shift passed on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +282,7 @@ scan stitch of the routed levels reports.
      - ``core_clk``
    * - 32 to 39
      - the top's ``core_clk`` chains
-     - 819 or 820
+     - 812 or 813
      - ``core_clk``
    * - 40
      - the top's ``reg_clk`` chain
@@ -324,15 +329,18 @@ The south row stands 18.9 um from the south edge, over the staging macros,
 with VDD pads over the two outer macros and a VSS pad between the two inner
 ones. The staging macros draw the top's densest current.
 
-The block draws 340.6 mW in the bench's sustained workload at the typical
-corner (the top's whole sign-off run that run 021-flat-timing read), of
-which 320.5 mW is macros and the four slices, each slice counted with the
-72.53 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
+The block draws 341.1 mW in the bench's sustained workload at the typical
+corner (the top's whole sign-off run in run 023-release-1.0), of
+which 320.9 mW is macros and the four slices, each slice counted with the
+72.63 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
 traffic and refresh only, all four slice clocks stop at their gates, and the
-standard cells draw 7.50 mW against 57.94 mW in the workload, 12.95%, within
-the specification's 15% (run 022-idle-power, each slice with its own
-activity). The top's own clock tree keeps running and is 4.80 mW of the idle
-figure.
+standard cells draw 7.25 mW against 58.46 mW in the workload, 12.41%, within
+the specification's 15% (run 023-release-1.0, each slice with its own
+activity, from the release layouts in power runs repeated at commit 8a912d6,
+which changed only when they start). Of the idle figure, the top's cells are
+6.90 mW (95.1%) and each slice's 0.09 mW (1.2%), against 38.7% and 15.2 to
+15.5% of the workload figure. The top's own clock tree keeps running and is
+4.61 mW of the idle figure.
 
 The limit on static IR drop is 2% of the supply on each rail. The drops of
 the two levels add along the path from bump to cell, so the limit is shared:
@@ -347,18 +355,18 @@ the two levels add along the path from bump to cell, so the limit is shared:
      - Slice, limit 0.4%
      - Sum, limit 2%
    * - VDD
-     - 1.063% (7.44 mV)
-     - 0.289% (2.02 mV)
-     - 1.35%
+     - 1.098% (7.69 mV)
+     - 0.290% (2.03 mV)
+     - 1.39%
    * - VSS
-     - 1.142% (8.00 mV)
-     - 0.285% (2.00 mV)
-     - 1.43%
+     - 1.328% (9.30 mV)
+     - 0.286% (2.00 mV)
+     - 1.61%
 
-The drops are those of the whole sign-off runs of each level that run
-021-flat-timing read, static, at the workload's power. The top's worst VDD
-drop is at the clock buffer of a staging macro and its worst VSS drop at
-``u_slice3``.
+The drops are those of the whole sign-off runs of each level in run
+023-release-1.0 (commit 3a6c44b), static, at the workload's power. The top's
+worst drop on both rails is at the clock buffer of a staging macro
+(``u_staging.u_rf3``).
 
 Timing at the ports
 -------------------
@@ -369,7 +377,7 @@ the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
 hold uncertainty, and each input driven by a BUFx4 and each output loaded
 with 10 fF. The block's side of each port path has the rest of the
 cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
-sign-off run meets it at both corners.
+sign-off run in run 023-release-1.0 meets it at both corners.
 
 Flat timing
 ~~~~~~~~~~~
