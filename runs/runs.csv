@@ -21,4 +21,4 @@ run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 021-flat-timing,2026-12-24,flat,routed,0.0338,0.000,0.0043,,,,f8cafee
 022-idle-power,2026-12-24,wdb_top,routed,,,,,,,2481c37
 023-release-1.0,2026-12-24,wdb_slice,routed,0.0074,0.000,0.0062,0,0,7585,8a912d6
-023-release-1.0,2026-12-24,wdb_top,routed,0.0171,0.000,0.0082,0,0,7194,8a912d6
+023-release-1.0,2026-12-24,wdb_top,routed,0.0171,0.000,0.0082,0,0,7315,8a912d6
