@@ -2,10 +2,11 @@
 """Routed database and sign-off run of one level, checked before the hand-off views."""
 
 import argparse
-import hashlib
 import json
 import sys
 from pathlib import Path
+
+from file_digest import digest
 
 SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 
@@ -13,14 +14,6 @@ SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 def fail(level, message):
     print(f"handoff_inputs: FAIL, {level}: {message}", flush=True)
     sys.exit(1)
-
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
 
 
 def main():

@@ -3,10 +3,11 @@
 
 import argparse
 import csv
-import hashlib
 import subprocess
 import sys
 from pathlib import Path
+
+from file_digest import digest
 
 FIELDS = ["file", "level", "view", "corner", "mode", "sha256", "commit", "database", "database_sha256",
           "signoff_run", "signoff_verdict", "source", "note"]
@@ -15,14 +16,6 @@ FIELDS = ["file", "level", "view", "corner", "mode", "sha256", "commit", "databa
 def fail(message):
     print(f"handoff_manifest: FAIL, {message}", flush=True)
     sys.exit(1)
-
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
 
 
 def commit():

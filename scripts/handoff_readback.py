@@ -3,7 +3,6 @@
 
 import argparse
 import csv
-import hashlib
 import os
 import re
 import subprocess
@@ -12,6 +11,8 @@ import time
 from pathlib import Path
 
 import klayout.db as db
+
+from file_digest import digest
 
 LEVELS = ("wdb_slice", "wdb_top")
 CORNERS = ("slow", "fast", "typical")
@@ -22,14 +23,6 @@ START = time.monotonic()
 
 def progress(message):
     print(f"handoff_readback: {message} ({time.monotonic() - START:.0f} s)", flush=True)
-
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
 
 
 class Views:
