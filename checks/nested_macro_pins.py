@@ -4,7 +4,9 @@ import argparse
 import re
 import sys
 
-PLACEMENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+from layout_channels import placement, read_def
+
+
 
 
 def fail(message):
@@ -12,27 +14,14 @@ def fail(message):
     sys.exit(1)
 
 
-def read_def(path):
-    """Units, die size and the placed instances of a DEF"""
-    units, die, instances = None, None, []
-    try:
-        lines = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    for line in lines:
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = int(line.split()[3])
-        elif line.startswith("DIEAREA"):
-            numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-            die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
-        else:
-            match = PLACEMENT.match(line)
-            if match:
-                name, master, x, y, orient = match.groups()
-                instances.append((name, master, int(x), int(y), orient))
-    if units is None or die is None:
-        fail(f"{path} has no UNITS or DIEAREA line")
-    return units, die, instances
+def placed(design, master):
+    """(x, y, orientation) in um of each component of one master"""
+    found = []
+    for words in design["components"]:
+        name, match = placement(words)
+        if name == master and match:
+            found.append((int(match.group(2)) / design["dbu"], int(match.group(3)) / design["dbu"], match.group(4)))
+    return found
 
 
 def read_lef(path, macro, nets):
@@ -85,22 +74,22 @@ def main():
     args = parser.parse_args()
 
     # Place every supply pin of the slices' macros in the top
-    top_units, _, top_instances = read_def(args.top_def)
-    slice_units, slice_die, slice_instances = read_def(args.slice_def)
+    top_design = read_def(args.top_def)
+    slice_design = read_def(args.slice_def)
     (macro_width, macro_height), pins = read_lef(args.lef, args.macro, ("VDD", "VSS"))
-    slice_width, slice_height = slice_die[0] / slice_units, slice_die[1] / slice_units
-    macros = [entry for entry in slice_instances if entry[1] == args.macro]
-    slices = [entry for entry in top_instances if entry[1] == "wdb_slice"]
+    left, bottom, right, top_edge = slice_design["die"]
+    slice_width, slice_height = right - left, top_edge - bottom
+    macros = placed(slice_design, args.macro)
+    slices = placed(top_design, "wdb_slice")
     if not macros or not slices:
         fail(f"found {len(macros)} {args.macro} in the slice and {len(slices)} slices in the top")
-    placed = []
-    for _, _, slice_x, slice_y, slice_orient in slices:
-        for _, _, macro_x, macro_y, macro_orient in macros:
+    pin_rects = []
+    for slice_x, slice_y, slice_orient in slices:
+        for macro_x, macro_y, macro_orient in macros:
             for pin in pins:
-                in_slice = place(pin, macro_width, macro_height, macro_x / slice_units, macro_y / slice_units, macro_orient)
-                placed.append(place(in_slice, slice_width, slice_height, slice_x / top_units, slice_y / top_units,
-                                    slice_orient))
-    print(f"nested pins: {len(placed)} M4 supply pin rectangles of {len(macros)} macros in {len(slices)} slices",
+                in_slice = place(pin, macro_width, macro_height, macro_x, macro_y, macro_orient)
+                pin_rects.append(place(in_slice, slice_width, slice_height, slice_x, slice_y, slice_orient))
+    print(f"nested pins: {len(pin_rects)} M4 supply pin rectangles of {len(macros)} macros in {len(slices)} slices",
           flush=True)
 
     # Hold every marker of the rule to a pin rectangle
@@ -120,7 +109,7 @@ def main():
         markers += 1
         inside = any(left - tolerance <= min(x1, x2) and max(x1, x2) <= right + tolerance and
                      bottom - tolerance <= min(y1, y2) and max(y1, y2) <= top + tolerance
-                     for left, bottom, right, top in placed)
+                     for left, bottom, right, top in pin_rects)
         if not inside:
             outside.append(line)
     print(f"nested pins: {markers} markers of {args.rule} read, {markers - len(outside)} on a nested macro's pin",
