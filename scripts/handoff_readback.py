@@ -91,16 +91,17 @@ def check_gds(views, level):
 
 
 def run_session(args, out, name, environment):
-    """Run one timing session of the read-back and return its result line or a failure."""
+    """Run one timing session of the read-back and return its result line or a failure, and its group lines."""
     log = out / f"{name}.log"
     command = [args.pnr, "-no_init", "-exit", "flow/scripts/handoff_readback.tcl"]
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
                                 env={**os.environ, **environment}).returncode
     lines = log.read_text().splitlines()
+    groups = [line.split("group ", 1)[1] for line in lines if line.startswith("handoff_readback: group ")]
     failures = [line for line in lines if line.startswith("handoff_readback: FAIL")]
     if failures:
-        return None, failures[0].split("FAIL, ", 1)[1]
+        return None, failures[0].split("FAIL, ", 1)[1], groups
 
     # The constraints must read without a warning or an error
     reading = False
@@ -110,13 +111,13 @@ def run_session(args, out, name, environment):
         elif re.match(r"handoff_readback: .*: read the constraints", line):
             reading = False
         elif reading and re.search(r"warning|error", line, re.IGNORECASE):
-            return None, f"{name}: the constraints gave '{line.strip()}'"
+            return None, f"{name}: the constraints gave '{line.strip()}'", groups
     results = [line for line in lines if line.startswith("handoff_readback: result")]
     if status != 0 or not results:
         errors = [line for line in lines if line.startswith("[ERROR")] or \
             [line for line in lines if re.search(r"error", line, re.IGNORECASE)] or lines[-1:] or ["no output"]
-        return None, f"{name}: exit {status}, no result; {errors[0].strip()}"
-    return results[0].split("result ", 1)[1], None
+        return None, f"{name}: exit {status}, no result; {errors[0].strip()}", groups
+    return results[0].split("result ", 1)[1], None, groups
 
 
 def main():
@@ -153,6 +154,7 @@ def main():
     macro = {"wdb_slice": "fakeregfile_64x64", "wdb_top": "fakeregfile_32x46"}
     kit_libs = {"slow": "SS", "fast": "FF", "typical": "TT"}
     results = []
+    groups = []
     for level in LEVELS:
         for corner in CORNERS:
             try:
@@ -180,6 +182,16 @@ def main():
                         "READBACK_REPORT": str(out / f"{level}_{corner}_{mode}.rpt"),
                     }))
 
+                # Each hold group's inputs with no driver, at the mode's minimum input delays
+                for mode in MODES:
+                    sessions.append((f"{level}_{corner}_{mode}_inputs", {
+                        **common, "READBACK_KIND": "inputs", "READBACK_MODE": mode,
+                        "READBACK_LIBS": str(out / f"{level}_{corner}_libs.txt"),
+                        "READBACK_SPEF": str(views.get(level, "SPEF", corner)),
+                        "READBACK_SDC": str(views.get(level, "SDC", mode)),
+                        "READBACK_REPORT": str(out / f"{level}_{corner}_{mode}_inputs.rpt"),
+                    }))
+
                 # The level's own LEF and Liberty, placed in a wrapper
                 (out / f"{level}_{corner}_view_lefs.txt").write_text(
                     "\n".join(map(str, lefs + [views.get(level, "LEF")])) + "\n")
@@ -198,7 +210,10 @@ def main():
                 progress(f"FAIL, {error}")
                 continue
             for name, environment in sessions:
-                result, problem = run_session(args, out, name, environment)
+                result, problem, group_lines = run_session(args, out, name, environment)
+                groups.extend(group_lines)
+                for line in group_lines:
+                    progress(f"group {line}")
                 if problem:
                     failures.append(problem)
                     progress(f"FAIL, {problem}")
@@ -207,11 +222,13 @@ def main():
                     progress(result)
 
     summary = out / "summary.txt"
-    summary.write_text("".join(f"result {line}\n" for line in results) + "".join(f"fail {line}\n" for line in failures))
+    summary.write_text("".join(f"result {line}\n" for line in results) + "".join(f"group {line}\n" for line in groups)
+                       + "".join(f"fail {line}\n" for line in failures))
     if failures:
         progress(f"FAIL, {len(failures)} problems, {len(results)} sessions passed; see {summary}")
         sys.exit(1)
-    progress(f"PASS, both layouts and {len(results)} timing sessions read back; see {summary}")
+    progress(f"PASS, both layouts and {len(results)} timing sessions read back, {len(groups)} input hold groups met; "
+             f"see {summary}")
 
 
 if __name__ == "__main__":

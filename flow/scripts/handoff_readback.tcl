@@ -4,7 +4,7 @@ set kind $::env(READBACK_KIND)
 set level $::env(READBACK_LEVEL)
 set corner $::env(READBACK_CORNER)
 set label "$level $corner"
-if {$kind eq "netlist"} {
+if {$kind in {netlist inputs}} {
     append label " $::env(READBACK_MODE)"
 }
 
@@ -45,8 +45,100 @@ proc netlist_ports {path top} {
     return $ports
 }
 
+# Time each hold group's inputs with no driver, at the minimum input delays of the standalone
+# constraints. The header of the constraints names the groups by prefix and states each delay.
+proc input_hold {} {
+    set handle [open $::env(READBACK_SDC)]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set budgets {}
+    set delays {}
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^# hold group (\S+): minimum input delay ([-\d.]+) ps} $line -> group delay]} {
+            dict set budgets $group $delay
+        } elseif {[regexp {^set_input_delay (\S+) -clock .* -min .*\[get_ports \{([^\}]*)\}\]$} $line -> delay names]} {
+            foreach name $names {
+                dict set delays $name $delay
+            }
+        }
+        if {![string match "set_driving_cell *" $line]} {
+            lappend kept $line
+        }
+    }
+    if {![dict size $budgets]} {
+        fail "the constraints state no hold group"
+    }
+
+    # Check that every minimum input delay is its group's
+    set members {}
+    dict for {name delay} $delays {
+        set found {}
+        foreach group [dict keys $budgets] {
+            if {[string match "$group*" $name]} {
+                set found $group
+            }
+        }
+        if {$found eq ""} {
+            fail "the input $name has a minimum delay but belongs to no hold group"
+        }
+        if {abs($delay - [dict get $budgets $found]) > 0.001} {
+            fail "the input $name has a minimum delay of $delay ps, its group $found states [dict get $budgets $found] ps"
+        }
+        dict lappend members $found $name
+    }
+
+    # Read the constraints without their drivers
+    set copy [file rootname $::env(READBACK_REPORT)].sdc
+    set handle [open $copy w]
+    puts $handle [join $kept "\n"]
+    close $handle
+    puts "handoff_readback: $::label: reading $copy, the constraints without drivers"
+    read_sdc $copy
+    puts "handoff_readback: $::label: read the constraints"
+
+    # Report the worst hold path of each group
+    set misses {}
+    set texts {}
+    dict for {group delay} $budgets {
+        if {![dict exists $members $group]} {
+            fail "no input of the hold group $group has a minimum delay"
+        }
+        set ports [get_ports [dict get $members $group]]
+        set worst {}
+        foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 1 -sort_by_slack] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set start [get_full_name [get_property $path startpoint]]
+                set end [get_full_name [get_property $path endpoint]]
+            }
+        }
+        if {$worst eq ""} {
+            fail "the hold group $group times no hold path"
+        }
+        set text [format "%s minimum input delay %.1f ps, %d inputs, hold %.1f ps from %s to %s" \
+            $group $delay [llength $ports] $worst $start $end]
+        puts "handoff_readback: group $::label $text"
+        lappend texts "group $text"
+        if {$worst < 0} {
+            lappend misses "$group by [format %.1f [expr {-$worst}]] ps at $start"
+        }
+    }
+    set handle [open $::env(READBACK_REPORT) w]
+    puts $handle [join $texts "\n"]
+    close $handle
+    dict for {group names} $members {
+        report_checks -path_delay min -from [get_ports $names] >> $::env(READBACK_REPORT)
+    }
+    if {[llength $misses]} {
+        fail "input hold missed with no driver: [join $misses {; }]"
+    }
+    puts "handoff_readback: result $::label inputs: [dict size $budgets] hold groups met with no driver"
+}
+
 # Time the routed netlist with its parasitics and the standalone constraints of the mode
-if {$kind eq "netlist"} {
+if {$kind in {netlist inputs}} {
     read_verilog $::env(READBACK_NETLIST)
     link_design $level
     set instances [get_cells *]
@@ -84,6 +176,10 @@ if {$kind eq "netlist"} {
         fail "[llength $loaded] loaded drivers have no parasitics, such as [lrange $loaded 0 4]"
     }
     puts "handoff_readback: $label: read $::env(READBACK_SPEF), $count drivers without parasitics, none with loads"
+    if {$kind eq "inputs"} {
+        input_hold
+        exit 0
+    }
 
     # Read the constraints as they stand, with no variable of the flow set
     puts "handoff_readback: $label: reading $::env(READBACK_SDC)"

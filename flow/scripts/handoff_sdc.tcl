@@ -58,6 +58,48 @@ foreach line [split $body "\n"] {
 }
 set body [join $lines "\n"]
 
+# Minimum input delays of each group, which hold the inputs with no driver assumed. The
+# mode's constraints give 0 with a BUFx4 driver, which an integrator may not have.
+set hold_budgets {
+    wdb_slice {wr_ 15 lkp_ 0 bev_ 0 sel_ 0 cmt_ 5 rst_n 0 scan_ 10}
+    wdb_top {wr_ 0 lkp_ 0 cmd_ 0 mon_ 0 csr_ 5 scan_ 0}
+}
+set budgets [dict get $hold_budgets $level]
+set counts [dict map {group delay} $budgets {expr 0}]
+set lines {}
+foreach line [split $body "\n"] {
+    if {[regexp {^set_input_delay \S+ (-clock .* -min .*)\[get_ports \{([^\}]*)\}\]$} $line -> rest names]} {
+        set groups [lsort -unique [lmap name $names {
+            set found {}
+            dict for {group delay} $budgets {
+                if {[string match "$group*" $name]} {
+                    set found $group
+                }
+            }
+            if {$found eq ""} {
+                fail "the input $name has a minimum delay but belongs to no hold group"
+            }
+            set found
+        }]]
+        if {[llength $groups] != 1} {
+            fail "one minimum input delay spans the groups $groups"
+        }
+        set group [lindex $groups 0]
+        dict incr counts $group [llength $names]
+        set line [format "set_input_delay %.4f %s\[get_ports {%s}\]" [dict get $budgets $group] $rest $names]
+    }
+    lappend lines $line
+}
+set body [join $lines "\n"]
+set hold_lines {}
+dict for {group delay} $budgets {
+    if {![dict get $counts $group]} {
+        fail "no input of the hold group $group has a minimum delay"
+    }
+    lappend hold_lines [format "# hold group %s: minimum input delay %.1f ps, %d inputs" $group $delay [dict get $counts $group]]
+    puts [format "handoff_sdc: %s %s: minimum input delay %.1f ps on %d %s inputs" $level $mode $delay [dict get $counts $group] $group]
+}
+
 # Check the mode's case analysis and that nothing is left to source
 set scan_value [dict get {func 0 shift 1} $mode]
 if {![regexp "set_case_analysis $scan_value \\\[get_ports \\{scan_en\\}\\\]" $body]} {
@@ -82,6 +124,8 @@ puts $handle "# with the parasitics of sign-off. Port delays count from the regi
 puts $handle "# -reference_pin, the one nearest the mean clock arrival at the slow, fast and typical corners."
 puts $handle "# Mean register clock arrival in this layout:"
 puts $handle [join $arrivals "\n"]
+puts $handle "# Minimum input delays hold every input with no driver, by group of ports named with its prefix:"
+puts $handle [join $hold_lines "\n"]
 puts $handle "set_units -time ps -capacitance fF"
 puts $handle $body
 close $handle
