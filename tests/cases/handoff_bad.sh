@@ -67,5 +67,21 @@ sed '0,/^ *wdb_slice u_slice2 /s//  wdb_slice_spare u_slice2 /' "$views/wdb_top/
 take_digest missing_module wdb_top/wdb_top.v
 expect_fail missing_module "wdb_top_slow_func: exit 1, no result; .*wdb_slice_spare"
 
+# The slice's functional constraints with the wr_ inputs' minimum delay stated and set at -50 ps,
+# which no input hold can take
+make_case input_hold wdb_slice/wdb_slice_func.sdc
+sed -e 's/^set_input_delay [^ ]* \(-clock .* -min .*\[get_ports {wr_\)/set_input_delay -50.0000 \1/' \
+    -e 's/^\(# hold group wr_: minimum input delay \)[^ ]* ps/\1-50.0 ps/' \
+    "$views/wdb_slice/wdb_slice_func.sdc" > "$out/input_hold/wdb_slice/wdb_slice_func.sdc"
+take_digest input_hold wdb_slice/wdb_slice_func.sdc
+expect_fail input_hold "wdb_slice [a-z]* func: input hold missed with no driver: wr_ by"
+
+# The top's functional constraints with one csr_ input's minimum delay off its group's statement
+make_case input_delay_off wdb_top/wdb_top_func.sdc
+sed '0,/^set_input_delay [^ ]* \(-clock .* -min .*\[get_ports {csr_wdata\)/s//set_input_delay 99.0000 \1/' \
+    "$views/wdb_top/wdb_top_func.sdc" > "$out/input_delay_off/wdb_top/wdb_top_func.sdc"
+take_digest input_delay_off wdb_top/wdb_top_func.sdc
+expect_fail input_delay_off "has a minimum delay of 99.0000 ps, its group csr_ states"
+
 echo "handoff_bad: $passed passed, $failed failed"
 [ $failed -eq 0 ]
