@@ -379,6 +379,50 @@ with 10 fF. The block's side of each port path has the rest of the
 cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
 sign-off run in run 023-release-1.0 meets it at both corners.
 
+Input hold
+~~~~~~~~~~
+
+Sign-off assumes a BUFx4 driver at every input. If you drive an input with
+no such driver, keep the earliest arrival at each input at or after the
+minimum delay below, counted like the budgets from the mean clock arrival
+at the block's registers. The figures hold every input with no driver, with
+the 8 ps hold uncertainty and a margin of 10 ps for the layouts of the next
+release. Their derivation is in "Flathead-WDB specification", section
+"Input hold budgets". The hand-off constraints carry them as
+``set_input_delay -min``, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``wdb_top``
+     - ``wdb_slice`` views
+   * - ``wr_``
+     - 0
+     - 15 ps
+   * - ``lkp_``
+     - 0
+     - 0
+   * - ``cmd_``, ``mon_``
+     - 0
+     -
+   * - ``csr_``
+     - 5 ps
+     -
+   * - ``scan_``
+     - 0
+     - 10 ps
+   * - ``bev_``, ``sel_``, ``rst_n``
+     -
+     - 0
+   * - ``cmt_``
+     -
+     - 5 ps
+
+The top has no ``dfi_`` input, and its resets have no hold check. The slice
+column applies only where you use the slice's views alone, since inside the
+block the top drives the slice inputs and its own timing holds them.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -653,6 +697,12 @@ clock port adds its delay (about 25 ps) to every arc. The top's views time
 the slices by the slice's views, so they leave out the paths inside the
 slices, as the top's own sign-off does.
 
+With the minimum input delays of "Input hold", the sessions that write the
+views read +6.2 ps of hold at the slice and +8.2 ps at the top at the fast
+corner with no driver, where the slice's ``wr_`` inputs read -1.8 ps with a
+minimum delay of 0 (run 024-input-hold). The Liberty views do not depend on
+the input delays and came out the same, byte for byte.
+
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -668,7 +718,9 @@ three corners, so that the budget counts from the mean register clock arrival,
 as the block was signed off. The file's header gives that mean arrival for
 each clock at each corner. If your timer does not take ``-reference_pin``, add
 the figure of your corner to each input delay and subtract it from each output
-delay.
+delay. The minimum input delays are those of "Input hold" above, not
+the 0 of the block's own constraints, and the header states each group's
+figure.
 
 Read-back
 ~~~~~~~~~
@@ -693,15 +745,21 @@ manifest. Any failure below fails the target, and the results are in
        netlist link with a Liberty cell for every instance, the corner's SPEF
        leaves no loaded driver without parasitics, and the mode's standalone
        SDC reads without a warning; setup and hold are reported
+   * - input hold, each level at each corner and mode
+     - every minimum input delay is its group's, and each group's inputs,
+       timed from the netlist and SPEF with the mode's constraints without
+       drivers, meet hold; the worst slack of each group is reported
    * - own views, each level at each corner
      - the level's LEF and Liberty, placed in a wrapper with the netlist's
        ports, have exactly the netlist's pins, and the view times paths
        against the functional port budgets counted from the mean clock
        arrival
 
-``make handoff-bad`` runs the read-back on two broken copies of the views, a
-slice Liberty cut off after 200 lines and a top netlist that places
-``u_slice2`` under a module that nothing defines. It passes only when the
-read-back fails on each. The read-back does not run DRC or LVS on the merged
+``make handoff-bad`` runs the read-back on four broken copies of the views: a
+slice Liberty cut off after 200 lines, a top netlist that places
+``u_slice2`` under a module that nothing defines, slice constraints that
+state -50 ps for the ``wr_`` inputs, and top constraints with one ``csr_``
+input off its group's figure. It passes only when the read-back fails on
+each. The read-back does not run DRC or LVS on the merged
 GDS, and it does not compare the Liberty views with flat timing, which
 ``make checks`` runs on the netlists and parasitics.

@@ -1185,6 +1185,112 @@ The longest top shares are the write broadcast from the north input flops to
 the far end of a south-row pin edge, about 330 um, and the return of
 ``fwd_hit`` from a south-row slice to the north output flop.
 
+Input hold budgets
+~~~~~~~~~~~~~~~~~~
+
+Sign-off times every input with a minimum external delay of 0 behind a BUFx4
+driver. A user of the hand-off views may drive a pin faster than that, so the
+hand-off constraints give each input group the minimum delay at which its
+inputs hold with no driver at all. The delays count from the mean register
+clock arrival, as the other port budgets do, and the timing keeps the 8 ps
+hold uncertainty and the 5% derates.
+
+The minimum delay of a group is the margin less the group's worst hold slack
+with no driver and a minimum delay of 0, taken over the slow, fast and
+typical corners and both modes, rounded up to 5 ps, and 0 where that is
+negative. The margin is 10 ps, because the levels will be laid out again
+before release and hold at the ports moves with each layout. The power grid
+of run 008 moved the top's fabric inputs from +5.9 to +0.9 ps of hold in the
+flow's final report, and the margin is twice that move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Inputs
+     - Worst hold slack at 0 ps, no driver
+     - Minimum delay
+   * - slice
+     - ``wr_``
+     - 542
+     - -1.8 ps (fast, ``wr_data[236]``)
+     - 15 ps
+   * - slice
+     - ``lkp_``
+     - 29
+     - +12.0 ps (fast)
+     - 0
+   * - slice
+     - ``bev_``
+     - 25
+     - +12.8 ps (fast)
+     - 0
+   * - slice
+     - ``sel_``
+     - 9
+     - +15.4 ps (fast)
+     - 0
+   * - slice
+     - ``cmt_``
+     - 3
+     - +6.8 ps (fast)
+     - 5 ps
+   * - slice
+     - ``rst_n``
+     - 1
+     - +16.4 ps (fast)
+     - 0
+   * - slice
+     - ``scan_``
+     - 9
+     - +3.6 ps (slow, ``scan_in[0]``)
+     - 10 ps
+   * - top
+     - ``wr_``
+     - 545
+     - +19.3 ps (fast)
+     - 0
+   * - top
+     - ``lkp_``
+     - 33
+     - +43.2 ps (fast)
+     - 0
+   * - top
+     - ``cmd_``
+     - 1
+     - +26.3 ps (fast)
+     - 0
+   * - top
+     - ``mon_``
+     - 28
+     - +11.9 ps (fast)
+     - 0
+   * - top
+     - ``csr_``
+     - 42
+     - +7.4 ps (fast, ``csr_wdata[7]``)
+     - 5 ps
+   * - top
+     - ``scan_``
+     - 42
+     - +14.5 ps (fast, ``scan_in[40]``)
+     - 0
+
+The slacks are those of the release 1.0 layouts (commit 8a912d6), timed from
+their hand-off netlists and sign-off's parasitics in run 024-input-hold. Both
+modes gave the same figures. The top has no ``dfi_``
+input, its resets have hold cut, and ``scan_en`` is constant in each mode,
+so it has no hold path and the ``scan_`` figures are those of ``scan_in``.
+
+The largest minimum delay, 15 ps, is less than a register's clock-to-output
+at the fast corner, which is 25 to 47 ps on the worst paths of the top's fast
+read-back, so a driving register meets every figure unless its clock leads
+the block's mean arrival. The inputs are therefore budgeted and not repaired, since a repair
+to hold with no driver would change both layouts. Inside the block the top
+drives the slice inputs itself, and its sign-off and the flat timing check
+those paths with the real wires.
+
 Power
 ~~~~~
 
