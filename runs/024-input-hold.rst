@@ -5,7 +5,8 @@ The hand-off views are written and read without input drivers, and their minimum
 delays were the 0 of the block's own constraints, which sign-off reads behind a BUFx4. Each
 input group was timed with no driver on the release 1.0 layouts (commit 8a912d6, the
 routed databases and sign-off parasitics of run 023) at the slow, fast and typical corners
-in both modes, with ``make handoff`` and ``make handoff-bad`` run at commit 5a9e01c.
+in both modes, with ``make handoff`` run at commit 53a3828 and ``make handoff-bad`` at
+5a9e01c.
 
 Cause
 -----
@@ -14,14 +15,19 @@ Without a driver an input's data arrives earlier by the driver's delay and with 
 edge. The slice's ``wr_`` inputs then miss hold at the fast corner, and the slice's
 ``scan_``, ``cmt_`` and the top's ``csr_`` inputs keep less than 10 ps. The top's fabric
 inputs hold with room to spare, because its flow repairs them to 10 ps more margin than its
-registers (run 015). The slice's view session read the miss as its worst hold slack:
+registers (run 015). The slice's view session read the miss as its worst hold slack, and
+the read-back of a copy of the views with every minimum input delay and its statement set
+to 0 gives each group's figure at 0 (``fail`` lines are the read-back's own):
 
 .. code-block:: text
 
    handoff_views: wdb_slice fast: setup slack 104.7 ps, hold slack -1.8 ps, with no input drivers
-   GROUP wdb_slice fast func wr_ ports 542 slack -1.8 from wr_data[236] to wr_data_s1[236]$_DFFE_PP_/D
-   GROUP wdb_slice slow func scan_ ports 9 slack 3.6 from scan_in[0] to u_data.drn_last$_DFF_P_/SI
-   GROUP wdb_top fast func csr_ ports 42 slack 7.4 from csr_wdata[7] to u_regs.wdata_pin[7]$_DFF_P_/D
+   group wdb_slice fast func wr_ minimum input delay 0.0 ps, 542 inputs, hold -1.8 ps from wr_data[236] to wr_data_s1[236]$_DFFE_PP_/D
+   group wdb_slice fast func cmt_ minimum input delay 0.0 ps, 3 inputs, hold 6.8 ps from cmt_valid to cmt_accept_s1$_DFFE_PP_/D
+   group wdb_slice slow func scan_ minimum input delay 0.0 ps, 9 inputs, hold 3.6 ps from scan_in[0] to u_data.drn_last$_DFF_P_/SI
+   group wdb_top fast func csr_ minimum input delay 0.0 ps, 42 inputs, hold 7.4 ps from csr_wdata[7] to u_regs.wdata_pin[7]$_DFF_P_/D
+   fail wdb_slice fast func: input hold missed with no driver: wr_ by 1.8 ps at wr_data[236]
+   fail wdb_slice fast shift: input hold missed with no driver: wr_ by 1.8 ps at wr_data[236]
 
 Fix
 ---
