@@ -700,7 +700,7 @@ slices, as the top's own sign-off does.
 With the minimum input delays of "Input hold", the sessions that write the
 views read +6.2 ps of hold at the slice and +8.2 ps at the top at the fast
 corner with no driver, where the slice's ``wr_`` inputs read -1.8 ps with a
-minimum delay of 0 (run 024-input-hold). The Liberty views do not depend on
+minimum delay of 0 (run 028-input-hold). The Liberty views do not depend on
 the input delays and came out the same, byte for byte.
 
 Standalone constraints

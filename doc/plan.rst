@@ -1278,7 +1278,7 @@ flow's final report, and the margin is twice that move.
      - 0
 
 The slacks are those of the release 1.0 layouts (commit 8a912d6), timed from
-their hand-off netlists and sign-off's parasitics in run 024-input-hold. Both
+their hand-off netlists and sign-off's parasitics in run 028-input-hold. Both
 modes gave the same figures. The top has no ``dfi_``
 input, its resets have hold cut, and ``scan_en`` is constant in each mode,
 so it has no hold path and the ``scan_`` figures are those of ``scan_in``.

@@ -1,4 +1,4 @@
-024: input hold budgets of the hand-off views
+028: input hold budgets of the hand-off views
 =============================================
 
 The hand-off views are written and read without input drivers, and their minimum input
