@@ -238,6 +238,77 @@ issues the WR in the cycle of acceptance and a PHY whose write data latency
 equals CWL. The staging FIFO holds eight lines, which covers a line from
 acceptance to its last beat at WLAT 28 with one WR every four cycles.
 
+Drain rate
+----------
+
+Within one rank the block presents a WR every TCCD_S (4) cycles, which fills
+the DFI write data path at 19.2 GB/s. The specification's figure,
+``drain_cycles_per_line``, is the mean spacing of consecutive WRs to one
+rank in the bench's workload run, and it must be at most 4.0. The spacing
+over all WRs (``drain_cycles_per_line_all``) also counts rank changes and
+refreshes, so it is the sustained rate that you can expect. DRAM timing and
+the rank rules keep it above 4.0.
+
+WRs to different ranks are RANK_GAP (8) cycles apart, and while both ranks
+have work the scheduler changes rank after RANK_RUN (32) WRs. A run then
+takes 31 x 4 + 8 = 132 cycles for 32 lines, 4.125 cycles a line. The bench
+refreshes each rank every 4,680 cycles (tREFI, 3.9 us), with a PREA and a
+REF, from a random start for each rank and seed. A rank can take no WR from
+79 cycles before its REF (WLAT + 4 + TWR from its last WR to the PREA, and
+TRP to the REF) until 374 cycles after it (TRFC and TRCD). In those 453
+cycles the other rank drains alone with no rank change, so a refresh lowers
+the floor, unless it overlaps the other rank's refresh and neither rank can
+take a WR.
+
+The floor in the table is the fastest legal spacing of each run's WRs with
+that run's own refreshes. ``tests/drain/floor.py`` counts it from the trace
+logs that ``tests/drain/seeds.sh`` wrote in run 014-drain-fullest-slice
+(commit 704e821), seeds 1 to 48, and splits the rest by the figures that the
+bench prints. The floor changes
+rank as soon as the run limit allows, so it can count one rank change too
+many at a refresh, under 0.01 cycles a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles a line
+     - Rate
+   * - WRs of one rank, TCCD_S
+     - 4.000
+     - 19.2 GB/s
+   * - rank changes at RANK_RUN, RANK_GAP - TCCD_S each
+     - +0.125
+     -
+   * - refreshes of the runs, one rank draining alone
+     - -0.012
+     -
+   * - floor set by DRAM timing and the rank rules
+     - 4.113
+     - 18.7 GB/s
+   * - same-rank gaps, the excess of ``drain_cycles_per_line`` (4.028)
+     - +0.027
+     -
+   * - waits beyond RANK_GAP at rank changes
+     - +0.027
+     -
+   * - rank changes beyond the floor's
+     - +0.003
+     -
+   * - measured over all WRs
+     - 4.169
+     - 18.4 GB/s
+
+Of the 0.169 cycles a line above 4.0, DRAM timing and the rank rules make
+0.113 unavoidable and the scheduler loses 0.056. Half of that loss is the
+same-rank gaps that the specification's figure counts. The other half is
+waits at rank changes, mostly at the change to a rank that has just been
+refreshed and has only one or two WRs ready. Seed 19, whose two refreshes
+fall 362 cycles apart, waits 0.30 cycles a line in its own run (0.006 of the
+mean), because its first refreshed rank wrote four WRs and then none for 315
+cycles while the other rank was in refresh. The parts are rounded to three
+places, and a rate is 64 bytes over the spacing at 0.833 ns a cycle.
+
 Register programming
 --------------------
 
