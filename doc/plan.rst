@@ -1216,9 +1216,38 @@ whole area by its M6 pins, so its drop is the short run from a strap to a
 cell, and it gets 0.4%. The top carries the whole block current from the
 bumps through M9 and M8 and gets 1.6%.
 
-LVT is the base cell flavour. SLVT is used only on paths that need it, at
-most 32% of cells. RVT replaces cells with slack after routing, to cut the
-leakage that the idle ratio counts.
+Synthesis maps to LVT, which gives every flop and clock gate, and uses SLVT
+only on paths that need it. It bars RVT. SLVT is limited to 32% of the
+routed cells. The layout flow's timing repair may swap any logic cell
+between the three flavours, at the floorplan, after placement, after the
+clock tree and after global routing, and it leaves most cells in RVT. No
+step changes a flavour after detailed routing. The routed layouts of run
+023-release-1.0 (commit 8a912d6) hold the mix below, as the SLVT share
+check of ``make checks`` counts it without macros and physical-only cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+   * - slice
+     - 49,384
+     - 75.4%
+     - 16.3%
+     - 8.3%
+   * - top, own cells
+     - 59,455
+     - 72.9%
+     - 13.2%
+     - 13.9%
+   * - block, four slices
+     - 256,991
+     - 74.9%
+     - 15.6%
+     - 9.6%
 
 Verification
 ------------
