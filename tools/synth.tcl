@@ -8,8 +8,7 @@ puts "synth: $top into $out, $threads threads, parameters {$parameters}"
 
 # Read the slow corner: LVT first, which sets the units and gives every flop and clock
 # gate, then SLVT logic for the paths that need it. RVT is read for the port driver of the
-# constraints and the cells that the RTL places, since it replaces cells with slack after
-# routing.
+# constraints and is barred below.
 set kit $platform/lib/NLDM
 foreach flavour {LVT SLVT RVT} {
     read_liberty $kit/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
