@@ -234,6 +234,17 @@ chooses among the entries at the edge two before it. A slot is held from
 the edge after its lock to the edge after its commit, so a WR request may
 reach S1 at the same edge as the commit that releases a slot.
 
+A write that matches no VALID entry takes the entry that the slice chose at
+its previous allocation, so each choice is made one write ahead. When a write
+in S1 at *e* allocates, the slice chooses the lowest-numbered entry that is
+FREE in cycle *e*, other than the one being taken. An entry freed by a
+commit in that cycle is chosen only when no other entry is FREE, and while
+the slice holds no choice it chooses again at every edge. A coalescing write
+leaves the choice as it is. A core reset sets the choice to entry 0. After
+a reset, *n* writes to different addresses therefore take entries 0 to
+*n*\ -1, and once they have all drained the next write takes entry *n*
+and the one after it entry 0.
+
 ``rst_n`` is registered in S1 like every other input, so a request in S1 at
 the first edge at which S1 holds ``rst_n`` high is served.
 
