@@ -776,3 +776,51 @@ slice Liberty cut off after 200 lines and a top netlist that places
 read-back fails on each. The read-back does not run DRC or LVS on the merged
 GDS, and it does not compare the Liberty views with flat timing, which
 ``make checks`` runs on the netlists and parasitics.
+
+Not analysed
+~~~~~~~~~~~~
+
+Neither crosstalk nor electromigration has been analysed, and no sign-off
+check covers them. Crosstalk matters most on the 512-bit data buses, which
+run side by side across the spine and through the 11.87 um channels between
+the slice rows. The layout gives these nets no rule of their own. They are
+routed on M2 to M7 like any signal, with no wider spacing and no shields,
+and their only repeaters are the buffers that the flow's timing and slew
+repair inserted.
+
+Sign-off's extraction holds coupling capacitance, so the coupling share of
+each bus net (coupling over total capacitance) can be read from it.
+``make bus-coupling`` gives it for every net on a slice's ``wr_data`` or
+``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. On the
+release layout (run 023-release-1.0, commit 8a912d6) it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Nets
+     - Worst share
+     - Mean share
+     - Route segments by layer
+   * - ``wr_data``
+     - 2,560
+     - 82.5%
+     - 47.6%
+     - M2 16%, M3 20%, M4 21%, M5 23%, M6 13%, M1 and M7 7%
+   * - ``fwd_data``
+     - 2,048
+     - 81.9%
+     - 38.8%
+     - M2 16%, M3 22%, M4 26%, M5 22%, M6 7%, M1 and M7 7%
+   * - ``lkp_data``
+     - 512
+     - 60.9%
+     - 7.9%
+     - M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M1 and M7 16%
+
+A share above one half means that a net's neighbours can move its delay by
+more than its ground load does, so you should run a noise and crosstalk
+delay analysis on these buses before tape-out. The extraction is one set of
+parasitics for all three corners, and the share was read at the slow one.
+Electromigration of the signal wires and of the power straps was not
+checked, although the power grid carries 487 mA on each rail.

@@ -95,3 +95,17 @@ checks-nested:
 	set -o pipefail; $(PYTHON) checks/nested_macro_pins.py --markers $(lastword $(SIGNOFF_RUNS_wdb_top))/drc/violations.txt \
 	  --top-def $(CHECK_INPUTS)/wdb_top/6_final.def --slice-def $(CHECK_INPUTS)/wdb_slice/6_final.def \
 	  --lef $(platform_lefs)/fakeregfile_64x64.lef | tee $(CHECKS_DIR)/nested_macro_pins.txt
+
+# Coupling share of the top's data bus nets on sign-off's extraction
+BUS_COUPLING_DEF ?= $(call results,wdb_top)/6_final.def
+BUS_COUPLING_SPEF ?= $(SIGNOFF_RUNS_wdb_top)/parasitics/SS.spef
+
+.PHONY: bus-coupling bus-coupling-bad
+bus-coupling:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) checks/bus_coupling.py $(BUS_COUPLING_DEF) $(BUS_COUPLING_SPEF) --report $(CHECKS_DIR)/bus_coupling.txt
+
+# An extraction without coupling capacitance must fail
+bus-coupling-bad:
+	! $(PYTHON) checks/bus_coupling.py tests/cases/bus_coupling_ground.def tests/cases/bus_coupling_ground.spef
+	@echo "bus-coupling-bad: failed on an extraction without coupling as it must"
