@@ -15,7 +15,7 @@ how ``make signoff`` schedules the power runs, and the top's whole run with ``--
 ``make checks`` and ``make sim-power`` were run again there on the same layouts. Everything
 else (flows, the slice's run, scan, reset, gating and every bad case) is from the first
 pass. The flows' inputs at 8a912d6 equal those at 3a6c44b, so every figure below is that
-of 8a912d6, which is tagged ``v1.0``.
+of 8a912d6, and release 1.0 is that commit with this record.
 
 Verdicts
 --------
