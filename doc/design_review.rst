@@ -4,10 +4,11 @@ Flathead-WDB design review
 The plan of Flathead-WDB was reviewed twice by working concrete cases
 through it. Each row below gives a failing case that the review showed, its severity, the fix that "Flathead-WDB specification" now
 carries, and the test or run that covers it. Rows R1 to R10 come from the
-first review and S1 to S6 from the second, and L1 on from faults that the
-layout's closure found. A test name is a run of the
-top-level testbench (``test=NAME``). The status gives the result of the bench on the RTL at the commit that
-landed it, and of the runs that ``runs/`` records.
+first review and S1 to S6 from the second, L1 from a fault that the
+layout's closure found, and D1 from the trace of the drain rate. A test name
+is a run of the top-level testbench (``test=NAME``). The status gives the
+result of the release run 023-release-1.0 (commit 8a912d6), whose sign-off
+bench passed every test at both levels, unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ landed it, and of the runs that ``runs/`` records.
        supersedes it is compared in the same cycle.
      - ``test=collide``, and the pipeline model in "Flathead-WDB protocol
        models"
-     - passes
+     - passes (run 023)
    * - R2
      - A slice drains its last entry and reports empty while beats 2 and 3
        are still streaming. The top stops its clock, and the WR gets wrong
@@ -37,7 +38,7 @@ landed it, and of the runs that ``runs/`` records.
      - A slice may stop only with its drain slots empty and its last beat
        taken by the top.
      - ``test=drain_empty``
-     - passes
+     - passes (run 023)
    * - R3
      - A WR is prepared, and another source then closes its bank and opens
        another row before it is presented. The WR is accepted and writes
@@ -47,7 +48,7 @@ landed it, and of the runs that ``runs/`` records.
        row and refresh before presenting. The arbiter never accepts a
        voided command.
      - ``test=void``
-     - passes
+     - passes (run 023)
    * - R4
      - A flush leaves lines in one bank group only. The rotation finds no
        other group and the flush never ends.
@@ -56,7 +57,7 @@ landed it, and of the runs that ``runs/`` records.
        TCCD_L_WR has passed, and the rank switches when it cannot fill the
        next slot and the other can.
      - ``test=onegroup``
-     - passes
+     - passes (run 023)
    * - R5
      - Lookups hit one slice in each cycle. Its fill never gets the read
        port, and in-order presentation stops the whole drain.
@@ -64,7 +65,7 @@ landed it, and of the runs that ``runs/`` records.
      - Order holds only within a bank. A fill that has waited four read
        edges makes the top lower ``lkp_ready`` for one cycle.
      - ``test=lookup_hammer``
-     - passes
+     - passes (run 023)
    * - R6
      - A burst below the high watermark leaves lines in every slice. No
        slice clock stops during the idle period that follows.
@@ -72,7 +73,7 @@ landed it, and of the runs that ``runs/`` records.
      - After IDLE_CYCLES without a taken write the buffer is drained to
        empty.
      - ``test=idle``
-     - passes, idle power ratio 12.83% (run 010)
+     - passes, idle power ratio 12.41% (run 023)
    * - R7
      - At 1.2 to 2 W/mm2 a grid fed at one point per bump drops more than
        the top's share and the 2% total.
@@ -81,7 +82,7 @@ landed it, and of the runs that ``runs/`` records.
        pad. The M8 and M9 straps are sized from a power estimate. The split
        is 0.4% slice and 1.6% top.
      - ``signoff run --only power,ir`` at both levels
-     - passes: slice 0.289%, top 1.18% on its worse rail (run 008)
+     - passes: slice 0.290%, top 1.328% on its worse rail (VSS), run 023
    * - R8
      - A trial synthesis of 120,000 cells in a slice is more than sign-off
        runs in one level on this machine.
@@ -89,7 +90,7 @@ landed it, and of the runs that ``runs/`` records.
      - Above about 100,000 cells a slice lowers ENTRIES, below 32 if need
        be.
      - the synthesis trial record
-     - done: 41,227 cells at ENTRIES = 64
+     - done: 41,218 cells at ENTRIES = 64 (run 023)
    * - R9
      - The tree builder balances the gated slice branches coarsely. Hold
        repair then adds about 10,000 buffers on the short top-to-slice
@@ -100,8 +101,8 @@ landed it, and of the runs that ``runs/`` records.
        slice latency within 30 ps.
      - the flat timing script at the fast corner, and the slice pin skew
        figure
-     - passes: flat hold +4.9 ps between registers, slice pin skew within
-       -9.3 to +6.4 ps (run 010)
+     - passes: flat hold +6.2 ps between registers, boundary skew +15.9 ps
+       (slow) and -9.7 ps (fast) against 30 ps (run 023)
    * - R10
      - A 92 um pin edge gives about 1,570 slots for 1,331 pins, 85% full.
      - medium
@@ -109,7 +110,8 @@ landed it, and of the runs that ``runs/`` records.
        half-width forward return that this fix first allowed was dropped
        (S4).
      - the slice's first placement record
-     - done: 74.4% of the slots, the slice routes
+     - done: 74.4% of the slots, the slice routes with no violation (run
+       023)
    * - S1
      - The block's own PRE closes a bank in which it has a WR prepared. The
        WR waits on a closed row with no rule to end it.
@@ -118,7 +120,7 @@ landed it, and of the runs that ``runs/`` records.
        prepared WR whose row is no longer open is cancelled, whatever
        command closed it.
      - the own-PRE part of ``test=onegroup``
-     - passes
+     - passes (run 023)
    * - S2
      - A WR request finds no VALID row hit and gets no answer. Its place is
        never released, and the slice clock can stop with the request open.
@@ -127,7 +129,7 @@ landed it, and of the runs that ``runs/`` records.
        locked and releases the place. The slice clock runs until the answer
        is received.
      - ``test=nofind``
-     - passes
+     - passes (run 023)
    * - S3
      - "A command to its bank or rank" can be read as voiding a whole rank
        for a single-bank command, or a single bank for REF.
@@ -135,7 +137,7 @@ landed it, and of the runs that ``runs/`` records.
      - A single-bank command voids that bank's commands, PREA or REF all of
        the rank's. Withdrawal is mandatory, by cycle *m*\ +2.
      - ``test=void``
-     - passes
+     - passes (run 023)
    * - S4
      - The half-width forward return takes two cycles a lookup and cannot
        carry one lookup a cycle.
@@ -143,7 +145,8 @@ landed it, and of the runs that ``runs/`` records.
      - The fallback is dropped. The slice keeps 512 forward pins on a
        taller edge (110.7 um) and is narrower at the same area.
      - the slice's first placement record
-     - done: 74.4% of the slots, the slice routes
+     - done: 74.4% of the slots, the slice routes with no violation (run
+       023)
    * - S5
      - With lookups hitting, two prepared WRs turn round too slowly for one
        line every 4 cycles.
@@ -151,7 +154,7 @@ landed it, and of the runs that ``runs/`` records.
      - Up to eight WRs requested or prepared, two for each slice. The drain
        rate is measured with lookups hitting in each cycle.
      - ``test=lookup_hammer``
-     - passes
+     - passes (run 023)
    * - S6
      - A core reset alone drops the internal acknowledge while the front
        end waits. The port then acknowledges the wrong access.
@@ -160,7 +163,7 @@ landed it, and of the runs that ``runs/`` records.
        until ``csr_req`` falls and reissues only an unacknowledged access.
        Both reset minimums cover a crossing in each direction.
      - ``test=core_reset``, ``test=csr``
-     - passes
+     - passes (run 023)
    * - L1
      - The top's input ports are repaired to the flow's 5 ps hold margin,
        and then lose about 4 ps in routing and 1.2 ps more in sign-off's
@@ -171,4 +174,22 @@ landed it, and of the runs that ``runs/`` records.
      - Every clocked input of the top is repaired to 10 ps more hold
        margin than its registers, from the tree to routing.
      - run 015, and the top's whole sign-off run
-     - passes, +4.3 ps at the fast corner
+     - passes, top hold +8.2 ps at the fast corner (run 023)
+   * - D1
+     - With writes and hitting lookups in each cycle, ``test=workload``
+       drains at 4.028 cycles a line against 4.0 (run 011). After a
+       refresh the rank that drained alone runs short of bank groups with
+       row hits, a prepared WR of the other rank holds a slice's second
+       place through a run, and the refreshed rank opens its banks in bank
+       order.
+     - medium
+     - A prepared WR of the other rank is cancelled when the rank in use
+       has a row hit in its slice that finds no place (run 012). ACTs take
+       one bank of each group before the next bank of any group (run 013).
+       The bank-group round robin looks first at the groups of the fullest
+       slices (run 014).
+     - ``test=workload`` with the drain trace over 48 seeds, and the held WR
+       of ``test=drain_empty`` and the entry reuse of ``test=core_reset``,
+       which catch the mutants of the changes (run 019)
+     - open: 4.010 (run 023), mean 4.028 over seeds 1 to 48 (run 014,
+       commit 704e821)
