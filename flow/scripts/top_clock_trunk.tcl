@@ -131,37 +131,122 @@ proc clock_arrival {pin_name corner} {
   return [expr {($early + $late) / 2}]
 }
 
+# Measure each slice pin's error at every corner, in ps
+# The error is the top registers' mean arrival less the slice's insertion and the pin's arrival:
+# positive where the pin comes too early, so that the branch wants a pad.
+proc slice_clock_errors {insertion} {
+  estimate_parasitics -placement
+  set errors [dict create]
+  foreach corner $::env(CORNERS) {
+    set mean [mean_clock_arrival core_clk $corner]
+    dict for {name entry} $::slice_gates {
+      dict set errors $name $corner [expr {$mean - [dict get $insertion $corner] - [clock_arrival $name/core_clk $corner]}]
+    }
+  }
+  return $errors
+}
+
+# Find a slice's largest error in size over the corners
+proc slice_worst_error {errors name} {
+  return [tcl::mathfunc::max {*}[lmap error [dict values [dict get $errors $name]] {expr {abs($error)}}]]
+}
+
+# Find one slice's largest error in size, with the slice named first
+proc slice_worst_error_of {name errors} {
+  return [slice_worst_error $errors $name]
+}
+
+# Find the largest error in size over every slice and corner
+proc worst_error {errors} {
+  return [tcl::mathfunc::max {*}[lmap name [dict keys $errors] {slice_worst_error $errors $name}]]
+}
+
+# Take a buffer out of the clock again, joining its input net to its loads
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $name]
+}
+
+# Find the pad or tap delay buffer that drives a clock pin, or NULL
+proc driving_pad {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![regexp {_clock_pad[0-9]+$|^clock_tap_delay[0-9]+$} [[$driver getInst] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# Give a pad the master that makes a measure of the errors smallest
+proc choose_pad_master {pad masters insertion measure} {
+  set best_master [[$pad getMaster] getName]
+  set best [{*}$measure [slice_clock_errors $insertion]]
+  foreach master $masters {
+    if {$master eq [[$pad getMaster] getName]} {
+      continue
+    }
+    $pad swapMaster [[ord::get_db] findMaster $master]
+    set figure [{*}$measure [slice_clock_errors $insertion]]
+    if {$figure < $best - 0.05} {
+      set best $figure
+      set best_master $master
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best_master]
+  return $best_master
+}
+
 # Pad each slice branch so that its clock pin leads the top's registers by the slice's
-# insertion delay, the mean clock arrival at its registers in its routed timing view
-# A branch that comes too late is not padded: the tap of the top's tree is delayed instead,
-# which moves every top register and no slice.
+# insertion delay at both corners
+# The insertion is the mean clock arrival at the slice's registers, which the routed slice's
+# timing view of each corner records beside it. A branch more than the early limit out at
+# either corner gets pads while they make its worse corner better, and a branch whose pin comes
+# later than the late limit at either corner delays the tap of the top's tree instead, which
+# moves every top register and no slice. The last tap delay and the last pad of each branch
+# then take the master of WDB_CLOCK_TRIM_MASTERS that leaves the smallest error. Pads of weak
+# buffers scale between the corners more than the top's tree does, so the slow corner alone
+# cannot set a branch.
 proc pad_slice_branches {views pad_master early_limit late_limit} {
   set block [ord::get_db_block]
+  set insertion [dict create]
   foreach corner $::env(CORNERS) {
     set file [open $views/wdb_slice_$corner.latency]
-    set insertion($corner) [string trim [read $file]]
+    dict set insertion $corner [string trim [read $file]]
     close $file
   }
+
+  # Pad coarsely with one master
   set pads 0
-  set errors [dict create]
-  for {set round 0} {$round < 40} {incr round} {
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival core_clk slow]
-    set latest ""
+  set finished {}
+  set errors [slice_clock_errors $insertion]
+  for {set round 0} {$round < 60} {incr round} {
+    set lowest ""
     set earliest ""
-    dict for {name entry} $::slice_gates {
-      set error [expr {$mean - $insertion(slow) - [clock_arrival $name/core_clk slow]}]
-      dict set errors $name $error
-      if {$latest eq "" || $error < [dict get $errors $latest]} {
-        set latest $name
+    dict for {name by_corner} $errors {
+      set low [tcl::mathfunc::min {*}[dict values $by_corner]]
+      set middle [expr {($low + [tcl::mathfunc::max {*}[dict values $by_corner]]) / 2}]
+      if {$lowest eq "" || $low < $lowest} {
+        set lowest $low
       }
-      if {$earliest eq "" || $error > [dict get $errors $earliest]} {
+      set out [expr {[slice_worst_error $errors $name] > $early_limit}]
+      if {$name ni $finished && $out && $middle > 0 && ($earliest eq "" || $middle > $earliest_middle)} {
         set earliest $name
+        set earliest_middle $middle
       }
     }
 
     # Delay the top's tap while a slice pin comes later than the limit
-    if {[dict get $errors $latest] < -$late_limit} {
+    if {$lowest < -$late_limit} {
       set tap_buffer [$block findInst clock_tap]
       set input [$tap_buffer findITerm A]
       lassign [instance_centre $tap_buffer] x y
@@ -169,35 +254,68 @@ proc pad_slice_branches {views pad_master early_limit late_limit} {
       $input disconnect
       $input connect $net
       incr pads
+      set finished {}
+      set errors [slice_clock_errors $insertion]
       continue
     }
-
-    # Pad the earliest slice branch ahead of its gate while it leads by more than the limit
-    if {[dict get $errors $earliest] <= $early_limit} {
+    if {$earliest eq ""} {
       break
     }
+
+    # Pad the branch that leads most, and keep the pad only if its worse corner improves
     lassign [dict get $::slice_gates $earliest] gate_name
-    set gate [$block findInst $gate_name]
-    set input [$gate findITerm CLK]
-    lassign [instance_centre $gate] x y
+    set input [[$block findInst $gate_name] findITerm CLK]
+    lassign [instance_centre [$block findInst $gate_name]] x y
     set name "[regsub -all {[^A-Za-z0-9_]+} $earliest _]_clock_pad$pads"
     set net [add_clock_buffer $pad_master $name [$input getNet] $x [expr {$y + 0.5}]]
     $input disconnect
     $input connect $net
-    incr pads
+    set padded [slice_clock_errors $insertion]
+    if {[slice_worst_error $padded $earliest] < [slice_worst_error $errors $earliest]} {
+      set errors $padded
+      incr pads
+    } else {
+      remove_clock_buffer $name
+      lappend finished $earliest
+      set errors [slice_clock_errors $insertion]
+    }
   }
   detailed_placement
-  set_dont_touch [get_cells $::trunk_cells]
+
+  # Trim the tap delay against every branch, then each branch's last pad against its own error
+  set tap_pad [driving_pad [[$block findInst clock_tap] findITerm A]]
+  if {$tap_pad ne "NULL"} {
+    set master [choose_pad_master $tap_pad $::env(WDB_CLOCK_TRIM_MASTERS) $insertion worst_error]
+    puts "slice clocks: tap delay [$tap_pad getName] is $master"
+  }
+  dict for {name entry} $::slice_gates {
+    set pad [driving_pad [[$block findInst [lindex $entry 0]] findITerm CLK]]
+    if {$pad eq "NULL"} {
+      continue
+    }
+    set master [choose_pad_master $pad $::env(WDB_CLOCK_TRIM_MASTERS) $insertion [list slice_worst_error_of $name]]
+    puts "slice clocks: $name last pad [$pad getName] is $master"
+  }
+  detailed_placement
+
+  # Hold the gates and the trunk as they stand
+  # Repair and its legalizing once moved a slice gate 20 um from its pads after padding, which
+  # put about 10 ps on that branch at the slow corner and 3 ps at the fast one.
+  set gate_names [lmap entry [dict values $::slice_gates] {lindex $entry 0}]
+  set_dont_touch [get_cells [concat $::trunk_cells $gate_names]]
+  foreach name [concat $::trunk_cells $gate_names] {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
 
   # Report each slice pin's lead against the slice's insertion delay
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    estimate_parasitics -placement
     set mean [mean_clock_arrival core_clk $corner]
     dict for {name entry} $::slice_gates {
       set lead [expr {$mean - [clock_arrival $name/core_clk $corner]}]
       puts [format "slice clocks: %s corner, %s pin leads the top's registers (mean %.1f ps) by %.1f ps, its insertion %.1f ps, skew %+.1f ps" \
-        $corner $name $mean $lead $insertion($corner) [expr {$lead - $insertion($corner)}]]
+        $corner $name $mean $lead [dict get $insertion $corner] [expr {[dict get $insertion $corner] - $lead}]]
     }
   }
-  puts "slice clocks: $pads pad buffers"
+  puts [format "slice clocks: %d pad buffers, worst skew over both corners %.1f ps" $pads [worst_error [slice_clock_errors $insertion]]]
 }

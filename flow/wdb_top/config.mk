@@ -44,11 +44,15 @@ export PRE_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
 # clock tree and repair
 # The constraints leave scan_en free under this setting, so that repair also sees the shift paths.
 # The trunk and the slice branches are placed by script and the tree builder gets the top's
-# own nets. Each slice pin is padded to lead the top's registers by the slice's insertion.
+# own nets. Each slice pin is padded to lead the top's registers by the slice's insertion at
+# both corners.
 export WDB_SCAN_EN_FREE = 1
 export WDB_FLOW_SDC = $(root)/constraints/wdb_top_func.sdc
 export WDB_FLOW_EXCEPTIONS = $(scripts)/top_flow_exceptions.tcl
 export WDB_SLICE_VIEWS = $(slice_views)
+# The last pad of each branch is trimmed among buffers of three thresholds, whose delays scale
+# differently between the corners.
+export WDB_CLOCK_TRIM_MASTERS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach flavour,SL L R,$(size)_ASAP7_75t_$(flavour)))
 export PRE_CTS_TCL = $(scripts)/top_cts.tcl
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
