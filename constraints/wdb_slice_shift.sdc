@@ -20,9 +20,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# Hold scan_en at 1, which shifts every chain and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # Port loads and drivers
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,7 +33,8 @@ set core [at_mean_arrival core_clk]
 # within that.
 set outside 7000
 
-# Every port but the clock
+# Every port but the clock, scan_en included, so that its tree to the scan flops and clock
+# gates is timed like the chains
 set_input_delay {*}$core -max $outside [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max $outside [all_outputs]

@@ -21,16 +21,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
-# Hold scan_en at 0 in functional mode. The layout flow sets WDB_SCAN_EN_FREE=1 to leave
-# it free, so that the shift paths get hold repair in the same session.
-if {![info exists ::env(WDB_SCAN_EN_FREE)] || !$::env(WDB_SCAN_EN_FREE)} {
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    # Give the free scan_en four core cycles in the flow. It is constant in functional
-    # mode, and the shift mode's 10 ns period leaves its tree about as long.
-    set_multicycle_path -setup 4 -from [get_ports scan_en]
-    set_multicycle_path -hold 3 -from [get_ports scan_en]
-}
+# Hold scan_en at 0 in functional mode. The shift mode times its tree.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port loads and drivers
 set_load 10 [all_outputs]

@@ -21,9 +21,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
-# Hold scan_en at 1, which shifts every chain and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # Port loads and drivers
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -33,7 +30,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set reg [at_mean_arrival reg_clk]
 
-# Ports of the core_clk domain at 40% of the shift period
+# Ports of the core_clk domain at 40% of the shift period. scan_en is among them, and its
+# tree to the scan flops and clock gates is timed like the chains.
 set core_inputs [get_ports -filter "direction == input" {wr_* lkp_* cmd_* mon_* dfi_* scan_en}]
 set core_outputs [get_ports -filter "direction == output" {wr_* lkp_* cmd_* mon_* dfi_*}]
 for {set chain 0} {$chain < 40} {incr chain} {
@@ -52,6 +50,15 @@ set_input_delay {*}$reg -max 4000 $reg_inputs
 set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max 4000 $reg_outputs
 set_output_delay {*}$reg -min 0 $reg_outputs
+
+# scan_en also shifts chain 40 on reg_clk, so give it the same budget against reg_clk. Each
+# clock's budget times its own registers, and the crossing bound below must not take a budget
+# of one clock to the registers of the other, because the tester holds scan_en through the
+# shift in both domains.
+set_input_delay {*}$reg -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Resets
 # Both resets are asserted asynchronously and reach only their synchronizers. Bound the

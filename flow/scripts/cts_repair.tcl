@@ -15,15 +15,10 @@ if {[info exists ::slice_gates]} {
   pad_slice_branches $::env(WDB_SLICE_VIEWS) BUFx2_ASAP7_75t_L 8 10
 }
 
-# Read the constraints again with the tree built, so that port budgets count from the mean
-# clock arrival at the registers
-read_sdc $::env(WDB_FLOW_SDC)
-if {[info exists ::env(WDB_FLOW_EXCEPTIONS)]} {
-  source $::env(WDB_FLOW_EXCEPTIONS)
-}
-if {[info exists ::env(WDB_PORT_HOLD_TCL)]} {
-  source $::env(WDB_PORT_HOLD_TCL)
-}
+# Read both modes again with the tree built, so that port budgets count from the mean clock
+# arrival at the registers
+source [file join [file dirname [info script]] flow_modes.tcl]
+read_flow_modes
 estimate_parasitics -placement
 
 # Report the tree
@@ -36,6 +31,7 @@ if {[info exists ::detached_macro_clocks]} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_shift_slack
 
 # Repair setup and hold with the tree, then legalize
 repair_timing_helper
@@ -45,3 +41,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_shift_slack

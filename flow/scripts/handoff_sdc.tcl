@@ -27,8 +27,7 @@ foreach corner $corners {
 }
 puts "handoff_sdc: $level $mode: read the routed database and the parasitics of [llength $corners] corners"
 
-# Read the mode's constraints as sign-off does, with the tree built and scan_en held
-unset -nocomplain ::env(WDB_SCAN_EN_FREE)
+# Read the mode's constraints as sign-off does, with the tree built
 set ::clock_tree_built 1
 read_sdc $sdc
 

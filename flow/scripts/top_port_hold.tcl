@@ -1,6 +1,7 @@
 # Input port hold margin of the top
 
-# Lower the minimum input delay of every clocked input by the port margin
+# Lower the minimum input delay of every clocked input but scan_en by the port margin, in the
+# mode of commands. The flow sources this in both modes.
 # Port paths lose about 4 ps more hold slack than register paths between the repair after
 # global routing and the final extraction, and sign-off reads them a little lower again,
 # because the reference register and the capturing register share no clock path that

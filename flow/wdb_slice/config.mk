@@ -40,12 +40,12 @@ export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
 
 # clock tree and repair
-# The constraints leave scan_en free under this setting, so that repair also sees the shift paths.
+# Repair times the functional and the shift mode, each at both corners.
 # Hold keeps 7 ps in hand, since the slice timed flat in the top reads a few ps worse, and
 # setup 5 ps. The input ports' hold padding comes out of their setup, so more hold margin
 # left an input path short of setup.
-export WDB_SCAN_EN_FREE = 1
 export WDB_FLOW_SDC = $(root)/constraints/wdb_slice_func.sdc
+export WDB_SHIFT_SDC = $(root)/constraints/wdb_slice_shift.sdc
 export PRE_CTS_TCL = $(scripts)/slice_cts.tcl
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -53,6 +53,9 @@ export POST_CTS_TCL = $(scripts)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 7
 export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
+
+# global route repair
+export PRE_GLOBAL_ROUTE_TCL = $(scripts)/grt_modes.tcl
 
 # final report
 export POST_FINAL_REPORT_TCL = $(scripts)/final_corners.tcl

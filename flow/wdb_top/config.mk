@@ -42,12 +42,11 @@ export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
 
 # clock tree and repair
-# The constraints leave scan_en free under this setting, so that repair also sees the shift paths.
+# Repair times the functional and the shift mode, each at both corners.
 # The trunk and the slice branches are placed by script and the tree builder gets the top's
 # own nets. Each slice pin is padded to lead the top's registers by the slice's insertion.
-export WDB_SCAN_EN_FREE = 1
 export WDB_FLOW_SDC = $(root)/constraints/wdb_top_func.sdc
-export WDB_FLOW_EXCEPTIONS = $(scripts)/top_flow_exceptions.tcl
+export WDB_SHIFT_SDC = $(root)/constraints/wdb_top_shift.sdc
 export WDB_SLICE_VIEWS = $(slice_views)
 export PRE_CTS_TCL = $(scripts)/top_cts.tcl
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -58,6 +57,9 @@ export HOLD_SLACK_MARGIN = 5
 export WDB_PORT_HOLD_TCL = $(scripts)/top_port_hold.tcl
 export WDB_INPUT_HOLD_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# global route repair
+export PRE_GLOBAL_ROUTE_TCL = $(scripts)/grt_modes.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(scripts)/top_final_report.tcl
