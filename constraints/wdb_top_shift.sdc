@@ -51,14 +51,14 @@ set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max 4000 $reg_outputs
 set_output_delay {*}$reg -min 0 $reg_outputs
 
-# scan_en also shifts chain 40 on reg_clk, so give it the same budget against reg_clk. Each
-# clock's budget times its own registers, and the crossing bound below must not take a budget
-# of one clock to the registers of the other, because the tester holds scan_en through the
-# shift in both domains.
+# scan_en also shifts chain 40 on reg_clk, so give it the same budget against reg_clk. The
+# tester changes scan_en at 40% of the shift period in both domains, so bound its paths into
+# the other clock by one shift period from that clock's edge, in place of the crossing bound
+# below, which ignores clock latency and would take the 4 ns budget off one core cycle.
 set_input_delay {*}$reg -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay 10000 -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Resets
 # Both resets are asserted asynchronously and reach only their synchronizers. Bound the
