@@ -180,27 +180,80 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# Hold each scan flop's SE at 1 in shift in place of the scan_en port. The timer takes a constant 1
-# on a clock gate's SE as stopping the gate's clock (CLK to GCLK is disabled), which leaves every
-# gated register, the four slices included, without a clock and untimed. scan_en stays constant
-# through the shift, so its paths to the gates are cut.
+# Measure the scan_en tree in shift, which the constraints leave free as sign-off reads them.
+# Insertion counts from the pins that the port drives to every SE pin, of scan flops and of
+# clock gates alike.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
-    set scan_pins {}
-    foreach cell [all_registers -cells] {
-        foreach pin [get_pins -quiet -of_objects $cell] {
-            if {[lindex [split [get_full_name $pin] /] end] eq "SE"} {
-                lappend scan_pins $pin
+    set enable [get_ports scan_en]
+    set sources [get_pins -quiet -of_objects [get_nets -quiet scan_en]]
+    if {![llength $sources]} {
+        fail "scan_en drives no pin"
+    }
+    set source_max [tcl::mathfunc::max {*}[lmap pin $sources {get_property $pin arrival_max_rise}] \
+        {*}[lmap pin $sources {get_property $pin arrival_max_fall}]]
+    set source_min [tcl::mathfunc::min {*}[lmap pin $sources {get_property $pin arrival_min_rise}] \
+        {*}[lmap pin $sources {get_property $pin arrival_min_fall}]]
+    set flops 0
+    set gates {}
+    set slice_gates {}
+    set insertion_max -1e30
+    set insertion_min 1e30
+    foreach pin [get_fanout -from $enable -endpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] end] ne "SE"} {
+            continue
+        }
+        set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+        if {[string match ICG* $cell]} {
+            lappend gates $pin
+            if {[lindex [split $name /] 0] in $instances} {
+                lappend slice_gates $pin
             }
+        } else {
+            incr flops
+        }
+        foreach edge {rise fall} {
+            set insertion_max [expr {max($insertion_max, [get_property $pin arrival_max_$edge] - $source_max)}]
+            set insertion_min [expr {min($insertion_min, [get_property $pin arrival_min_$edge] - $source_min)}]
         }
     }
-    if {![llength $scan_pins]} {
-        fail "no scan flop has an SE pin"
+    if {!$flops || ![llength $slice_gates]} {
+        fail "scan_en reaches $flops scan flops and [llength $slice_gates] slice clock gates"
     }
-    set_case_analysis 1 $scan_pins
-    puts $summary "shift_model scan_en free, SE held at 1 on [llength $scan_pins] scan flops"
-    progress "held SE at 1 on [llength $scan_pins] scan flops"
+    puts $summary "scan_enable pins $flops [llength $gates] [llength $slice_gates]"
+    puts $summary [format "scan_enable insertion %.1f %.1f" $insertion_min $insertion_max]
+
+    # Worst setup and hold from scan_en, and one path to a slice clock gate, each the worst of
+    # its path groups
+    proc worst_path {paths} {
+        set worst [lindex $paths 0]
+        foreach path $paths {
+            if {[get_property $path slack] < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
+        return $worst
+    }
+    foreach {side label} {max setup min hold} {
+        set path [find_timing_paths -path_delay $side -from $enable -group_path_count 1]
+        if {![llength $path]} {
+            fail "no $label path from scan_en"
+        }
+        set path [worst_path $path]
+        puts $summary [format "scan_enable %s %.1f %s" $label [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+        set path [find_timing_paths -path_delay $side -from $enable -to $slice_gates -group_path_count 1]
+        if {![llength $path]} {
+            fail "no $label path from scan_en to a slice clock gate"
+        }
+        set path [worst_path $path]
+        puts $summary [format "scan_enable gate_%s %.1f %s" $label [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+        report_checks -path_delay $side -from $enable -to [get_property $path endpoint] -format full_clock \
+            -digits 1 >> $out_dir/scan_enable_gate.txt
+    }
+    progress [format "scan_en reaches %d scan flops and %d clock gates, insertion %.1f to %.1f ps" \
+        $flops [llength $gates] $insertion_min $insertion_max]
 }
 
 # Report worst slack and total negative slack

@@ -95,3 +95,20 @@ checks-nested:
 	set -o pipefail; $(PYTHON) checks/nested_macro_pins.py --markers $(lastword $(SIGNOFF_RUNS_wdb_top))/drc/violations.txt \
 	  --top-def $(CHECK_INPUTS)/wdb_top/6_final.def --slice-def $(CHECK_INPUTS)/wdb_slice/6_final.def \
 	  --lef $(platform_lefs)/fakeregfile_64x64.lef | tee $(CHECKS_DIR)/nested_macro_pins.txt
+
+# scan_en insertion and slack in shift, from a level's sign-off run at each corner
+SCAN_LEVEL ?= wdb_slice
+SCAN_RUN ?= build/so_$(SCAN_LEVEL)_full
+scan_corner_spef_slow := SS
+scan_corner_spef_fast := FF
+.PHONY: scan-enable
+scan-enable:
+	mkdir -p build/scan_enable
+	$(foreach corner,$(check_corners),set -o pipefail; \
+	  $(MAKE) -s --no-print-directory -f checks/platform_libs.mk FLOW_HOME=$(FLOW_HOME) \
+	    LEVEL_CONFIG=flow/$(SCAN_LEVEL)/config.mk VAR=$(corner_libs_$(corner)) print \
+	    | tr ' ' '\n' | grep . > build/scan_enable/libs_$(SCAN_LEVEL)_$(corner).txt || exit 1; \
+	  SCAN_LEVEL=$(SCAN_LEVEL) SCAN_CORNER=$(corner) SCAN_LIBS=build/scan_enable/libs_$(SCAN_LEVEL)_$(corner).txt \
+	    SCAN_NETLIST=$(SCAN_RUN)/layout/final.v SCAN_SPEF=$(SCAN_RUN)/parasitics/$(scan_corner_spef_$(corner)).spef \
+	    SCAN_SDC=constraints/$(SCAN_LEVEL)_shift.sdc SCAN_OUT=build/scan_enable/$(SCAN_LEVEL)_$(corner).txt \
+	    sta -no_init -no_splash -exit checks/scan_enable.tcl || exit 1;)
