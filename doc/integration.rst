@@ -297,6 +297,36 @@ period on either side. The least hold slack of the chains is +4.3 ps at the
 fast corner in the flat ``shift`` timing of run 021-flat-timing. In
 functional mode tie ``scan_en`` low.
 
+``scan_en`` is timed in shift like the chains, from 40% of the shift period at
+the top's pin. It reaches 9,461 scan flops and 1,286 clock gates in each
+slice. The slice figures below come from sign-off's netlist and extraction of
+run 024-scan-enable (``make scan-enable SCAN_RUN=...``), with insertion
+counted from the pins that the port drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion to SE, min
+     - Insertion to SE, max
+     - Setup slack
+     - Hold slack
+   * - slow
+     - 127.0 ps
+     - 557.6 ps
+     - +2,280.1 ps
+     - +77.4 ps
+   * - fast
+     - 69.5 ps
+     - 285.4 ps
+     - +2,621.4 ps
+     - +37.9 ps
+
+You must change ``scan_en`` at least 0.6 ns, the slow insertion with its
+setup, before the next shift or capture edge, and not before 40 ps after
+the edge that it follows. The top's own tree adds to the insertion, and its
+figures are not yet measured.
+
 Power
 -----
 
