@@ -28,9 +28,9 @@ bench:
 	    signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/so_$${level}_bench || exit 1; \
 	done
 
-# Layout flow of each level through detailed routing, slice views first
-ci-flow-slice: slice-final slice-views
-ci-flow-top: top-final
+# Layout flow of each level through detailed routing and the ECO, slice views first
+ci-flow-slice: slice-final slice-eco slice-views
+ci-flow-top: top-final top-eco
 
 # Flow results against the pending list, and the check's bad case
 flow-results:
@@ -38,10 +38,10 @@ flow-results:
 	python3 tests/check_flow.py --design wdb_top --logs $(LAYOUT_DIR)/logs/asap7/wdb_top/base --last-stage route
 	bash tests/cases/check_flow_bad.sh
 
-# Prove the flow's last netlist of each level equal to the RTL
+# Prove the flow's last netlist of each level, after the ECO, equal to the RTL
 eq-flow:
-	$(MAKE) eq-wdb_slice NETLIST=$(CURDIR)/$(call results,wdb_slice)/6_final.v
-	$(MAKE) eq-wdb_top NETLIST=$(CURDIR)/$(call results,wdb_top)/6_final.v
+	$(MAKE) eq-wdb_slice NETLIST=$(CURDIR)/$(call results,wdb_slice)/7_eco.v
+	$(MAKE) eq-wdb_top NETLIST=$(CURDIR)/$(call results,wdb_top)/7_eco.v
 
 # Every level from a clean checkout to GDS, then the whole sign-off, slice first, and the
 # project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan

@@ -63,16 +63,16 @@ $(call results,$(1))/$(2).png: $(call results,$(1))/$(2).def
 	FLOW_HOME=$(FLOW_HOME) IMAGE_LEFS='$(image_lefs_$(1))' IMAGE_DEF=$(CURDIR)/$$< IMAGE_RESOLUTION=$(3) \
 	  IMAGE_PNG=$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/save_layout_image.tcl
 endef
-$(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_slice,$(stage),0.1)))
-$(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
+$(foreach stage,2_floorplan 3_place 7_eco,$(eval $(call image_rule,wdb_slice,$(stage),0.1)))
+$(foreach stage,2_floorplan 3_place 7_eco,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
 
 # Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
-doc/layout.png: $(call results,wdb_top)/6_final.gds $(call results,wdb_top)/6_final.def
-	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/6_final.def \
+doc/layout.png: $(call results,wdb_top)/7_eco.gds $(call results,wdb_top)/7_eco.def
+	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
 	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 
-.PHONY: slice-floorplan slice-place slice-abstract slice-cts slice-grt slice-route slice-final slice-views
+.PHONY: slice-floorplan slice-place slice-abstract slice-cts slice-grt slice-route slice-final slice-eco slice-views
 slice_netlist = $(call results,wdb_slice)/1_2_yosys.v
 slice-floorplan: $(slice_netlist)
 	$(call orfs,wdb_slice) floorplan
@@ -86,11 +86,13 @@ slice-route: $(slice_netlist)
 	$(call orfs,wdb_slice) route
 slice-final: $(slice_netlist)
 	$(call orfs,wdb_slice) finish
+slice-eco: slice-final
+	$(MAKE) --no-print-directory $(addprefix $(call results,wdb_slice)/7_eco.,odb gds)
 
 # Write the slice's LEF and one timing view per corner, each corner in its own session, since
 # a session with several corners gives every view the slow clock-to-output. The typical view
 # serves the power estimate. slice-abstract takes the placed slice, so that the top can start
-# early, and slice-views the routed one. Views newer than their database are kept.
+# early, and slice-views the routed one after its ECO. Views newer than their database are kept.
 define abstract_recipe
 	if [ ! $(call results,wdb_slice)/wdb_slice_typical.lib -nt $(call results,wdb_slice)/$(1).odb ]; then \
 	  for corner in slow fast typical; do \
@@ -101,14 +103,14 @@ define abstract_recipe
 endef
 slice-abstract: slice-place
 	$(call abstract_recipe,3_place)
-slice-views: slice-final
-	$(call abstract_recipe,6_final)
+slice-views: slice-eco
+	$(call abstract_recipe,7_eco)
 
 # Top level, on the slice's views
 $(slice_view_files) &:
 	$(MAKE) slice-views
 
-.PHONY: top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-eco
 top_netlist = $(call results,wdb_top)/1_2_yosys.v
 top-floorplan: $(top_netlist) $(slice_view_files)
 	$(call orfs,wdb_top) floorplan
@@ -120,8 +122,33 @@ top-grt: $(top_netlist) $(slice_view_files)
 	$(call orfs,wdb_top) grt
 top-route: $(top_netlist) $(slice_view_files)
 	$(call orfs,wdb_top) route
-top-final: $(top_netlist) $(slice_view_files)
+top-final: $(top_netlist) $(slice_view_files) $(call results,wdb_slice)/7_eco.gds
 	$(call orfs,wdb_top) finish
+top-eco: top-final
+	$(MAKE) --no-print-directory $(addprefix $(call results,wdb_top)/7_eco.,odb gds)
+
+# Post-route ECO of each level
+# The stage times the routed level at both corners on the flow's own extraction, repairs
+# setup, hold, slew and capacitance only where something misses, and writes 7_eco.odb, .def,
+# .v, .spef and .sdc, with the figures before and after in its report. Where nothing misses,
+# its database, DEF and netlist are copies of 6_final. WDB_ECO_REPAIR=0 reports without
+# repairing.
+WDB_ECO_REPAIR ?= 1
+define eco_rule
+$(call results,$(1))/7_eco.odb $(call results,$(1))/7_eco.def $(call results,$(1))/7_eco.v &: \
+  $(call results,$(1))/6_final.odb flow/scripts/eco.tcl
+	$(call orfs,$(1)) WDB_ECO_REPAIR=$(WDB_ECO_REPAIR) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=7_eco run
+	grep -q '^eco: wrote 7_eco' $(LAYOUT_DIR)/logs/asap7/$(1)/base/7_eco.log
+endef
+$(foreach level,wdb_slice wdb_top,$(eval $(call eco_rule,$(level))))
+
+# Stream the ECO's DEF to GDS, merged as the flow merges 6_final.gds, in a rule of its own
+define eco_gds_rule
+$(call results,$(1))/7_eco.gds: $(call results,$(1))/7_eco.def
+	$(call orfs,$(1)) -f $(CURDIR)/flow/scripts/eco_gds.mk ECO_DEF=$(CURDIR)/$$< ECO_GDS=$(CURDIR)/$$@ eco-gds
+endef
+$(foreach level,wdb_slice wdb_top,$(eval $(call eco_gds_rule,$(level))))
 
 # Sign-off's early checks on each placed level
 layout-early: $(call results,wdb_slice)/3_place.def $(call results,wdb_top)/3_place.def
@@ -138,7 +165,7 @@ layout-check: $(foreach level,wdb_slice wdb_top,$(foreach stage,2_floorplan 3_pl
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef --lef $(call results,wdb_slice)/wdb_slice.lef
 	bash tests/cases/check_floorplan_bad.sh
 
-layout-images: $(foreach level,wdb_slice wdb_top,$(foreach stage,2_floorplan 3_place 6_final,$(call results,$(level))/$(stage).png))
+layout-images: $(foreach level,wdb_slice wdb_top,$(foreach stage,2_floorplan 3_place 7_eco,$(call results,$(level))/$(stage).png))
 
 # Write the top's bump feed points for sign-off from its floorplan
 .PHONY: bump-sources

@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(macro_dir)/lib/NLDM/fakeregfile_32x46.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(slice_views)/wdb_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(slice_views)/wdb_slice_fast.lib
-export ADDITIONAL_GDS = $(slice_views)/6_final.gds
+export ADDITIONAL_GDS = $(slice_views)/7_eco.gds
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan
