@@ -150,6 +150,28 @@ $(call results,$(1))/7_eco.gds: $(call results,$(1))/7_eco.def
 endef
 $(foreach level,wdb_slice wdb_top,$(eval $(call eco_gds_rule,$(level))))
 
+# Plant a setup and a hold violation in a copy of the routed slice, in the flow variant eco_bad.
+# The ECO result check must fail on the planted copy reported without repair, and pass once
+# the ECO has repaired it.
+eco_bad_flow = $(call orfs,wdb_slice) FLOW_VARIANT=eco_bad
+eco_bad_results = $(LAYOUT_DIR)/results/asap7/wdb_slice/eco_bad
+eco_bad_logs = $(LAYOUT_DIR)/logs/asap7/wdb_slice/eco_bad
+.PHONY: eco-bad
+eco-bad:
+	rm -rf $(eco_bad_results) $(eco_bad_logs) $(LAYOUT_DIR)/reports/asap7/wdb_slice/eco_bad
+	mkdir -p $(eco_bad_results) $(LAYOUT_DIR)/objects/asap7/wdb_slice/eco_bad
+	cp $(addprefix $(call results,wdb_slice)/6_final.,odb sdc spef) $(eco_bad_results)/
+	$(eco_bad_flow) RUN_SCRIPT=$(CURDIR)/tests/cases/eco_plant.tcl RUN_LOG_NAME_STEM=plant run
+	$(eco_bad_flow) WDB_ECO_REPAIR=0 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_unrepaired run
+	mv $(eco_bad_logs)/7_eco.json $(eco_bad_logs)/7_eco_unrepaired.json
+	@if $(PYTHON) tests/check_eco.py --metrics $(eco_bad_logs)/7_eco_unrepaired.json --planted; then \
+	  echo "eco-bad: the check passed the planted slice without repair"; exit 1; \
+	fi
+	@echo "eco-bad: the check failed the planted slice without repair, as it must"
+	$(eco_bad_flow) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(PYTHON) tests/check_eco.py --metrics $(eco_bad_logs)/7_eco.json --planted
+	@echo "eco-bad: the ECO repaired the planted slice"
+
 # Sign-off's early checks on each placed level
 layout-early: $(call results,wdb_slice)/3_place.def $(call results,wdb_top)/3_place.def
 	signoff run signoff/wdb_slice.toml --early $(call results,wdb_slice)/3_place.def --out build/so_wdb_slice_early
