@@ -111,15 +111,15 @@ def main():
     runs = {}
     for level, results in args.results:
         results = Path(results)
-        def_path = results / "6_final.def"
-        routed = results / "5_route.odb"
+        def_path = results / "7_eco.def"
+        routed = results / "6_final.odb"
         for path in (def_path, routed):
             if not path.is_file():
                 fail(f"{path} is missing")
         if def_path.stat().st_mtime < routed.stat().st_mtime:
-            fail(f"{level}: 6_final.def is older than 5_route.odb, so the level is being rebuilt")
+            fail(f"{level}: 7_eco.def is older than 6_final.odb, so the level is being rebuilt")
 
-        # Copy the routed DEF of the flow, for the layout checks
+        # Copy the routed DEF after the ECO, for the layout checks
         target = out / level
         target.mkdir(exist_ok=True)
         def_digest = digest(def_path)
@@ -164,7 +164,7 @@ def main():
         current = digest(Path(results["wdb_slice"]) / "wdb_slice.lef")
         if runs["wdb_top"][slice_lef[0]] != current:
             manifest.append("note wdb_top: the top's sign-off run read another slice abstract than the slice's results hold now")
-    routed = {level: Path(path, "6_final.def").stat().st_mtime for level, path in args.results}
+    routed = {level: Path(path, "7_eco.def").stat().st_mtime for level, path in args.results}
     if {"wdb_slice", "wdb_top"} <= set(routed):
         lag = (routed["wdb_slice"] - routed["wdb_top"]) / 60
         order = f"routed {lag:.0f} min after the top, which was built on older views" if lag > 0 else "routed before the top"

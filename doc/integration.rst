@@ -596,9 +596,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder for each level. It takes each level's routed database
-(``build/pd/results/asap7/LEVEL/base/6_final.*``) and the whole sign-off run
-of that level, by default ``build/so_wdb_slice_full`` and
+folder for each level. It takes each level's routed database after the ECO
+stage (``build/pd/results/asap7/LEVEL/base/7_eco.*``) and the whole sign-off
+run of that level, by default ``build/so_wdb_slice_full`` and
 ``build/so_wdb_top_full``, which ``make signoff`` builds. It stops with a
 message if a database or a run is missing, or if the run did not read the
 routed DEF as it is now. Set ``HANDOFF_SIGNOFF_wdb_slice`` and

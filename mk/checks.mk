@@ -83,8 +83,8 @@ checks-slvt:
 
 platform_lefs := $(FLOW_HOME)/platforms/asap7/lef
 checks-layout:
-	$(PYTHON) checks/layout_channels.py --top-def $(CHECK_INPUTS)/wdb_top/6_final.def \
-	  --slice-def $(CHECK_INPUTS)/wdb_slice/6_final.def --slice-lef $(CHECK_INPUTS)/wdb_slice/wdb_slice.lef \
+	$(PYTHON) checks/layout_channels.py --top-def $(CHECK_INPUTS)/wdb_top/7_eco.def \
+	  --slice-def $(CHECK_INPUTS)/wdb_slice/7_eco.def --slice-lef $(CHECK_INPUTS)/wdb_slice/wdb_slice.lef \
 	  $(foreach flavour,L SL R,--lef $(platform_lefs)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  --lef $(platform_lefs)/fakeregfile_64x64.lef --lef $(platform_lefs)/fakeregfile_32x46.lef \
 	  --out $(CHECKS_DIR)/layout_channels.txt
@@ -93,5 +93,5 @@ checks-layout:
 # the top's DRC does not draw
 checks-nested:
 	set -o pipefail; $(PYTHON) checks/nested_macro_pins.py --markers $(lastword $(SIGNOFF_RUNS_wdb_top))/drc/violations.txt \
-	  --top-def $(CHECK_INPUTS)/wdb_top/6_final.def --slice-def $(CHECK_INPUTS)/wdb_slice/6_final.def \
+	  --top-def $(CHECK_INPUTS)/wdb_top/7_eco.def --slice-def $(CHECK_INPUTS)/wdb_slice/7_eco.def \
 	  --lef $(platform_lefs)/fakeregfile_64x64.lef | tee $(CHECKS_DIR)/nested_macro_pins.txt

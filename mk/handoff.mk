@@ -63,13 +63,13 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 	$(foreach corner,$(handoff_corners),\
 	  cp $(HANDOFF_SIGNOFF_$*)/parasitics/$(signoff_corner_$(corner)).spef $(HANDOFF)/$*/$*_$(corner).spef || exit 1; \
 	  echo "$(HANDOFF)/$*/$*_$(corner).spef $* SPEF $(corner) - signoff" >> $(HANDOFF_WORK)/$*/rows.txt;)
-	cp $(call results,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(call results,$*)/7_eco.v $(HANDOFF)/$*/$*.v
 	echo "$(HANDOFF)/$*/$*.v $* netlist - - netlist" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # Resolve the constraints of each mode, and the functional ones without drivers for the views
 	$(foreach mode,$(handoff_modes),\
 	  HANDOFF_LEVEL=$* HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$*_$(mode).sdc \
-	  HANDOFF_DB=$(call results,$*)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$*/$*_$(mode).sdc \
+	  HANDOFF_DB=$(call results,$*)/7_eco.odb HANDOFF_OUT=$(HANDOFF)/$*/$*_$(mode).sdc \
 	  HANDOFF_VIEWS_OUT=$(if $(filter func,$(mode)),$(HANDOFF_WORK)/$*/views.sdc) \
 	  $(foreach corner,$(handoff_corners),HANDOFF_LIBS_$(corner)=$(HANDOFF_WORK)/$*/libs_$(corner).txt \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$*/$*_$(corner).spef) \
@@ -81,7 +81,7 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 # Write the timing views, one corner a session, and the LEF with the slow one
 	$(foreach corner,$(handoff_corners),\
 	  HANDOFF_LEVEL=$* HANDOFF_CORNER=$(corner) HANDOFF_LIBS=$(HANDOFF_WORK)/$*/libs_$(corner).txt \
-	  HANDOFF_DB=$(call results,$*)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/$*/$*_$(corner).spef \
+	  HANDOFF_DB=$(call results,$*)/7_eco.odb HANDOFF_SPEF=$(HANDOFF)/$*/$*_$(corner).spef \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/$*/views.sdc HANDOFF_LIB_OUT=$(HANDOFF)/$*/$*_$(corner).lib \
 	  HANDOFF_LEF_OUT=$(if $(filter slow,$(corner)),$(HANDOFF)/$*/$*.lef) \
 	  $(PNR) -no_init -exit flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$*/views_$(corner).log 2>&1 \
@@ -91,7 +91,7 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 	echo "$(HANDOFF)/$*/$*.lef $* LEF - - database" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # Merge the layout from the routed DEF
-	$(PYTHON_EXE) scripts/handoff_gds.py --def $(call results,$*)/6_final.def --top $* \
+	$(PYTHON_EXE) scripts/handoff_gds.py --def $(call results,$*)/7_eco.def --top $* \
 	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(handoff_lefs_$*)) \
 	  $(addprefix --gds ,$(handoff_gds_$*)) --allow-empty 'fakeregfile.*' \
 	  --empty-list $(HANDOFF_WORK)/$*/empty_cells.txt --out $(HANDOFF)/$*/$*.gds

@@ -15,12 +15,12 @@ sim-scan: sim-scan-slice sim-scan-top
 
 sim-scan-slice:
 	$(SIM_ENV) LIBERTY='$(CELL_LIBERTY)' tests/scan/run.sh wdb_slice $(SIM_DIR)/scan_slice \
-	  $(call results,wdb_slice)/6_final.v $(call stitch_log,wdb_slice)
+	  $(call results,wdb_slice)/7_eco.v $(call stitch_log,wdb_slice)
 
 sim-scan-top:
 	$(SIM_ENV) LIBERTY='$(CELL_LIBERTY)' tests/scan/run.sh wdb_top $(SIM_DIR)/scan_top \
-	  $(call results,wdb_top)/6_final.v $(call stitch_log,wdb_top) \
-	  $(call results,wdb_slice)/6_final.v $(call stitch_log,wdb_slice)
+	  $(call results,wdb_top)/7_eco.v $(call stitch_log,wdb_top) \
+	  $(call results,wdb_slice)/7_eco.v $(call stitch_log,wdb_slice)
 
 # The shift check must fail on a slice whose clock gate has lost scan_en
 sim-scan-bad:
@@ -43,7 +43,7 @@ sim-reset-rtl:
 
 sim-reset-netlist:
 	$(SIM_ENV) LIBERTY='$(CELL_LIBERTY)' tests/reset/run.sh netlist $(SIM_DIR)/reset_netlist \
-	  $(call results,wdb_top)/6_final.v $(call results,wdb_slice)/6_final.v
+	  $(call results,wdb_top)/7_eco.v $(call results,wdb_slice)/7_eco.v
 
 # The reset check must fail on a top whose lookup answer flop has no reset
 sim-reset-bad:
@@ -67,9 +67,9 @@ power_instances := u_slice0 u_slice1 u_slice2 u_slice3
 POWER_RUNS = $(foreach window,$(power_windows),wdb_top_$(window) $(foreach instance,$(power_instances),wdb_slice_$(window)_$(instance)))
 slice_layout = build/pd/results/asap7/wdb_slice/base
 top_layout = build/pd/results/asap7/wdb_top/base
-POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,6_final.def 6_final.gds wdb_slice.lef \
+POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,7_eco.def 7_eco.gds wdb_slice.lef \
   wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib) \
-  build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(top_layout)/6_final.gds $(SLICE_SIGNOFF_REPORT)
+  build/synth/wdb_top/synth.v $(top_layout)/7_eco.def $(top_layout)/7_eco.gds $(SLICE_SIGNOFF_REPORT)
 sim-power: sim-power-runs
 	$(MAKE) -s sim-power-ratio
 

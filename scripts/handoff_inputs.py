@@ -25,10 +25,10 @@ def main():
     args = parser.parse_args()
     level = args.level
 
-    # Check that the routed files come from one run of the final stage
+    # Check that the routed files come from one run of the ECO stage
     results = Path(args.results)
-    database = results / "6_final.odb"
-    files = {suffix: results / f"6_final.{suffix}" for suffix in ("odb", "def", "v")}
+    database = results / "7_eco.odb"
+    files = {suffix: results / f"7_eco.{suffix}" for suffix in ("odb", "def", "v")}
     for path in files.values():
         if not path.is_file():
             fail(level, f"{path} is missing; route the level first")

@@ -43,5 +43,5 @@ reason = "the layout flow swaps in scan flops and stitches the chains; scan_en a
 
 [files]
 synth = "build/synth/wdb_slice/synth.v"
-def = "build/pd/results/asap7/wdb_slice/base/6_final.def"
-gds = "build/pd/results/asap7/wdb_slice/base/6_final.gds"
+def = "build/pd/results/asap7/wdb_slice/base/7_eco.def"
+gds = "build/pd/results/asap7/wdb_slice/base/7_eco.gds"

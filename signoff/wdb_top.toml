@@ -27,7 +27,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "wdb_slice"
 lef = "build/pd/results/asap7/wdb_slice/base/wdb_slice.lef"
-gds = "build/pd/results/asap7/wdb_slice/base/6_final.gds"
+gds = "build/pd/results/asap7/wdb_slice/base/7_eco.gds"
 lib = { slow = "build/pd/results/asap7/wdb_slice/base/wdb_slice_slow.lib", typical = "build/pd/results/asap7/wdb_slice/base/wdb_slice_typical.lib", fast = "build/pd/results/asap7/wdb_slice/base/wdb_slice_fast.lib" }
 report = "build/so_wdb_slice_full/report.json"
 
@@ -95,5 +95,5 @@ reason = "address bits 31:30 are not used and the fabric drives them low"
 
 [files]
 synth = "build/synth/wdb_top/synth.v"
-def = "build/pd/results/asap7/wdb_top/base/6_final.def"
-gds = "build/pd/results/asap7/wdb_top/base/6_final.gds"
+def = "build/pd/results/asap7/wdb_top/base/7_eco.def"
+gds = "build/pd/results/asap7/wdb_top/base/7_eco.gds"

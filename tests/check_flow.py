@@ -6,13 +6,17 @@ import json
 import os
 import sys
 
-# Metric of each item, by stage, with the bound it must meet
+# Metric of each item, by stage, with the bound it must meet; timing and limits are those of
+# both corners after the ECO
 ITEMS = [
     ("placement", "3_5_place_dp", "detailedplace__design__violations", "max", 0),
     ("global_route", "5_1_grt", "globalroute__design__violations", "max", 0),
     ("drc", "5_2_route", "detailedroute__route__drc_errors", "max", 0),
-    ("setup", "6_report", "finish__timing__setup__ws", "min", 0.0),
-    ("hold", "6_report", "finish__timing__hold__ws", "min", 0.0),
+    ("setup", "7_eco", "eco__after__timing__setup__ws", "min", 0.0),
+    ("hold", "7_eco", "eco__after__timing__hold__ws", "min", 0.0),
+    ("slew", "7_eco", "eco__after__drv__max_slew", "max", 0),
+    ("capacitance", "7_eco", "eco__after__drv__max_cap", "max", 0),
+    ("eco_drc", "7_eco", "eco__route__drc_errors", "max", 0),
 ]
 
 

@@ -32,10 +32,10 @@ results=$out/collect/results
 run=$out/collect/so_top
 rm -rf "$out/collect"
 mkdir -p "$results" "$run/layout" "$run/parasitics"
-touch -d '1 minute ago' "$results/5_route.odb"
-echo "DESIGN wdb_top ;" > "$results/6_final.def"
-def_digest=$(sha256sum "$results/6_final.def" | cut -d' ' -f1)
-echo "{\"verdict\": \"PASS\", \"not_run\": [], \"inputs\": {\"$results/6_final.def\": \"$def_digest\"}}" > "$run/report.json"
+touch -d '1 minute ago' "$results/6_final.odb"
+echo "DESIGN wdb_top ;" > "$results/7_eco.def"
+def_digest=$(sha256sum "$results/7_eco.def" | cut -d' ' -f1)
+echo "{\"verdict\": \"PASS\", \"not_run\": [], \"inputs\": {\"$results/7_eco.def\": \"$def_digest\"}}" > "$run/report.json"
 cp $cases/checks_slvt_top.v "$run/layout/final.v"
 cp $cases/checks_wrong_design.spef "$run/parasitics/SS.spef"
 expect_fail collect_no_spef "so_top lacks $run/parasitics/FF.spef" \
@@ -44,8 +44,8 @@ expect_fail collect_no_spef "so_top lacks $run/parasitics/FF.spef" \
 # A marker of M4.W.3 that lies off every supply pin of the slices' macros
 expect_fail nested_pins "1 markers of M4.W.3 lie off the nested macros' supply pins" \
     python3 checks/nested_macro_pins.py --markers $cases/nested_pins_off.txt \
-    --top-def build/pd/results/asap7/wdb_top/base/6_final.def \
-    --slice-def build/pd/results/asap7/wdb_slice/base/6_final.def \
+    --top-def build/pd/results/asap7/wdb_top/base/7_eco.def \
+    --slice-def build/pd/results/asap7/wdb_slice/base/7_eco.def \
     --lef $lefs/fakeregfile_64x64.lef
 
 # No sign-off run of the top, where the flow's results alone are at hand
