@@ -12,6 +12,7 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/sim.mk
 include mk/gate.mk
+include mk/gds.mk
 include mk/handoff.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff clean
@@ -28,9 +29,10 @@ bench:
 	    signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/so_$${level}_bench || exit 1; \
 	done
 
-# Layout flow of each level through detailed routing, slice views first
+# Layout flow of each level to its merged layout, slice views first
 ci-flow-slice: slice-final slice-views
 ci-flow-top: top-final
+	$(MAKE) top-gds
 
 # Flow results against the pending list, and the check's bad case
 flow-results:

@@ -67,7 +67,7 @@ $(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_slice,$
 $(foreach stage,2_floorplan 3_place 6_final,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
 
 # Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
-doc/layout.png: $(call results,wdb_top)/6_final.gds $(call results,wdb_top)/6_final.def
+doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/6_final.def
 	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/6_final.def \
 	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef

@@ -69,7 +69,7 @@ slice_layout = build/pd/results/asap7/wdb_slice/base
 top_layout = build/pd/results/asap7/wdb_top/base
 POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,6_final.def 6_final.gds wdb_slice.lef \
   wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib) \
-  build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(top_layout)/6_final.gds $(SLICE_SIGNOFF_REPORT)
+  build/synth/wdb_top/synth.v $(top_layout)/6_final.def $(TOP_GDS) $(SLICE_SIGNOFF_REPORT)
 sim-power: sim-power-runs
 	$(MAKE) -s sim-power-ratio
 

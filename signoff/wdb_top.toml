@@ -96,4 +96,4 @@ reason = "address bits 31:30 are not used and the fabric drives them low"
 [files]
 synth = "build/synth/wdb_top/synth.v"
 def = "build/pd/results/asap7/wdb_top/base/6_final.def"
-gds = "build/pd/results/asap7/wdb_top/base/6_final.gds"
+gds = "build/gds/wdb_top.gds"

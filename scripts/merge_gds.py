@@ -13,11 +13,11 @@ START = time.monotonic()
 
 
 def progress(message):
-    print(f"handoff_gds: {message} ({time.monotonic() - START:.0f} s)", flush=True)
+    print(f"merge_gds: {message} ({time.monotonic() - START:.0f} s)", flush=True)
 
 
 def fail(message):
-    print(f"handoff_gds: FAIL, {message}", flush=True)
+    print(f"merge_gds: FAIL, {message}", flush=True)
     sys.exit(1)
 
 
@@ -46,7 +46,7 @@ def main():
 
     # Read the routed DEF with the kit's layer map and every LEF given by its full path,
     # since the technology's own LEF path counts from the folder of the DEF
-    technology = db.Technology.create_technology("handoff")
+    technology = db.Technology.create_technology("merge")
     technology.load(str(Path(args.lyt).resolve()))
     options = technology.load_layout_options
     options.lefdef_config.lef_files = [str(Path(path).resolve()) for path in args.lef]

@@ -1,0 +1,46 @@
+# Merged layouts
+
+# The flow's own merge of the top streams the slice's layout into the cells that the top
+# already holds, so each cell used at both levels carries every shape twice. The top's layout
+# is merged here instead, once, and sign-off and the hand-off both take this file.
+GDS_DIR := $(BUILD)/gds
+TOP_FINAL_DEF ?= $(call results,wdb_top)/6_final.def
+SLICE_GDS ?= $(call results,wdb_slice)/6_final.gds
+TOP_GDS := $(GDS_DIR)/wdb_top.gds
+
+platform_dir = $(FLOW_HOME)/platforms/asap7
+cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(platform_dir)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+cell_gds = $(foreach flavour,L SL R,$(platform_dir)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+top_gds_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_32x46.lef $(call results,wdb_slice)/wdb_slice.lef
+
+.PHONY: top-gds gds-check gds-compare gds-bad
+
+top-gds: $(TOP_GDS)
+
+# Fill the top's routed DEF with the cells' layouts and the slice's, then check the result
+$(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) scripts/merge_gds.py checks/gds_cells.py
+	@test -n "$(PYTHON_EXE)" || { echo "top-gds: PYTHON_EXE is not set"; exit 1; }
+	mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP_FINAL_DEF) --top wdb_top \
+	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(top_gds_lefs)) \
+	  $(addprefix --gds ,$(cell_gds) $(SLICE_GDS)) --allow-empty 'fakeregfile.*' \
+	  --empty-list $(GDS_DIR)/wdb_top_empty_cells.txt --out $(GDS_DIR)/wdb_top.new.gds
+	$(PYTHON_EXE) checks/gds_cells.py --gds $(GDS_DIR)/wdb_top.new.gds $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
+	  --out $(GDS_DIR)/wdb_top_cells.txt
+	mv $(GDS_DIR)/wdb_top.new.gds $@
+
+# Check the merged top again, alone
+gds-check: $(TOP_GDS)
+	$(PYTHON_EXE) checks/gds_cells.py --gds $(TOP_GDS) $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
+	  --out $(GDS_DIR)/wdb_top_cells.txt
+
+# Compare the merged top with the flow's merge, layer by layer
+gds-compare: $(TOP_GDS)
+	$(PYTHON_EXE) scripts/compare_gds.py --gds $(TOP_GDS) --reference $(call results,wdb_top)/6_final.gds \
+	  --top wdb_top --out $(GDS_DIR)/wdb_top_compare.txt
+
+# The cell check on the flow's merge and on small bad layouts, which it must fail
+gds-bad:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/gds_cells_bad.sh $(call results,wdb_top)/6_final.gds \
+	  $(cell_gds) $(SLICE_GDS)
