@@ -16,14 +16,11 @@ signoff_corner_slow := SS
 signoff_corner_fast := FF
 signoff_corner_typical := TT
 
-# Cell layouts and LEFs of each level; the top also takes the slice's hand-off views
-handoff_cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,L SL R,$(platform_dir)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-handoff_cell_gds = $(foreach flavour,L SL R,$(platform_dir)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-handoff_lefs_wdb_slice = $(handoff_cell_lefs) $(platform_dir)/lef/fakeregfile_64x64.lef
-handoff_lefs_wdb_top = $(handoff_cell_lefs) $(platform_dir)/lef/fakeregfile_32x46.lef $(HANDOFF)/wdb_slice/wdb_slice.lef
-handoff_gds_wdb_slice = $(handoff_cell_gds)
-handoff_gds_wdb_top = $(handoff_cell_gds) $(HANDOFF)/wdb_slice/wdb_slice.gds
+# Each level delivers the layout that its sign-off run judged
+handoff_gds_wdb_slice = $(SLICE_GDS)
+handoff_gds_wdb_top = $(TOP_GDS)
+handoff_gds_sources_wdb_slice = $(cell_gds)
+handoff_gds_sources_wdb_top = $(cell_gds) $(SLICE_GDS)
 
 .PHONY: handoff handoff-clean handoff-wdb_slice handoff-wdb_top handoff-manifest handoff-readback handoff-bad
 
@@ -43,13 +40,14 @@ handoff-clean:
 	rm -rf $(HANDOFF)
 
 # Write the views of one level. Each corner's timing view is written in a session of its own.
+handoff-wdb_top: $(TOP_GDS)
 handoff-wdb_slice handoff-wdb_top: handoff-%:
 	@test -n "$(PYTHON_EXE)" || { echo "handoff: PYTHON_EXE is not set"; exit 1; }
 	$(if $(filter wdb_top,$*),@test -f $(HANDOFF)/wdb_slice/wdb_slice.gds \
 	  || { echo "handoff: the top takes the slice's views; run make handoff-wdb_slice first"; exit 1; })
 	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	rm -f $(HANDOFF_WORK)/$*/rows.txt
-	$(PYTHON) scripts/handoff_inputs.py --level $* --results $(call results,$*) \
+	$(PYTHON) scripts/handoff_inputs.py --level $* --results $(call results,$*) --gds $(handoff_gds_$*) \
 	  --signoff $(HANDOFF_SIGNOFF_$*) --out $(HANDOFF_WORK)/$*/inputs.txt
 
 # List each corner's Liberty
@@ -90,12 +88,11 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 	  echo "$(HANDOFF)/$*/$*_$(corner).lib $* Liberty $(corner) func database+signoff" >> $(HANDOFF_WORK)/$*/rows.txt;)
 	echo "$(HANDOFF)/$*/$*.lef $* LEF - - database" >> $(HANDOFF_WORK)/$*/rows.txt
 
-# Merge the layout from the routed DEF
-	$(PYTHON_EXE) scripts/handoff_gds.py --def $(call results,$*)/6_final.def --top $* \
-	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(handoff_lefs_$*)) \
-	  $(addprefix --gds ,$(handoff_gds_$*)) --allow-empty 'fakeregfile.*' \
-	  --empty-list $(HANDOFF_WORK)/$*/empty_cells.txt --out $(HANDOFF)/$*/$*.gds
-	echo "$(HANDOFF)/$*/$*.gds $* GDS - - def" >> $(HANDOFF_WORK)/$*/rows.txt
+# Copy the judged layout and check that no cell in it is defined twice
+	cp $(handoff_gds_$*) $(HANDOFF)/$*/$*.gds
+	$(PYTHON_EXE) checks/gds_cells.py --gds $(HANDOFF)/$*/$*.gds $(addprefix --source ,$(handoff_gds_sources_$*)) \
+	  --empty-list $(HANDOFF_WORK)/$*/empty_cells.txt --out $(HANDOFF_WORK)/$*/gds_cells.txt
+	echo "$(HANDOFF)/$*/$*.gds $* GDS - - gds" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # List every view with its level, corner or mode, digest and origin
 handoff-manifest:

@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--results", required=True)
+    parser.add_argument("--gds", required=True, help="the layout that the level delivers")
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -50,6 +51,12 @@ def main():
     inputs = content.get("inputs", {})
     if def_digest not in inputs.values():
         fail(level, f"the sign-off run in {run} did not read {files['def']} as it is now (SHA-256 {def_digest[:12]})")
+    gds = Path(args.gds)
+    if not gds.is_file():
+        fail(level, f"{gds} is missing")
+    gds_digest = digest(gds)
+    if gds_digest not in inputs.values():
+        fail(level, f"the sign-off run in {run} did not judge {gds} as it is now (SHA-256 {gds_digest[:12]})")
     for mode in ("func", "shift"):
         constraints = Path(f"constraints/{level}_{mode}.sdc")
         if inputs.get(constraints.as_posix()) != digest(constraints):
@@ -65,6 +72,7 @@ def main():
         f"database {database.resolve()} sha256 {digest(database)}",
         f"def {files['def'].resolve()} sha256 {def_digest}",
         f"netlist {files['v'].resolve()}",
+        f"gds {gds.resolve()} sha256 {gds_digest}",
         f"signoff {run.resolve()} verdict {verdict}",
     ]
     Path(args.out).write_text("\n".join(lines) + "\n")

@@ -28,13 +28,13 @@ def commit():
 
 
 def read_inputs(path):
-    """database, def, netlist and signoff lines of one level."""
+    """database, def, netlist, gds and signoff lines of one level."""
     found = {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if len(words) >= 2:
             found[words[0]] = words[1:]
-    for key in ("database", "def", "netlist", "signoff"):
+    for key in ("database", "def", "netlist", "gds", "signoff"):
         if key not in found:
             fail(f"{path} has no {key} line")
     return found
@@ -78,8 +78,8 @@ def main():
             source = f"{run}/parasitics, sign-off's extraction of {facts['def'][0]}"
         elif source == "netlist":
             source = facts["netlist"][0]
-        elif source == "def":
-            source = facts["def"][0]
+        elif source == "gds":
+            source = facts["gds"][0]
         elif source == "database":
             source = database
         elif source == "database+signoff":
@@ -87,10 +87,13 @@ def main():
         note = ""
         if view == "GDS":
             cells = " and ".join(empty.get(level, []))
-            note = f"merged with the kit's cell layouts; {cells} have no layout in the kit and are empty cells" \
-                if cells else "merged with the kit's cell layouts"
+            note = "the layout that sign-off's DRC and LVS judged"
             if level == "wdb_top":
-                note += "; contains the four slices from the slice's own merged GDS"
+                note += ", merged once from the routed DEF, the kit's cell layouts and the slice's GDS"
+            else:
+                note += ", the layout flow's merge of the routed DEF with the kit's cell layouts"
+            if cells:
+                note += f"; {cells} have no layout in the kit and are empty cells"
         elif view == "Liberty":
             note = "written in a session with only this corner loaded, from the functional constraints without drivers"
         elif view == "SDC":

@@ -67,5 +67,23 @@ sed '0,/^ *wdb_slice u_slice2 /s//  wdb_slice_spare u_slice2 /' "$views/wdb_top/
 take_digest missing_module wdb_top/wdb_top.v
 expect_fail missing_module "wdb_top_slow_func: exit 1, no result; .*wdb_slice_spare"
 
+# The slice's inputs given a layout that its sign-off run never judged
+slice_run=${HANDOFF_SIGNOFF_wdb_slice:-build/so_wdb_slice_full}
+mkdir -p "$out/unjudged_gds"
+echo "a layout that no sign-off run read" > "$out/unjudged_gds/wdb_slice.gds"
+echo "handoff_bad: unjudged_gds: running the input check"
+python3 scripts/handoff_inputs.py --level wdb_slice --results build/pd/results/asap7/wdb_slice/base \
+    --gds "$out/unjudged_gds/wdb_slice.gds" --signoff "$slice_run" --out "$out/unjudged_gds/inputs.txt" \
+    > "$out/unjudged_gds.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "did not judge $out/unjudged_gds/wdb_slice.gds" "$out/unjudged_gds.log"; then
+    echo "handoff_bad: unjudged_gds: PASS, failed as it must"
+    passed=$((passed + 1))
+else
+    echo "handoff_bad: unjudged_gds: FAIL, exit $status; last lines:"
+    tail -n 5 "$out/unjudged_gds.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
+
 echo "handoff_bad: $passed passed, $failed failed"
 [ $failed -eq 0 ]
