@@ -44,3 +44,15 @@ gds-compare: $(TOP_GDS)
 gds-bad:
 	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/gds_cells_bad.sh $(call results,wdb_top)/6_final.gds \
 	  $(cell_gds) $(SLICE_GDS)
+
+# Trial of pin placeholders for the slice's register files: pins drawn into the slice's layout,
+# judged by the slice's DRC and LVS from a copy of its configuration that names this layout
+TRIAL_DIR := $(GDS_DIR)/trial
+.PHONY: gds-placeholder-trial
+gds-placeholder-trial:
+	mkdir -p $(TRIAL_DIR)
+	$(PYTHON_EXE) scripts/pin_placeholder.py --lef $(platform_dir)/lef/fakeregfile_64x64.lef \
+	  --macro fakeregfile_64x64 --layout $(SLICE_GDS) --out $(TRIAL_DIR)/wdb_slice.gds
+	sed 's|^gds = "$(SLICE_GDS)"|gds = "$(TRIAL_DIR)/wdb_slice.gds"|' signoff/wdb_slice.toml > $(TRIAL_DIR)/wdb_slice.toml
+	grep -q '^gds = "$(TRIAL_DIR)/wdb_slice.gds"' $(TRIAL_DIR)/wdb_slice.toml
+	signoff run $(TRIAL_DIR)/wdb_slice.toml --only drc,lvs -j $(SIGNOFF_JOBS) --out $(BUILD)/so_slice_placeholder
