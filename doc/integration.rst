@@ -601,7 +601,7 @@ folder for each level. It takes each level's routed database
 of that level, by default ``build/so_wdb_slice_full`` and
 ``build/so_wdb_top_full``, which ``make signoff`` builds. It stops with a
 message if a database or a run is missing, or if the run did not read the
-routed DEF as it is now. Set ``HANDOFF_SIGNOFF_wdb_slice`` and
+routed DEF and judge the GDS as they are now. Set ``HANDOFF_SIGNOFF_wdb_slice`` and
 ``HANDOFF_SIGNOFF_wdb_top`` to take other runs. The slice is written first,
 because the top's timing views, constraints and layout take the slice's own.
 
@@ -613,8 +613,10 @@ because the top's timing views, constraints and layout take the slice's own.
      - Content
    * - GDS
      - ``LEVEL.gds``
-     - the routed DEF merged with the kit's cell layouts; the top contains the
-       four slices from ``wdb_slice.gds``
+     - the layout that the level's sign-off DRC and LVS judged: for the slice
+       the layout flow's merge of its routed DEF with the kit's cell layouts,
+       and for the top the merge that ``make top-gds`` writes once from its
+       routed DEF, the kit's cell layouts and ``wdb_slice.gds``
    * - LEF
      - ``LEVEL.lef``
      - abstract of the routed database, with every layer in use blocked over
@@ -702,6 +704,10 @@ manifest. Any failure below fails the target, and the results are in
 ``make handoff-bad`` runs the read-back on two broken copies of the views, a
 slice Liberty cut off after 200 lines and a top netlist that places
 ``u_slice2`` under a module that nothing defines. It passes only when the
-read-back fails on each. The read-back does not run DRC or LVS on the merged
-GDS, and it does not compare the Liberty views with flat timing, which
-``make checks`` runs on the netlists and parasitics.
+read-back fails on each, and it also gives the slice's input check a layout
+that no sign-off run judged, which must stop it. The read-back runs no DRC or
+LVS of its own, since each GDS is the file that sign-off judged. Before it is
+copied, each GDS is checked for cells defined twice (see "Checks on the
+routed levels", section "Cells of the merged layouts"). The read-back does
+not compare the Liberty views with flat timing, which ``make checks`` runs on
+the netlists and parasitics.
