@@ -6,8 +6,8 @@ that the top already held, so 318 of the 368 kit cells in it carried every
 shape twice, and the hand-off wrote a second merge that no DRC or LVS read.
 The top's layout is now merged once by ``make top-gds`` (``build/gds/wdb_top.gds``),
 sign-off's DRC and LVS judge that file, and the hand-off copies it. The
-layouts are those of release 1.0 (commit 8a912d6), and the run was made at
-commit 463d7f5 with ``-j 2``.
+layouts are those of release 1.0 (commit 8a912d6). The runs were made on the
+working tree that became commits 1f404ac to 463d7f5, with ``-j 2``.
 
 Merged top
 ----------
