@@ -12,6 +12,7 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/sim.mk
 include mk/gate.mk
+include mk/gds.mk
 include mk/handoff.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff clean
@@ -28,9 +29,11 @@ bench:
 	    signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/so_$${level}_bench || exit 1; \
 	done
 
-# Layout flow of each level through detailed routing and the ECO, slice views first
+# Layout flow of each level through detailed routing and the ECO to its merged layout, slice
+# views first
 ci-flow-slice: slice-final slice-eco slice-views
 ci-flow-top: top-final top-eco
+	$(MAKE) top-gds
 
 # Flow results against the pending list, and the check's bad case
 flow-results:
@@ -45,8 +48,9 @@ eq-flow:
 
 # Every level from a clean checkout to GDS, then the whole sign-off, slice first, and the
 # project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan
-# shift, four-state reset, slice clock gating and the idle power ratio, each also on its
-# bad input. The top's run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record
+# shift, four-state reset, slice clock gating, the idle power ratio, the data buses' coupling
+# share and the scan_en timing of each level, each check also on its bad input, with the
+# ECO stage on a planted violation and the layout merge on layouts with cells defined twice. The top's run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record
 # renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -60,7 +64,9 @@ signoff: ci-flow-slice ci-flow-top
 	signoff run signoff/wdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_wdb_top_full || status=1; \
 	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
 	    || status=1; \
-	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad || status=1; \
+	$(MAKE) -k bus-coupling scan-enable SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full || status=1; \
+	$(MAKE) -k scan-enable SCAN_LEVEL=wdb_top || status=1; \
+	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad bus-coupling-bad gds-bad eco-bad || status=1; \
 	wait $$power || { echo "signoff: sim-power failed"; status=1; }; \
 	tail -n 30 $(BUILD)/sim_power.log; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \

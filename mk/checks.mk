@@ -97,7 +97,7 @@ checks-nested:
 	  --lef $(platform_lefs)/fakeregfile_64x64.lef | tee $(CHECKS_DIR)/nested_macro_pins.txt
 
 # Coupling share of the top's data bus nets on sign-off's extraction
-BUS_COUPLING_DEF ?= $(call results,wdb_top)/6_final.def
+BUS_COUPLING_DEF ?= $(call results,wdb_top)/7_eco.def
 BUS_COUPLING_SPEF ?= $(SIGNOFF_RUNS_wdb_top)/parasitics/SS.spef
 
 .PHONY: bus-coupling bus-coupling-bad

@@ -67,7 +67,7 @@ $(foreach stage,2_floorplan 3_place 7_eco,$(eval $(call image_rule,wdb_slice,$(s
 $(foreach stage,2_floorplan 3_place 7_eco,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
 
 # Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
-doc/layout.png: $(call results,wdb_top)/7_eco.gds $(call results,wdb_top)/7_eco.def
+doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
 	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
 	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
@@ -125,7 +125,7 @@ top-route: $(top_netlist) $(slice_view_files)
 top-final: $(top_netlist) $(slice_view_files) $(call results,wdb_slice)/7_eco.gds
 	$(call orfs,wdb_top) finish
 top-eco: top-final
-	$(MAKE) --no-print-directory $(addprefix $(call results,wdb_top)/7_eco.,odb gds)
+	$(MAKE) --no-print-directory $(call results,wdb_top)/7_eco.odb
 
 # Post-route ECO of each level
 # The stage times the routed level at both corners on the flow's own extraction, repairs
