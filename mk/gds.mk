@@ -3,6 +3,8 @@
 # The flow's own merge of the top streams the slice's layout into the cells that the top
 # already holds, so each cell used at both levels carries every shape twice. The top's layout
 # is merged here instead, once, and sign-off and the hand-off both take this file.
+# Any Python with the layout module
+PYTHON_EXE ?= python3
 GDS_DIR := $(BUILD)/gds
 TOP_FINAL_DEF ?= $(call results,wdb_top)/7_eco.def
 SLICE_GDS ?= $(call results,wdb_slice)/7_eco.gds
