@@ -27,3 +27,10 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 022-idle-power,2026-12-24,wdb_top,routed,,,,,,,2481c37,power check
 023-release-1.0,2026-12-24,wdb_slice,routed,0.0074,0.000,0.0062,0,0,7585,8a912d6,sign-off
 023-release-1.0,2026-12-24,wdb_top,routed,0.0171,0.000,0.0082,0,0,7315,8a912d6,sign-off
+024-scan-enable,2026-12-24,wdb_slice,routed,0.0065,0.000,0.0082,,,,fd7e45e,sign-off
+024-scan-enable,2026-12-24,wdb_top,routed,0.0218,0.000,0.0075,,,,fd7e45e,sign-off
+025-eco-stage,2026-12-24,wdb_slice,eco,0.0064,0.000,0.0060,,,,eaeab67,flow
+025-eco-stage,2026-12-24,wdb_top,eco,0.0136,0.000,0.0083,,,,eaeab67,flow
+026-slice-skew,2026-12-24,wdb_top,routed,0.0220,0.000,0.0083,,,,db91d7e,sign-off
+027-gds-merge,2026-12-24,wdb_top,routed,,,,,,,bb3628f,sign-off
+028-input-hold,2026-12-24,wdb_top,routed,,,,,,,5a9e01c,hand-off check
