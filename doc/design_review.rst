@@ -5,7 +5,8 @@ The plan of Flathead-WDB was reviewed twice by working concrete cases
 through it. Each row below gives a failing case that the review showed, its severity, the fix that "Flathead-WDB specification" now
 carries, and the test or run that covers it. Rows R1 to R10 come from the
 first review and S1 to S6 from the second, L1 from a fault that the
-layout's closure found, and D1 from the trace of the drain rate. A test name
+layout's closure found, D1 from the trace of the drain rate, and H1 to H6
+from a review of the hand-off of release 1.0. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 023-release-1.0 (commit 8a912d6), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -193,3 +194,81 @@ bench passed every test at both levels, unless it names another run.
        which catch the mutants of the changes (run 019)
      - open: 4.010 (run 023), mean 4.028 over seeds 1 to 48 (run 014,
        commit 704e821)
+   * - H1
+     - The shift constraints held ``scan_en`` at 1 and the functional ones at
+       0, so no sign-off session timed its tree to about 48,000 SE pins and
+       every clock gate's test enable. The flow freed it under a multicycle
+       of four core cycles and a false path to ``reg_clk`` that nothing
+       proved.
+     - medium
+     - ``scan_en`` is free in shift with the shift budget, the flow repairs
+       the shift mode as a second mode beside the functional one, and the
+       multicycle and the false path are gone. At the top ``scan_en`` also
+       has the budget against ``reg_clk`` for chain 40, with a bound of one
+       shift period into the other clock.
+     - sign-off's shift timing at both levels, the flat check's shift
+       sessions and ``make scan-enable`` (run 024)
+     - slice passes sign-off's timing in both modes (run 024); top
+       open on the limit of ``set_max_delay`` in shift, in
+       ``signoff/pending``
+   * - H2
+     - The hand-off views are read with no input driver, and at the
+       constraints' minimum input delay of 0 the slice's ``wr_`` inputs miss
+       hold by 1.8 ps at the fast corner (``wr_data[236]``). The slice's
+       ``scan_`` and ``cmt_`` and the top's ``csr_`` keep less than 10 ps.
+     - medium
+     - The hand-off constraints give each input group the minimum delay of
+       "Flathead-WDB specification", section "Input hold budgets" (slice
+       ``wr_`` 15 ps, ``cmt_`` 5 ps, ``scan_`` 10 ps, top ``csr_`` 5 ps, the
+       rest 0), with a margin of 10 ps.
+     - the input hold step of ``make handoff`` and its bad cases in ``make
+       handoff-bad`` (run 028)
+     - passes on the layouts of release 1.0, least +11.8 ps (run 028)
+   * - H3
+     - The flow had no step after detailed routing, so a violation left by
+       routing could be mended only by running the flow again.
+     - low
+     - A post-route ECO stage at both levels times the routed database at
+       both corners and repairs setup, hold, slew and capacitance with
+       incremental placement and routing where anything misses. Sign-off and
+       the hand-off read its outputs.
+     - ``make eco-bad``, which plants a 19.6 ps setup and a 1.5 ps hold miss
+       in the routed slice (run 025), and every build
+     - passes: nothing to repair on the layouts of release 1.0,
+       planted misses repaired (run 025)
+   * - H4
+     - The slice clock branches were padded at the slow corner alone, and
+       repair after the tree moved ``u_slice3``'s gate 20 um away from its
+       pads. The boundary skew changed sign between corners, +15.9 ps slow
+       in ``u_slice3`` and -9.7 ps fast in ``u_slice1`` (run 023).
+     - low
+     - Each branch is padded against its worse corner, its last pad is
+       trimmed among buffers of three thresholds, and the gates and trunk are
+       fixed in place after padding.
+     - ``checks/slice_skew.py`` in ``make checks`` (run 026)
+     - passes, worst -8.1 ps slow and -7.5 ps fast (run 026, the skew
+       check run by hand)
+   * - H5
+     - The flow's merged top GDS held the shapes of 318 cells twice, and the
+       hand-off wrote a second merge that no DRC or LVS read.
+     - medium
+     - One merge of the top (``make top-gds``) is judged by sign-off and
+       copied by the hand-off, and a check holds every cell in it to one
+       source definition.
+     - ``make gds-bad``, the ``unjudged_gds`` case of ``make
+       handoff-bad``, sign-off's DRC and LVS (run 027)
+     - passes: the top's DRC and LVS on the single merge give release
+       1.0's results (run 027)
+   * - H6
+     - The integration notes gave figures of run 021, made before the
+       scheduler changes, the specification said that RVT replaced cells
+       after routing, which no step did, and the entry reuse test rested on
+       an allocation order that no document stated.
+     - low
+     - The notes' tables come from the release run, the specification
+       gives the threshold mix that the flow leaves, and "Flathead-WDB slice
+       ports" states the allocation order.
+     - a release run and ``test=core_reset``
+     - open: the threshold mix and the allocation order are stated;
+       the notes' clock, flat timing and budget tables still give run
+       021
