@@ -184,39 +184,21 @@ close $handle
 # Insertion counts from the pins that the port drives to every SE pin, of scan flops and of
 # clock gates alike.
 if {$mode eq "shift"} {
+    source [file join [file dirname [info script]] scan_enable_paths.tcl]
     set enable [get_ports scan_en]
-    set sources [get_pins -quiet -of_objects [get_nets -quiet scan_en]]
-    if {![llength $sources]} {
-        fail "scan_en drives no pin"
+    if {[catch {measure_scan_enable $enable} measured]} {
+        fail $measured
     }
-    set source_max [tcl::mathfunc::max {*}[lmap pin $sources {get_property $pin arrival_max_rise}] \
-        {*}[lmap pin $sources {get_property $pin arrival_max_fall}]]
-    set source_min [tcl::mathfunc::min {*}[lmap pin $sources {get_property $pin arrival_min_rise}] \
-        {*}[lmap pin $sources {get_property $pin arrival_min_fall}]]
-    set flops 0
-    set gates {}
+    set flops [dict get $measured flops]
+    set gates [dict get $measured gates]
     set slice_gates {}
-    set insertion_max -1e30
-    set insertion_min 1e30
-    foreach pin [get_fanout -from $enable -endpoints_only -flat] {
-        set name [get_full_name $pin]
-        if {[lindex [split $name /] end] ne "SE"} {
-            continue
-        }
-        set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-        if {[string match ICG* $cell]} {
-            lappend gates $pin
-            if {[lindex [split $name /] 0] in $instances} {
-                lappend slice_gates $pin
-            }
-        } else {
-            incr flops
-        }
-        foreach edge {rise fall} {
-            set insertion_max [expr {max($insertion_max, [get_property $pin arrival_max_$edge] - $source_max)}]
-            set insertion_min [expr {min($insertion_min, [get_property $pin arrival_min_$edge] - $source_min)}]
+    foreach pin $gates {
+        if {[lindex [split [get_full_name $pin] /] 0] in $instances} {
+            lappend slice_gates $pin
         }
     }
+    set insertion_min [dict get $measured insertion_min]
+    set insertion_max [dict get $measured insertion_max]
     if {!$flops || ![llength $slice_gates]} {
         fail "scan_en reaches $flops scan flops and [llength $slice_gates] slice clock gates"
     }
@@ -225,15 +207,6 @@ if {$mode eq "shift"} {
 
     # Worst setup and hold from scan_en, and one path to a slice clock gate, each the worst of
     # its path groups
-    proc worst_path {paths} {
-        set worst [lindex $paths 0]
-        foreach path $paths {
-            if {[get_property $path slack] < [get_property $worst slack]} {
-                set worst $path
-            }
-        }
-        return $worst
-    }
     foreach {side label} {max setup min hold} {
         set path [find_timing_paths -path_delay $side -from $enable -group_path_count 1]
         if {![llength $path]} {

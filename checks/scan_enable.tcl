@@ -39,59 +39,23 @@ set ::clock_tree_built 1
 read_sdc $::env(SCAN_SDC)
 puts "scan_enable: $level $corner: read [llength $libs] Liberty files, the netlist, parasitics and $::env(SCAN_SDC)"
 
-# Return the worst of the paths, one for each path group
-proc worst_path {paths} {
-    set worst [lindex $paths 0]
-    foreach path $paths {
-        if {[get_property $path slack] < [get_property $worst slack]} {
-            set worst $path
-        }
-    }
-    return $worst
-}
-
-# Measure insertion from the pins that scan_en drives to every SE pin, of scan flops, of clock
-# gates and, at the top, of the slice instances
+# Measure insertion to every SE pin, of scan flops, of clock gates and, at the top, of the
+# slice instances
+source [file join [file dirname [info script]] scan_enable_paths.tcl]
 set enable [get_ports scan_en]
-set sources [get_pins -quiet -of_objects [get_nets -quiet scan_en]]
-if {![llength $sources]} {
-    fail "scan_en drives no pin"
+if {[catch {measure_scan_enable $enable} measured]} {
+    fail $measured
 }
-set source_max [tcl::mathfunc::max {*}[lmap pin $sources {get_property $pin arrival_max_rise}] \
-    {*}[lmap pin $sources {get_property $pin arrival_max_fall}]]
-set source_min [tcl::mathfunc::min {*}[lmap pin $sources {get_property $pin arrival_min_rise}] \
-    {*}[lmap pin $sources {get_property $pin arrival_min_fall}]]
-set counts [dict create flop 0 gate 0 slice 0]
-set gates {}
-set insertion_max -1e30
-set insertion_min 1e30
-foreach pin [get_fanout -from $enable -endpoints_only -flat] {
-    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-    set port [lindex [split [get_full_name $pin] /] end]
-    if {$cell eq "wdb_slice" && $port eq "scan_en"} {
-        dict incr counts slice
-    } elseif {$port ne "SE"} {
-        continue
-    } elseif {[string match ICG* $cell]} {
-        dict incr counts gate
-        lappend gates $pin
-    } else {
-        dict incr counts flop
-    }
-    foreach edge {rise fall} {
-        set insertion_max [expr {max($insertion_max, [get_property $pin arrival_max_$edge] - $source_max)}]
-        set insertion_min [expr {min($insertion_min, [get_property $pin arrival_min_$edge] - $source_min)}]
-    }
-}
-if {![dict get $counts flop]} {
+set gates [dict get $measured gates]
+if {![dict get $measured flops]} {
     fail "scan_en reaches no scan flop"
 }
 
 # Write the figures, the worst paths from scan_en and the worst path to a clock gate
 set report [open $::env(SCAN_OUT) w]
 puts $report "scan_enable $level $corner"
-puts $report "endpoints scan_flops [dict get $counts flop] clock_gates [dict get $counts gate] slice_pins [dict get $counts slice]"
-puts $report [format "insertion_ps min %.1f max %.1f" $insertion_min $insertion_max]
+puts $report "endpoints scan_flops [dict get $measured flops] clock_gates [llength $gates] slice_pins [llength [dict get $measured slices]]"
+puts $report [format "insertion_ps min %.1f max %.1f" [dict get $measured insertion_min] [dict get $measured insertion_max]]
 foreach {side label} {max setup min hold} {
     set path [find_timing_paths -path_delay $side -from $enable -group_path_count 1]
     if {![llength $path]} {
