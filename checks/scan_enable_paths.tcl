@@ -15,6 +15,9 @@ proc worst_path {paths} {
 # clock gates, and to the scan_en pins of hardened slices. Returns a dict of the flop count,
 # the clock gate pins, the slice pins and the least and greatest insertion, or an error.
 proc measure_scan_enable {enable} {
+    # Search every arrival first, since the pins' properties read only what a search has found
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     set sources [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $enable]]]
     if {![llength $sources]} {
         error "scan_en drives no pin"
