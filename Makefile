@@ -50,8 +50,9 @@ eq-flow:
 # project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan
 # shift, four-state reset, slice clock gating, the idle power ratio, the data buses' coupling
 # share and the scan_en timing of each level, each check also on its bad input, with the
-# ECO stage on a planted violation and the layout merge on layouts with cells defined twice. The top's run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record
-# renews the figures in runs/signoff.csv.
+# ECO stage on a planted violation and the layout merge on layouts with cells defined twice.
+# The top's run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record renews the
+# figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 # Power runs at a time beside the sign-off runs, each on SIM_THREADS cores

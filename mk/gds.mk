@@ -16,26 +16,26 @@ cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
 cell_gds = $(foreach flavour,L SL R,$(platform_dir)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 top_gds_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_32x46.lef $(call results,wdb_slice)/wdb_slice.lef
 
+check_top_cells = $(PYTHON_EXE) checks/gds_cells.py $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
+  --out $(GDS_DIR)/wdb_top_cells.txt
+
 .PHONY: top-gds gds-check gds-compare gds-bad
 
 top-gds: $(TOP_GDS)
 
 # Fill the top's routed DEF with the cells' layouts and the slice's, then check the result
 $(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) scripts/merge_gds.py checks/gds_cells.py
-	@test -n "$(PYTHON_EXE)" || { echo "top-gds: PYTHON_EXE is not set"; exit 1; }
 	mkdir -p $(GDS_DIR)
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP_FINAL_DEF) --top wdb_top \
 	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(top_gds_lefs)) \
 	  $(addprefix --gds ,$(cell_gds) $(SLICE_GDS)) --allow-empty 'fakeregfile.*' \
 	  --empty-list $(GDS_DIR)/wdb_top_empty_cells.txt --out $(GDS_DIR)/wdb_top.new.gds
-	$(PYTHON_EXE) checks/gds_cells.py --gds $(GDS_DIR)/wdb_top.new.gds $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
-	  --out $(GDS_DIR)/wdb_top_cells.txt
+	$(check_top_cells) --gds $(GDS_DIR)/wdb_top.new.gds
 	mv $(GDS_DIR)/wdb_top.new.gds $@
 
 # Check the merged top again, alone
 gds-check: $(TOP_GDS)
-	$(PYTHON_EXE) checks/gds_cells.py --gds $(TOP_GDS) $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
-	  --out $(GDS_DIR)/wdb_top_cells.txt
+	$(check_top_cells) --gds $(TOP_GDS)
 
 # Compare the merged top with the flow's merge, layer by layer
 gds-compare: $(TOP_GDS)
