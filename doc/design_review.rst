@@ -203,14 +203,14 @@ bench passed every test at both levels, unless it names another run.
      - medium
      - ``scan_en`` is free in shift with the shift budget, the flow repairs
        the shift mode as a second mode beside the functional one, and the
-       multicycle and the false path are gone. At the top ``scan_en`` also
-       has the budget against ``reg_clk`` for chain 40, with a bound of one
-       shift period into the other clock.
+       multicycle and the false path are gone. At the top, where
+       ``scan_en`` also shifts chain 40 on ``reg_clk``, the tester drives
+       both clock ports from one shift clock, so the shift constraints put
+       one clock on both and need no bound between clocks (run 030).
      - sign-off's shift timing at both levels, the flat check's shift
-       sessions and ``make scan-enable`` (run 024)
-     - slice passes sign-off's timing in both modes (run 024); top
-       open on the limit of ``set_max_delay`` in shift, in
-       ``signoff/pending``
+       sessions and ``make scan-enable`` (runs 024 and 030)
+     - slice passes sign-off's timing in both modes (run 024); top: see
+       the release run
    * - H2
      - The hand-off views are read with no input driver, and at the
        constraints' minimum input delay of 0 the slice's ``wr_`` inputs miss

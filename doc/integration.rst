@@ -360,13 +360,15 @@ scan stitch of the routed levels reports in run 023-release-1.0 (commit
      - 118
      - ``reg_clk``
 
-To shift, drive ``scan_en`` high and both clocks at up to 100 MHz, the shift
-clock. No chain mixes clocks, so the two clocks need no fixed phase to each
-other. ``scan_en`` is also the test enable of all clock gates, so all gated
-clocks run while it is high. The scan ports are timed at 40% of the shift
-period on either side. The least hold slack of the chains is +4.3 ps at the
-fast corner in the flat ``shift`` timing of run 021-flat-timing. In
-functional mode tie ``scan_en`` low.
+To shift, drive ``scan_en`` high and both clock ports from one shift clock of
+up to 100 MHz, in phase. No chain mixes clocks, but ``scan_en`` shifts the
+chains of both domains, so the shift constraints time the two ports as one
+clock, and the paths of the register crossing are timed in that clock too.
+``scan_en`` is also the test enable of all clock gates, so all gated clocks
+run while it is high. The scan ports are timed at 40% of the shift period on
+either side. The least hold slack of the chains is +4.3 ps at the fast corner
+in the flat ``shift`` timing of run 021-flat-timing. In functional mode tie
+``scan_en`` low.
 
 ``scan_en`` is timed in shift like the chains, from 40% of the shift period at
 the top's pin. It reaches 9,461 scan flops and 1,286 clock gates in each

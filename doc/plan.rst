@@ -932,9 +932,12 @@ Clocks and modes
      - 10 ns
 
 The modes are ``func`` and ``shift``. In ``shift`` the tester drives both
-clocks at 100 MHz with ``scan_en`` at 1. There is no divided clock. The two
-clocks are asynchronous in both modes, and the only paths between them are
-the synchronizers and the held buses of the register crossing.
+clock ports from its one 100 MHz shift clock, in phase, with ``scan_en`` at 1.
+There is no divided clock. In ``func`` the two clocks are asynchronous, and
+the only paths between them are the synchronizers and the held buses of the
+register crossing. The shift constraints put one clock on both ports, so
+``scan_en``, which shifts the chains of both domains, and the crossing paths
+are timed within that clock, and no bound between clocks is needed.
 
 Clock tree
 ~~~~~~~~~~

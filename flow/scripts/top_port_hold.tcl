@@ -7,8 +7,13 @@
 # because the reference register and the capturing register share no clock path that
 # pessimism removal could credit. The lowered delays stand from the clock tree repair to
 # routing, and the final report reads the constraints again.
+# In shift one clock stands on both clock ports, so the register port counts from it too.
 set core [at_mean_arrival core_clk]
-set reg [at_mean_arrival reg_clk]
+if {[llength [get_clocks -quiet reg_clk]]} {
+  set reg [at_mean_arrival reg_clk]
+} else {
+  set reg $core
+}
 set margin $::env(WDB_INPUT_HOLD_MARGIN)
 set reg_inputs [get_ports -filter "direction == input" {csr_* scan_in[40]}]
 set core_inputs {}
