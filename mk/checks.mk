@@ -50,10 +50,10 @@ checks-inputs:
 checks-flat:
 	$(MAKE) --no-print-directory -j$(CHECK_JOBS) $(foreach session,$(check_sessions),$(CHECKS_DIR)/flat/$(session)/done)
 
-# Each session runs its own copy of the script, since the timer reads a script as it goes
+# Each session runs its own copy of the scripts, since the timer reads a script as it goes
 $(CHECKS_DIR)/flat/%/done:
 	mkdir -p $(dir $@)
-	cp checks/flat_timing.tcl $(dir $@)flat_timing.tcl
+	cp checks/flat_timing.tcl checks/scan_enable_paths.tcl $(dir $@)
 	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
 	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(word 1,$(subst _, ,$*)).txt \
 	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_SLICE_SDC=constraints/wdb_slice_$(word 2,$(subst _, ,$*)).sdc \
