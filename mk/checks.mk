@@ -110,17 +110,20 @@ bus-coupling-bad:
 	! $(PYTHON) checks/bus_coupling.py tests/cases/bus_coupling_ground.def tests/cases/bus_coupling_ground.spef
 	@echo "bus-coupling-bad: failed on an extraction without coupling as it must"
 
-# scan_en insertion and slack in shift, from a level's sign-off run at each corner
+# scan_en insertion and slack in shift, from a level's sign-off run at each corner. The top
+# reads the slice's timing views, so that the slices' scan_en pins are checked endpoints.
 SCAN_LEVEL ?= wdb_slice
 SCAN_RUN ?= build/so_$(SCAN_LEVEL)_full
 scan_corner_spef_slow := SS
 scan_corner_spef_fast := FF
+scan_views_wdb_top = $(call results,wdb_slice)/wdb_slice_$(1).lib
 .PHONY: scan-enable
 scan-enable:
 	mkdir -p build/scan_enable
 	$(foreach corner,$(check_corners),set -o pipefail; \
-	  $(MAKE) -s --no-print-directory -f checks/platform_libs.mk FLOW_HOME=$(FLOW_HOME) \
-	    LEVEL_CONFIG=flow/$(SCAN_LEVEL)/config.mk VAR=$(corner_libs_$(corner)) print \
+	  { $(MAKE) -s --no-print-directory -f checks/platform_libs.mk FLOW_HOME=$(FLOW_HOME) \
+	    LEVEL_CONFIG=flow/$(SCAN_LEVEL)/config.mk VAR=$(corner_libs_$(corner)) print; \
+	    echo $(call scan_views_$(SCAN_LEVEL),$(corner)); } \
 	    | tr ' ' '\n' | grep . > build/scan_enable/libs_$(SCAN_LEVEL)_$(corner).txt || exit 1; \
 	  SCAN_LEVEL=$(SCAN_LEVEL) SCAN_CORNER=$(corner) SCAN_LIBS=build/scan_enable/libs_$(SCAN_LEVEL)_$(corner).txt \
 	    SCAN_NETLIST=$(SCAN_RUN)/layout/final.v SCAN_SPEF=$(SCAN_RUN)/parasitics/$(scan_corner_spef_$(corner)).spef \
