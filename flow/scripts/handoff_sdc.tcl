@@ -99,10 +99,14 @@ dict for {group delay} $budgets {
     puts [format "handoff_sdc: %s %s: minimum input delay %.1f ps on %d %s inputs" $level $mode $delay [dict get $counts $group] $group]
 }
 
-# Check the mode's case analysis and that nothing is left to source
-set scan_value [dict get {func 0 shift 1} $mode]
-if {![regexp "set_case_analysis $scan_value \\\[get_ports \\{scan_en\\}\\\]" $body]} {
-    fail "the written constraints do not hold scan_en at $scan_value"
+# Check that functional mode holds scan_en at 0, that shift mode leaves it to be timed, and
+# that nothing is left to source
+set scan_held [regexp {set_case_analysis (\S+) \[get_ports \{scan_en\}\]} $body -> scan_value]
+if {$mode eq "func" && !($scan_held && $scan_value eq "0")} {
+    fail "the written constraints do not hold scan_en at 0"
+}
+if {$mode eq "shift" && $scan_held} {
+    fail "the written constraints hold scan_en at $scan_value, which the shift mode times"
 }
 if {[regexp {(?n)^\s*(source|set ::|if )} $body line]} {
     fail "the written constraints still hold '$line'"
