@@ -12,13 +12,12 @@ two rows on either side of a central spine of top logic. Its behaviour at
 the ports is given in "Flathead-WDB interface", and its design in
 "Flathead-WDB specification".
 
-The figures in these notes come from the routed databases that run
-021-flat-timing read (the slice routed at 23:58 on 2026-12-23 and the top
-at 00:09 on 2026-12-24), from the whole sign-off runs of both levels on
-them, and from the runs named beside them. Run 023-release-1.0 (commit
-3a6c44b) rebuilt both levels from a clean checkout, with the slice routed at
-02:58 and the top at 03:01 on 2026-12-24, and each figure that it measured
-names it.
+The figures in these notes come from run 031-release-1.1 (commit eab19cf).
+It built both levels by ``make signoff`` from a clean clone with an empty
+build folder, with the slice routed at 16:53 and the top at 16:59 on
+2026-12-24, judged each level by its whole sign-off run and ran the
+project's checks on the result. A figure that names another run is one that
+run 031-release-1.1 did not measure, and the text beside it says why.
 
 Instantiation
 -------------
@@ -118,8 +117,7 @@ spine 1.1 um from that slice's clock pin, in the middle of its pin edge, and
 stops the whole slice tree when the slice is empty and idle. Every other
 register bank has its own clock gate, and ``scan_en`` opens all gates. The
 insertion delay from the ``core_clk`` pin is given below as the mean clock
-arrival at the registers, with the early and late derates of 5% averaged,
-from the flat sessions of run 021-flat-timing.
+arrival at the registers, with the early and late derates of 5% averaged.
 
 .. list-table::
    :header-rows: 1
@@ -131,27 +129,28 @@ from the flat sessions of run 021-flat-timing.
      - slice registers
      - ``reg_clk`` registers
    * - slow (SS)
-     - 415.4 ps
-     - 223.8 to 236.1 ps
-     - 184.0 ps
-     - 407.9 to 420.1 ps
-     - 119.4 ps
+     - 421.6 ps
+     - 234.8 to 241.1 ps
+     - 187.0 ps
+     - 421.7 to 428.1 ps
+     - 129.3 ps
    * - fast (FF)
-     - 254.4 ps
-     - 135.8 to 142.5 ps
-     - 107.9 ps
-     - 243.7 to 250.4 ps
-     - 69.4 ps
+     - 254.7 ps
+     - 140.4 to 147.4 ps
+     - 111.5 ps
+     - 251.9 to 258.9 ps
+     - 74.0 ps
 
-The ``reg_clk`` figures are those of the top's sign-off run in run
-023-release-1.0. The slice clock pins are the input of each slice's first
-clock buffer, behind its gate.
+The figures of the top's registers, for both clocks, are those of the top's
+whole sign-off run, and the slice figures those of the flat ``func``
+sessions of the project's checks. The slice clock pins are the input of
+each slice's first clock buffer, behind its gate.
 
 When you balance ``core_clk`` to this block, use the top's figure, since the
 port budgets count from the mean arrival at the block's own registers. Each
 slice's clock branch is padded so that its registers' mean arrival lies
-within 30 ps of that of the top registers that talk to it. Run
-021-flat-timing measured at most 10.5 ps (``u_slice3``, fast corner).
+within 30 ps of that of the top registers that talk to it. The flat
+sessions measured at most 6.7 ps (``u_slice1``, slow corner).
 
 Resets
 ------
@@ -264,9 +263,11 @@ The floor in the table is the fastest legal spacing of each run's WRs with
 that run's own refreshes. ``tests/drain/floor.py`` counts it from the trace
 logs that ``tests/drain/seeds.sh`` wrote in run 014-drain-fullest-slice
 (commit 704e821), seeds 1 to 48, and splits the rest by the figures that the
-bench prints. The floor changes
-rank as soon as the run limit allows, so it can count one rank change too
-many at a refresh, under 0.01 cycles a line.
+bench prints. The floor changes rank as soon as the run limit allows, so it
+can count one rank change too many at a refresh, under 0.01 cycles a line.
+The bench of a sign-off run drives seed 1 alone, so run 031-release-1.1 did
+not renew the table. Its top's sign-off run reads 4.01 cycles a line for
+``drain_cycles_per_line`` and 4.145 over all WRs.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +338,8 @@ Scan and test
 All flops are scan flops except the reset synchronizers and the first stage
 of each crossing synchronizer. The block has 41 chains, and ``scan_in[n]``
 and ``scan_out[n]`` belong to chain *n*. The lengths are those that the
-scan stitch of the routed levels reports in run 023-release-1.0 (commit
-3a6c44b), whose scan shift passed on every chain.
+scan stitch of the routed levels reports, and the netlist simulation of a
+scan shift passed on all 41 chains of the routed top with its slices.
 
 .. list-table::
    :header-rows: 1
@@ -366,15 +367,21 @@ chains of both domains, so the shift constraints time the two ports as one
 clock, and the paths of the register crossing are timed in that clock too.
 ``scan_en`` is also the test enable of all clock gates, so all gated clocks
 run while it is high. The scan ports are timed at 40% of the shift period on
-either side. The least hold slack of the chains is +4.3 ps at the fast corner
-in the flat ``shift`` timing of run 021-flat-timing. In functional mode tie
-``scan_en`` low.
+either side. In functional mode tie ``scan_en`` low.
+
+The least hold slack of the chains in the flat ``shift`` timing, +4.3 ps at
+the fast corner, is that of run 021-flat-timing, because the flat ``shift``
+sessions of run 031-release-1.1 stopped before they timed any path (see
+"Flat timing"). The whole sign-off runs of run 031-release-1.1, which time
+the slices by their timing views at the top, read a least ``shift`` hold
+slack of +7.6 ps at the top and +8.2 ps in the slice, both at the fast
+corner on paths along a chain.
 
 ``scan_en`` is timed in shift like the chains, from 40% of the shift period at
 the top's pin. It reaches 9,461 scan flops and 1,286 clock gates in each
-slice. The slice figures below come from sign-off's netlist and extraction of
-run 024-scan-enable (``make scan-enable SCAN_RUN=...``), with insertion
-counted from the pins that the port drives.
+slice. The slice figures below come from ``make scan-enable`` on the netlist
+and extraction of the slice's whole sign-off run, with insertion counted
+from the pins that the port drives.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +405,14 @@ counted from the pins that the port drives.
 You must change ``scan_en`` at least 0.6 ns, the slow insertion with its
 setup, before the next shift or capture edge, and not before 40 ps after
 the edge that it follows. The top's own tree adds to the insertion, and its
-figures are not yet measured.
+figures are not yet measured. In run 031-release-1.1 ``make scan-enable``
+also ran at the top, but it stopped at the slow corner with an error from
+the timer before it wrote any figure, and the fast corner was not run. Note
+that at the top this check reads no slice timing view, so the slices'
+``scan_en`` pins are endpoints without a check. The top's whole sign-off run,
+which does read the slice's views, times ``scan_en`` in ``shift`` with a
+worst setup slack of +4,016.1 ps at the slow corner, at ``u_slice2``'s
+``scan_en`` pin.
 
 Power
 -----
@@ -432,18 +446,16 @@ The south row stands 18.9 um from the south edge, over the staging macros,
 with VDD pads over the two outer macros and a VSS pad between the two inner
 ones. The staging macros draw the top's densest current.
 
-The block draws 341.1 mW in the bench's sustained workload at the typical
-corner (the top's whole sign-off run in run 023-release-1.0), of
-which 320.9 mW is macros and the four slices, each slice counted with the
-72.63 mW of its own run. That is 487 mA on each rail at 0.7 V. With no
-traffic and refresh only, all four slice clocks stop at their gates, and the
-standard cells draw 7.25 mW against 58.46 mW in the workload, 12.41%, within
-the specification's 15% (run 023-release-1.0, each slice with its own
-activity, from the release layouts in power runs repeated at commit 8a912d6,
-which changed only when they start). Of the idle figure, the top's cells are
-6.90 mW (95.1%) and each slice's 0.09 mW (1.2%), against 38.7% and 15.2 to
-15.5% of the workload figure. The top's own clock tree keeps running and is
-4.61 mW of the idle figure.
+The block draws 341.2 mW in the bench's sustained workload at the typical
+corner (the top's whole sign-off run), of which 320.7 mW is macros and the
+four slices, each slice counted with the 72.57 mW of its own run. That is
+487 mA on each rail at 0.7 V. With no traffic and refresh only, all four
+slice clocks stop at their gates, and the standard cells draw 7.67 mW
+against 58.62 mW in the workload, 13.08%, within the specification's 15%
+(power runs of the routed layouts, each slice with its own activity). Of
+the idle figure, the top's cells are 7.32 mW (95.5%) and each slice's
+0.09 mW (1.1%), against 39.2% and 15.0 to 15.3% of the workload figure. The
+top's own clock tree keeps running and is 5.00 mW of the idle figure.
 
 The limit on static IR drop is 2% of the supply on each rail. The drops of
 the two levels add along the path from bump to cell, so the limit is shared:
@@ -458,18 +470,18 @@ the two levels add along the path from bump to cell, so the limit is shared:
      - Slice, limit 0.4%
      - Sum, limit 2%
    * - VDD
-     - 1.098% (7.69 mV)
+     - 1.065% (7.45 mV)
      - 0.290% (2.03 mV)
-     - 1.39%
+     - 1.35%
    * - VSS
-     - 1.328% (9.30 mV)
+     - 1.170% (8.19 mV)
      - 0.286% (2.00 mV)
-     - 1.61%
+     - 1.46%
 
-The drops are those of the whole sign-off runs of each level in run
-023-release-1.0 (commit 3a6c44b), static, at the workload's power. The top's
-worst drop on both rails is at the clock buffer of a staging macro
-(``u_staging.u_rf3``).
+The drops are those of the whole sign-off runs of each level, static, at the
+workload's power. The top's worst drop on each rail is at the clock buffer
+of a staging macro, that of ``u_staging.u_rf1`` on VDD and that of
+``u_staging.u_rf3`` on VSS.
 
 Timing at the ports
 -------------------
@@ -480,7 +492,7 @@ the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
 hold uncertainty, and each input driven by a BUFx4 and each output loaded
 with 10 fF. The block's side of each port path has the rest of the
 cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
-sign-off run in run 023-release-1.0 meets it at both corners.
+whole sign-off run meets it at both corners.
 
 Input hold
 ~~~~~~~~~~
@@ -544,49 +556,59 @@ figures here differ by a few ps from sign-off's.
    * - Class
      - Setup, ``func``
      - Hold, ``func``
-     - Setup, ``shift``
-     - Hold, ``shift``
+     - Setup, ``shift`` (run 021)
+     - Hold, ``shift`` (run 021)
    * - top only
-     - +33.8 (slow)
-     - +4.3 (fast)
+     - +21.3 (slow)
+     - +7.6 (fast)
      - +189.6 (slow)
      - +4.3 (fast)
    * - top to slice
-     - +41.3 (slow, ``u_slice2``)
-     - +53.1 (fast, ``u_slice2``)
+     - +58.9 (slow, ``u_slice2``)
+     - +49.9 (fast, ``u_slice2``)
      - +9,208 (slow)
      - +53.1 (fast)
    * - slice to top
-     - +38.2 (slow, ``u_slice1``)
-     - +27.4 (fast, ``u_slice0``)
+     - +15.5 (slow, ``u_slice2``)
+     - +40.1 (fast, ``u_slice1``)
      - +9,205 (slow)
      - +27.4 (fast)
    * - slice internal
-     - +63.7 (slow)
-     - +6.2 (fast)
+     - +62.5 (slow)
+     - +8.2 (fast)
      - +9,231 (slow)
      - +6.2 (fast)
    * - input to a register
-     - +40.1 (slow, ``scan_in[22]``)
-     - +3.5 (fast, ``wr_data[97]``)
+     - +16.9 (slow, ``mon_type[2]``)
+     - +13.8 (fast, ``csr_wdata[15]``)
      - +654.7 (slow)
      - +11.2 (fast)
    * - register to output
-     - +103.5 (slow, ``lkp_ready``)
-     - +63.2 (fast)
+     - +82.6 (slow, ``scan_out[2]``)
+     - +57.1 (fast)
      - +5,609 (slow)
      - +55.5 (fast)
 
 Slack is in ps, worst over both corners, with the corner and, where it
-matters, the instance or port. No path misses, and the total negative slack
-is 0 in all four sessions. The worst setup path between the levels runs from
-``u_slice1``'s ``prep_wr_tag`` to the scheduler, and the worst hold path of
-the block is inside the scheduler. In ``shift`` each scan flop's SE is held at
-1 and ``scan_en`` itself is not timed, because the timer stops a clock gate's
-clock when its SE is a constant 1. The runs are the whole sign-off runs of
-the slice (SIGNOFF PASS, commit 2481c37) and of the top (SIGNOFF FAIL on DRC
-and a stale pending row, timing passed, commit f8cafee) on the slice routed
-at 23:58 and the top routed at 00:09 (run 021-flat-timing).
+matters, the instance or port. In the ``func`` sessions no path misses and
+the total negative slack is 0. The worst setup path between the levels runs
+from ``u_slice2``'s ``ofr_rowhit[10]`` to the scheduler
+(``u_sched.sel_bank[8]``), which is also the worst setup path of the top's
+sign-off run. The worst hold path of the block is a path along a chain in
+the ``reg_clk`` register front end (``u_regs``). The sessions read the whole
+sign-off runs of the slice (SIGNOFF PASS) and of the top (SIGNOFF OPEN on the
+469 pending M4.W.3 markers of DRC and the pending drain rate goal, timing
+passed), both of commit eab19cf.
+
+The ``shift`` sessions of run 031-release-1.1 stopped before they timed any
+path, because each session runs its own copy of the check's script and the
+script that measures ``scan_en`` was not copied beside it. The flat timing
+check therefore failed, and the ``shift`` columns are those of run
+021-flat-timing, taken on the layouts that it read. In those sessions each
+scan flop's SE was held at 1 and ``scan_en`` itself was not timed, because
+the timer stops a clock gate's clock when its SE is a constant 1. Note that
+they predate the timing of ``scan_en`` in ``shift`` and the single shift
+clock at the top, so they do not describe the present shift constraints.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -616,115 +638,114 @@ the delay from the slice's mean clock arrival to the last cell inside.
      - in
      - 250
      - 528
-     - 220.2 / 106.5
-     - 216.5 / 275.9
-     - 216.6 / 111.8
-     - 215.7 / 243.5
+     - 211.6 / 132.1
+     - 212.2 / 259.0
+     - 210.1 / 162.0
+     - 208.3 / 258.5
    * - ``cmt_``
      - in
      - 250
      - 528
-     - 207.7 / 203.1
-     - 211.0 / 370.6
-     - 205.6 / 160.5
-     - 208.7 / 240.8
+     - 219.4 / 189.0
+     - 221.1 / 372.3
+     - 219.9 / 182.1
+     - 217.9 / 286.6
    * - ``lkp_``
      - in
      - 250
      - 528
-     - 208.6 / 145.7
-     - 219.7 / 121.4
-     - 210.2 / 97.3
-     - 222.3 / 125.6
+     - 208.2 / 212.1
+     - 213.4 / 151.3
+     - 206.1 / 161.1
+     - 211.5 / 156.3
    * - ``rst_n``
      - in
      - 250
      - 528
-     - 176.5 / 426.4
-     - 179.5 / 358.0
-     - 177.3 / 390.5
-     - 179.1 / 434.0
+     - 159.7 / 464.1
+     - 160.5 / 366.6
+     - 159.6 / 470.1
+     - 160.4 / 378.4
    * - ``scan_``
      - in
      - 250
      - 528
-     - 204.2 / 51.6
-     - 204.5 / 101.8
-     - 194.8 / 40.1
-     - 199.4 / 66.6
+     - 195.6 / 57.5
+     - 203.1 / 98.2
+     - 198.7 / 41.9
+     - 194.6 / 43.2
    * - ``sel_``
      - in
      - 250
      - 528
-     - 192.6 / 147.1
-     - 197.0 / 392.1
-     - 190.3 / 137.4
-     - 192.9 / 246.8
+     - 210.2 / 155.7
+     - 218.4 / 351.0
+     - 216.0 / 176.0
+     - 211.6 / 214.2
    * - ``wr_``
      - in
      - 250
      - 528
-     - 222.5 / 45.2
-     - 231.7 / 67.4
-     - 220.1 / 41.3
-     - 226.5 / 72.4
+     - 212.1 / 69.1
+     - 226.7 / 77.0
+     - 212.0 / 58.9
+     - 218.1 / 67.3
    * - ``drn_``
      - out
      - 250
      - 528
-     - 181.4 / 93.0
-     - 183.7 / 128.4
-     - 181.2 / 131.0
-     - 181.1 / 160.2
+     - 182.0 / 73.1
+     - 181.3 / 115.9
+     - 181.2 / 61.7
+     - 176.6 / 115.7
    * - ``fwd_``
      - out
      - 250
      - 528
-     - 186.9 / 179.0
-     - 187.4 / 71.0
-     - 186.2 / 180.0
-     - 187.8 / 84.0
+     - 188.3 / 139.0
+     - 188.1 / 32.7
+     - 190.0 / 126.9
+     - 183.6 / 37.8
    * - ``ofr_``
      - out
      - 250
      - 528
-     - 179.1 / 58.9
-     - 182.7 / 54.7
-     - 176.3 / 54.6
-     - 182.4 / 52.4
+     - 184.0 / 21.8
+     - 183.7 / 24.6
+     - 188.8 / 15.5
+     - 184.4 / 28.7
    * - ``prep_``
      - out
      - 250
      - 528
-     - 192.5 / 69.1
-     - 199.0 / 38.2
-     - 196.2 / 63.2
-     - 198.8 / 55.8
+     - 177.7 / 30.9
+     - 175.4 / 24.9
+     - 175.3 / 29.1
+     - 180.0 / 27.4
    * - ``scan_``
      - out
      - 250
      - 528
-     - 166.8 / 115.5
-     - 167.5 / 158.2
-     - 158.2 / 114.8
-     - 160.1 / 114.4
+     - 167.0 / 82.6
+     - 167.3 / 170.8
+     - 170.1 / 106.0
+     - 169.0 / 112.8
    * - ``sts_``
      - out
      - 250
      - 528
-     - 180.0 / 126.8
-     - 183.3 / 136.2
-     - 181.4 / 231.5
-     - 182.0 / 244.5
+     - 189.2 / 210.6
+     - 191.1 / 150.8
+     - 190.4 / 147.7
+     - 190.6 / 168.5
 
 Each cell gives the worst slice share and the worst setup slack in ps at the
-slow corner, from the flat ``func`` session of run 021-flat-timing. Every
-share is within the 250 ps, the largest being 231.7 ps on ``wr_`` in
-``u_slice1``, and at the fast corner none exceeds 118.5 ps. ``scan_en`` is
-constant in ``func`` and is not in the table. The shares of one group differ by
-up to 14 ps between the instances, because the slew at each pin and the
-clock arrival inside differ with the placement, and the budgets hold in all
-four.
+slow corner, from the flat ``func`` session. Every share is within the
+250 ps, the largest being 226.7 ps on ``wr_`` in ``u_slice1``, and at the
+fast corner none exceeds 113.5 ps. ``scan_en`` is constant in ``func`` and is
+not in the table. The shares of one group differ by up to 15 ps between the
+instances, because the slew at each pin and the clock arrival inside differ
+with the placement, and the budgets hold in all four.
 
 Estimates
 ---------
@@ -805,8 +826,10 @@ slices, as the top's own sign-off does.
 With the minimum input delays of "Input hold", the sessions that write the
 views read +6.2 ps of hold at the slice and +8.2 ps at the top at the fast
 corner with no driver, where the slice's ``wr_`` inputs read -1.8 ps with a
-minimum delay of 0 (run 028-input-hold). The Liberty views do not depend on
-the input delays and came out the same, byte for byte.
+minimum delay of 0 (run 028-input-hold). ``make signoff`` does not write the
+hand-off views, so run 031-release-1.1 did not renew these figures. The
+Liberty views do not depend on the input delays and came out the same, byte
+for byte.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -887,8 +910,7 @@ repair inserted.
 Sign-off's extraction holds coupling capacitance, so the coupling share of
 each bus net (coupling over total capacitance) can be read from it.
 ``make bus-coupling`` gives it for every net on a slice's ``wr_data`` or
-``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. On the
-release layout (run 023-release-1.0, commit 8a912d6) it reads:
+``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. It reads:
 
 .. list-table::
    :header-rows: 1
@@ -900,19 +922,19 @@ release layout (run 023-release-1.0, commit 8a912d6) it reads:
      - Route segments by layer
    * - ``wr_data``
      - 2,560
-     - 82.5%
+     - 83.9%
      - 47.6%
-     - M2 16%, M3 20%, M4 21%, M5 23%, M6 13%, M1 and M7 7%
+     - M1 4%, M2 18%, M3 21%, M4 21%, M5 22%, M6 12%, M7 3%
    * - ``fwd_data``
      - 2,048
-     - 81.9%
-     - 38.8%
-     - M2 16%, M3 22%, M4 26%, M5 22%, M6 7%, M1 and M7 7%
+     - 80.3%
+     - 37.5%
+     - M1 6%, M2 18%, M3 24%, M4 25%, M5 20%, M6 6%, M7 1%
    * - ``lkp_data``
      - 512
-     - 60.9%
-     - 7.9%
-     - M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M1 and M7 16%
+     - 59.4%
+     - 7.5%
+     - M1 9%, M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M7 7%
 
 A share above one half means that a net's neighbours can move its delay by
 more than its ground load does, so you should run a noise and crosstalk
