@@ -369,13 +369,11 @@ clock, and the paths of the register crossing are timed in that clock too.
 run while it is high. The scan ports are timed at 40% of the shift period on
 either side. In functional mode tie ``scan_en`` low.
 
-The least hold slack of the chains in the flat ``shift`` timing, +4.3 ps at
-the fast corner, is that of run 021-flat-timing, because the flat ``shift``
-sessions of run 031-release-1.1 stopped before they timed any path (see
-"Flat timing"). The whole sign-off runs of run 031-release-1.1, which time
-the slices by their timing views at the top, read a least ``shift`` hold
-slack of +7.6 ps at the top and +8.2 ps in the slice, both at the fast
-corner on paths along a chain.
+The least hold slack in the flat ``shift`` timing is +7.6 ps at the fast
+corner, on a path along a chain in the top (see "Flat timing"). The whole
+sign-off runs of run 031-release-1.1, which time the slices by their timing
+views at the top, read the same +7.6 ps at the top and +8.2 ps in the
+slice.
 
 ``scan_en`` is timed in shift like the chains, from 40% of the shift period at
 the top's pin. It reaches 9,461 scan flops and 1,286 clock gates in each
@@ -402,141 +400,40 @@ from the pins that the port drives.
      - +2,621.4 ps
      - +37.9 ps
 
-You must change ``scan_en`` at least 0.6 ns, the slow insertion with its
-setup, before the next shift or capture edge, and not before 40 ps after
-the edge that it follows. The top's own tree adds to the insertion, and its
-figures are not yet measured. In run 031-release-1.1 ``make scan-enable``
-also ran at the top, but it stopped at the slow corner with an error from
-the timer before it wrote any figure, and the fast corner was not run. Note
-that at the top this check reads no slice timing view, so the slices'
-``scan_en`` pins are endpoints without a check. The top's whole sign-off run,
-which does read the slice's views, times ``scan_en`` in ``shift`` with a
-worst setup slack of +4,016.1 ps at the slow corner, at ``u_slice2``'s
-``scan_en`` pin.
-
-Power
------
-
-The block has one supply, VDD, and its ground, VSS, at the ASAP7 core
-voltage (0.7 V, and 0.63 V at the slow corner). It is fed from the chip's
-bumps on M9, placed as the table below gives. Each bump is modelled as feed
-points along the block's M9 straps under its 16 um pad. If your bump map
-places the bumps farther apart, in other rows or off the straps, the IR drop
-figures do not hold and the drop must be checked again.
+At the top, ``make scan-enable`` reads the top's netlist and extraction with
+the slice's timing views. It reaches 6,618 scan flops, 959 clock gates and
+the four slices' ``scan_en`` pins. The flat ``shift`` sessions time the whole
+tree, the slices' insides included. Both ran on the release layouts, with
+the check scripts of commit feb54a6 (see run 031-release-1.1).
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Placement
-   * - pitch
-     - 50 um between the bumps of one rail, in x and in y
-   * - rows
-     - both rails in the same rows, VDD and VSS alternating every 25 um
-       along a row
-   * - origin
-     - the VDD grid centred on the die, the first VDD bump at
-       (12.87, 18.94) um and the first VSS bump at (37.87, 18.94) um
-   * - pads
-     - 16 um, over the block's M9 straps of 2 um at a 6 um pitch
-   * - count
-     - 50 VDD and 45 VSS bumps on the 475.74 x 237.87 um die
+   * - Corner
+     - Insertion at the top, min to max
+     - Insertion, flat, max
+     - Setup slack, flat
+     - Hold slack, flat
+     - Hold slack at a clock gate, flat
+   * - slow
+     - 133.7 to 1,361.3 ps
+     - 1,794.9 ps
+     - +4,014.4 ps (``u_slice2/clockgate$_489/SE``)
+     - +62.8 ps
+     - +398.6 ps (``u_slice1/clockgate$_495/SE``)
+   * - fast
+     - 70.6 to 670.4 ps
+     - 892.5 ps
+     - +5,000.7 ps
+     - +20.2 ps (``u_clkrst.core_rst[0]``)
+     - +207.5 ps (``u_slice1/clockgate$_186/SE``)
 
-The south row stands 18.9 um from the south edge, over the staging macros,
-with VDD pads over the two outer macros and a VSS pad between the two inner
-ones. The staging macros draw the top's densest current.
-
-The block draws 341.2 mW in the bench's sustained workload at the typical
-corner (the top's whole sign-off run), of which 320.7 mW is macros and the
-four slices, each slice counted with the 72.57 mW of its own run. That is
-487 mA on each rail at 0.7 V. With no traffic and refresh only, all four
-slice clocks stop at their gates, and the standard cells draw 7.67 mW
-against 58.62 mW in the workload, 13.08%, within the specification's 15%
-(power runs of the routed layouts, each slice with its own activity). Of
-the idle figure, the top's cells are 7.32 mW (95.5%) and each slice's
-0.09 mW (1.1%), against 39.2% and 15.0 to 15.3% of the workload figure. The
-top's own clock tree keeps running and is 5.00 mW of the idle figure.
-
-The limit on static IR drop is 2% of the supply on each rail. The drops of
-the two levels add along the path from bump to cell, so the limit is shared:
-0.4% inside a slice, which is fed over its whole area by its M6 pins, and
-1.6% in the top, which carries the whole block current from the bumps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Top, limit 1.6%
-     - Slice, limit 0.4%
-     - Sum, limit 2%
-   * - VDD
-     - 1.065% (7.45 mV)
-     - 0.290% (2.03 mV)
-     - 1.35%
-   * - VSS
-     - 1.170% (8.19 mV)
-     - 0.286% (2.00 mV)
-     - 1.46%
-
-The drops are those of the whole sign-off runs of each level, static, at the
-workload's power. The top's worst drop on each rail is at the clock buffer
-of a staging macro, that of ``u_staging.u_rf1`` on VDD and that of
-``u_staging.u_rf3`` on VSS.
-
-Timing at the ports
--------------------
-
-The port budgets above are the specification's. Sign-off times the top with
-the slices as their timing views, at the slow corner (SS, 0.63 V, 100 C) and
-the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
-hold uncertainty, and each input driven by a BUFx4 and each output loaded
-with 10 fF. The block's side of each port path has the rest of the
-cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
-whole sign-off run meets it at both corners.
-
-Input hold
-~~~~~~~~~~
-
-Sign-off assumes a BUFx4 driver at every input. If you drive an input with
-no such driver, keep the earliest arrival at each input at or after the
-minimum delay below, counted like the budgets from the mean clock arrival
-at the block's registers. The figures hold every input with no driver, with
-the 8 ps hold uncertainty and a margin of 10 ps for the layouts of the next
-release. Their derivation is in "Flathead-WDB specification", section
-"Input hold budgets". The hand-off constraints carry them as
-``set_input_delay -min``, in both modes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - ``wdb_top``
-     - ``wdb_slice`` views
-   * - ``wr_``
-     - 0
-     - 15 ps
-   * - ``lkp_``
-     - 0
-     - 0
-   * - ``cmd_``, ``mon_``
-     - 0
-     -
-   * - ``csr_``
-     - 5 ps
-     -
-   * - ``scan_``
-     - 0
-     - 10 ps
-   * - ``bev_``, ``sel_``, ``rst_n``
-     -
-     - 0
-   * - ``cmt_``
-     -
-     - 5 ps
-
-The top has no ``dfi_`` input, and its resets have no hold check. The slice
-column applies only where you use the slice's views alone, since inside the
-block the top drives the slice inputs and its own timing holds them.
+Insertion is counted from the pins that the port drives. You must change
+``scan_en`` at least 1.9 ns, the flat slow insertion with its setup, before
+the next shift or capture edge. It may change at the edge that it follows,
+counted like the port budgets from the mean clock arrival, since the shift
+constraints give it a minimum input delay of 0 and the least hold slack is
++20.2 ps.
 
 Flat timing
 ~~~~~~~~~~~
@@ -556,38 +453,38 @@ figures here differ by a few ps from sign-off's.
    * - Class
      - Setup, ``func``
      - Hold, ``func``
-     - Setup, ``shift`` (run 021)
-     - Hold, ``shift`` (run 021)
+     - Setup, ``shift``
+     - Hold, ``shift``
    * - top only
      - +21.3 (slow)
      - +7.6 (fast)
-     - +189.6 (slow)
-     - +4.3 (fast)
+     - +9,188 (slow)
+     - +7.6 (fast)
    * - top to slice
      - +58.9 (slow, ``u_slice2``)
      - +49.9 (fast, ``u_slice2``)
-     - +9,208 (slow)
-     - +53.1 (fast)
+     - +9,226 (slow)
+     - +49.9 (fast)
    * - slice to top
      - +15.5 (slow, ``u_slice2``)
      - +40.1 (fast, ``u_slice1``)
-     - +9,205 (slow)
-     - +27.4 (fast)
+     - +9,183 (slow)
+     - +40.1 (fast)
    * - slice internal
      - +62.5 (slow)
      - +8.2 (fast)
-     - +9,231 (slow)
-     - +6.2 (fast)
+     - +9,230 (slow)
+     - +8.2 (fast)
    * - input to a register
      - +16.9 (slow, ``mon_type[2]``)
      - +13.8 (fast, ``csr_wdata[15]``)
-     - +654.7 (slow)
-     - +11.2 (fast)
+     - +696.8 (slow, ``core_rst_n``)
+     - +20.2 (fast)
    * - register to output
      - +82.6 (slow, ``scan_out[2]``)
      - +57.1 (fast)
-     - +5,609 (slow)
-     - +55.5 (fast)
+     - +5,547 (slow, ``scan_out[40]``)
+     - +58.0 (fast)
 
 Slack is in ps, worst over both corners, with the corner and, where it
 matters, the instance or port. In the ``func`` sessions no path misses and
@@ -600,15 +497,14 @@ sign-off runs of the slice (SIGNOFF PASS) and of the top (SIGNOFF OPEN on the
 469 pending M4.W.3 markers of DRC and the pending drain rate goal, timing
 passed), both of commit eab19cf.
 
-The ``shift`` sessions of run 031-release-1.1 stopped before they timed any
-path, because each session runs its own copy of the check's script and the
-script that measures ``scan_en`` was not copied beside it. The flat timing
-check therefore failed, and the ``shift`` columns are those of run
-021-flat-timing, taken on the layouts that it read. In those sessions each
-scan flop's SE was held at 1 and ``scan_en`` itself was not timed, because
-the timer stops a clock gate's clock when its SE is a constant 1. Note that
-they predate the timing of ``scan_en`` in ``shift`` and the single shift
-clock at the top, so they do not describe the present shift constraints.
+The ``shift`` sessions of the release run first stopped before they timed
+any path, because each session runs its own copy of the check's script and
+the script that measures ``scan_en`` was not copied beside it. The copy was
+mended in commit bfb2bbc, and ``make checks`` was run again at commit feb54a6
+on the same layouts and sign-off runs, which gave the ``shift`` columns. In
+``shift`` no path misses either. Its setup slacks are large because the
+shift period is 10 ns, and its least input slack is that of the reset's
+bound of one core cycle.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
