@@ -66,12 +66,6 @@ endef
 $(foreach stage,2_floorplan 3_place 7_eco,$(eval $(call image_rule,wdb_slice,$(stage),0.1)))
 $(foreach stage,2_floorplan 3_place 7_eco,$(eval $(call image_rule,wdb_top,$(stage),0.2)))
 
-# Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
-doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
-	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
-	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
-	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
-
 .PHONY: slice-floorplan slice-place slice-abstract slice-cts slice-grt slice-route slice-final slice-eco slice-views
 slice_netlist = $(call results,wdb_slice)/1_2_yosys.v
 slice-floorplan: $(slice_netlist)

@@ -58,3 +58,9 @@ gds-placeholder-trial:
 	sed 's|^gds = "$(SLICE_GDS)"|gds = "$(TRIAL_DIR)/wdb_slice.gds"|' signoff/wdb_slice.toml > $(TRIAL_DIR)/wdb_slice.toml
 	grep -q '^gds = "$(TRIAL_DIR)/wdb_slice.gds"' $(TRIAL_DIR)/wdb_slice.toml
 	signoff run $(TRIAL_DIR)/wdb_slice.toml --only drc,lvs -j $(SIGNOFF_JOBS) --out $(BUILD)/so_slice_placeholder
+
+# Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
+doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
+	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
+	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
