@@ -5,10 +5,11 @@ The plan of Flathead-WDB was reviewed twice by working concrete cases
 through it. Each row below gives a failing case that the review showed, its severity, the fix that "Flathead-WDB specification" now
 carries, and the test or run that covers it. Rows R1 to R10 come from the
 first review and S1 to S6 from the second, L1 from a fault that the
-layout's closure found, D1 from the trace of the drain rate, and H1 to H6
-from a review of the hand-off of release 1.0. A test name
+layout's closure found, D1 from the trace of the drain rate, H1 to H6
+from a review of the hand-off of release 1.0, and H7 from the release run
+of 1.1. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
-result of the release run 023-release-1.0 (commit 8a912d6), whose sign-off
+result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
 
 .. list-table::
@@ -30,7 +31,7 @@ bench passed every test at both levels, unless it names another run.
        supersedes it is compared in the same cycle.
      - ``test=collide``, and the pipeline model in "Flathead-WDB protocol
        models"
-     - passes (run 023)
+     - passes (run 031)
    * - R2
      - A slice drains its last entry and reports empty while beats 2 and 3
        are still streaming. The top stops its clock, and the WR gets wrong
@@ -39,7 +40,7 @@ bench passed every test at both levels, unless it names another run.
      - A slice may stop only with its drain slots empty and its last beat
        taken by the top.
      - ``test=drain_empty``
-     - passes (run 023)
+     - passes (run 031)
    * - R3
      - A WR is prepared, and another source then closes its bank and opens
        another row before it is presented. The WR is accepted and writes
@@ -49,7 +50,7 @@ bench passed every test at both levels, unless it names another run.
        row and refresh before presenting. The arbiter never accepts a
        voided command.
      - ``test=void``
-     - passes (run 023)
+     - passes (run 031)
    * - R4
      - A flush leaves lines in one bank group only. The rotation finds no
        other group and the flush never ends.
@@ -58,7 +59,7 @@ bench passed every test at both levels, unless it names another run.
        TCCD_L_WR has passed, and the rank switches when it cannot fill the
        next slot and the other can.
      - ``test=onegroup``
-     - passes (run 023)
+     - passes (run 031)
    * - R5
      - Lookups hit one slice in each cycle. Its fill never gets the read
        port, and in-order presentation stops the whole drain.
@@ -66,7 +67,7 @@ bench passed every test at both levels, unless it names another run.
      - Order holds only within a bank. A fill that has waited four read
        edges makes the top lower ``lkp_ready`` for one cycle.
      - ``test=lookup_hammer``
-     - passes (run 023)
+     - passes (run 031)
    * - R6
      - A burst below the high watermark leaves lines in every slice. No
        slice clock stops during the idle period that follows.
@@ -74,7 +75,7 @@ bench passed every test at both levels, unless it names another run.
      - After IDLE_CYCLES without a taken write the buffer is drained to
        empty.
      - ``test=idle``
-     - passes, idle power ratio 12.41% (run 023)
+     - passes, idle power ratio 13.08% (run 031)
    * - R7
      - At 1.2 to 2 W/mm2 a grid fed at one point per bump drops more than
        the top's share and the 2% total.
@@ -83,7 +84,7 @@ bench passed every test at both levels, unless it names another run.
        pad. The M8 and M9 straps are sized from a power estimate. The split
        is 0.4% slice and 1.6% top.
      - ``signoff run --only power,ir`` at both levels
-     - passes: slice 0.290%, top 1.328% on its worse rail (VSS), run 023
+     - passes: slice 0.290%, top 1.170% on its worse rail (VSS), run 031
    * - R8
      - A trial synthesis of 120,000 cells in a slice is more than sign-off
        runs in one level on this machine.
@@ -91,7 +92,7 @@ bench passed every test at both levels, unless it names another run.
      - Above about 100,000 cells a slice lowers ENTRIES, below 32 if need
        be.
      - the synthesis trial record
-     - done: 41,218 cells at ENTRIES = 64 (run 023)
+     - done: 41,218 cells at ENTRIES = 64 (run 031)
    * - R9
      - The tree builder balances the gated slice branches coarsely. Hold
        repair then adds about 10,000 buffers on the short top-to-slice
@@ -102,8 +103,8 @@ bench passed every test at both levels, unless it names another run.
        slice latency within 30 ps.
      - the flat timing script at the fast corner, and the slice pin skew
        figure
-     - passes: flat hold +6.2 ps between registers, boundary skew +15.9 ps
-       (slow) and -9.7 ps (fast) against 30 ps (run 023)
+     - passes: flat hold +7.6 ps between registers, boundary skew +6.7 ps
+       (slow) and +4.5 ps (fast) against 30 ps (run 031)
    * - R10
      - A 92 um pin edge gives about 1,570 slots for 1,331 pins, 85% full.
      - medium
@@ -121,7 +122,7 @@ bench passed every test at both levels, unless it names another run.
        prepared WR whose row is no longer open is cancelled, whatever
        command closed it.
      - the own-PRE part of ``test=onegroup``
-     - passes (run 023)
+     - passes (run 031)
    * - S2
      - A WR request finds no VALID row hit and gets no answer. Its place is
        never released, and the slice clock can stop with the request open.
@@ -130,7 +131,7 @@ bench passed every test at both levels, unless it names another run.
        locked and releases the place. The slice clock runs until the answer
        is received.
      - ``test=nofind``
-     - passes (run 023)
+     - passes (run 031)
    * - S3
      - "A command to its bank or rank" can be read as voiding a whole rank
        for a single-bank command, or a single bank for REF.
@@ -138,7 +139,7 @@ bench passed every test at both levels, unless it names another run.
      - A single-bank command voids that bank's commands, PREA or REF all of
        the rank's. Withdrawal is mandatory, by cycle *m*\ +2.
      - ``test=void``
-     - passes (run 023)
+     - passes (run 031)
    * - S4
      - The half-width forward return takes two cycles a lookup and cannot
        carry one lookup a cycle.
@@ -155,7 +156,7 @@ bench passed every test at both levels, unless it names another run.
      - Up to eight WRs requested or prepared, two for each slice. The drain
        rate is measured with lookups hitting in each cycle.
      - ``test=lookup_hammer``
-     - passes (run 023)
+     - passes (run 031)
    * - S6
      - A core reset alone drops the internal acknowledge while the front
        end waits. The port then acknowledges the wrong access.
@@ -164,7 +165,7 @@ bench passed every test at both levels, unless it names another run.
        until ``csr_req`` falls and reissues only an unacknowledged access.
        Both reset minimums cover a crossing in each direction.
      - ``test=core_reset``, ``test=csr``
-     - passes (run 023)
+     - passes (run 031)
    * - L1
      - The top's input ports are repaired to the flow's 5 ps hold margin,
        and then lose about 4 ps in routing and 1.2 ps more in sign-off's
@@ -175,7 +176,7 @@ bench passed every test at both levels, unless it names another run.
      - Every clocked input of the top is repaired to 10 ps more hold
        margin than its registers, from the tree to routing.
      - run 015, and the top's whole sign-off run
-     - passes, top hold +8.2 ps at the fast corner (run 023)
+     - passes, top hold +7.6 ps at the fast corner (run 031)
    * - D1
      - With writes and hitting lookups in each cycle, ``test=workload``
        drains at 4.028 cycles a line against 4.0 (run 011). After a
@@ -192,7 +193,7 @@ bench passed every test at both levels, unless it names another run.
      - ``test=workload`` with the drain trace over 48 seeds, and the held WR
        of ``test=drain_empty`` and the entry reuse of ``test=core_reset``,
        which catch the mutants of the changes (run 019)
-     - open: 4.010 (run 023), mean 4.028 over seeds 1 to 48 (run 014,
+     - open: 4.010 (run 031), mean 4.028 over seeds 1 to 48 (run 014,
        commit 704e821)
    * - H1
      - The shift constraints held ``scan_en`` at 1 and the functional ones at
@@ -209,8 +210,8 @@ bench passed every test at both levels, unless it names another run.
        one clock on both and need no bound between clocks (run 030).
      - sign-off's shift timing at both levels, the flat check's shift
        sessions and ``make scan-enable`` (runs 024 and 030)
-     - slice passes sign-off's timing in both modes (run 024); top: see
-       the release run
+     - passes at both levels in both modes, with the longest
+       ``set_max_delay`` at 0.833 ns (run 031)
    * - H2
      - The hand-off views are read with no input driver, and at the
        constraints' minimum input delay of 0 the slice's ``wr_`` inputs miss
@@ -223,7 +224,8 @@ bench passed every test at both levels, unless it names another run.
        rest 0), with a margin of 10 ps.
      - the input hold step of ``make handoff`` and its bad cases in ``make
        handoff-bad`` (run 028)
-     - passes on the layouts of release 1.0, least +11.8 ps (run 028)
+     - passes on the release layouts, least +9.9 ps on the slice's ``rst_n``
+       at the fast corner (run 031)
    * - H3
      - The flow had no step after detailed routing, so a violation left by
        routing could be mended only by running the flow again.
@@ -234,8 +236,8 @@ bench passed every test at both levels, unless it names another run.
        the hand-off read its outputs.
      - ``make eco-bad``, which plants a 19.6 ps setup and a 1.5 ps hold miss
        in the routed slice (run 025), and every build
-     - passes: nothing to repair on the layouts of release 1.0,
-       planted misses repaired (run 025)
+     - passes: nothing to repair on the release layouts, planted misses
+       repaired (runs 025 and 031)
    * - H4
      - The slice clock branches were padded at the slow corner alone, and
        repair after the tree moved ``u_slice3``'s gate 20 um away from its
@@ -246,8 +248,8 @@ bench passed every test at both levels, unless it names another run.
        trimmed among buffers of three thresholds, and the gates and trunk are
        fixed in place after padding.
      - ``checks/slice_skew.py`` in ``make checks`` (run 026)
-     - passes, worst -8.1 ps slow and -7.5 ps fast (run 026, the skew
-       check run by hand)
+     - passes, worst +6.7 ps slow and +4.5 ps fast (run 031, ``make
+       checks``)
    * - H5
      - The flow's merged top GDS held the shapes of 318 cells twice, and the
        hand-off wrote a second merge that no DRC or LVS read.
@@ -258,7 +260,8 @@ bench passed every test at both levels, unless it names another run.
      - ``make gds-bad``, the ``unjudged_gds`` case of ``make
        handoff-bad``, sign-off's DRC and LVS (run 027)
      - passes: the top's DRC and LVS on the single merge give release
-       1.0's results (run 027)
+       1.0's results (run 027), and the release merge defines its 397
+       cells once (run 031)
    * - H6
      - The integration notes gave figures of run 021, made before the
        scheduler changes, the specification said that RVT replaced cells
@@ -269,6 +272,18 @@ bench passed every test at both levels, unless it names another run.
        gives the threshold mix that the flow leaves, and "Flathead-WDB slice
        ports" states the allocation order.
      - a release run and ``test=core_reset``
-     - open: the threshold mix and the allocation order are stated;
-       the notes' clock, flat timing and budget tables still give run
-       021
+     - passes: the notes' tables give run 031, the threshold mix and the
+       allocation order are stated
+   * - H7
+     - Scripts changed after the last whole run failed in the release run:
+       the flat check's shift sessions lacked the shared ``scan_en``
+       script, ``make scan-enable`` at the top read no slice view and
+       stopped on the unlinked slices, the hand-off still wanted
+       ``scan_en`` held at 1 in shift, and the layout picture's rule named
+       no GDS.
+     - low
+     - Each script was mended (commits bfb2bbc, feb54a6, 5d01734 and
+       6062760), and each step was run again on the release build.
+     - ``make checks``, ``make scan-enable``, ``make handoff`` and ``make
+       doc/layout.png`` on the build of run 031
+     - passes (run 031)

@@ -720,12 +720,12 @@ the slices by the slice's views, so they leave out the paths inside the
 slices, as the top's own sign-off does.
 
 With the minimum input delays of "Input hold", the sessions that write the
-views read +6.2 ps of hold at the slice and +8.2 ps at the top at the fast
-corner with no driver, where the slice's ``wr_`` inputs read -1.8 ps with a
-minimum delay of 0 (run 028-input-hold). ``make signoff`` does not write the
-hand-off views, so run 031-release-1.1 did not renew these figures. The
-Liberty views do not depend on the input delays and came out the same, byte
-for byte.
+views read +8.2 ps of hold at the slice and +7.6 ps at the top at the fast
+corner with no driver, and the read-back meets every input group with no
+driver, the least being +9.9 ps on the slice's ``rst_n`` (``make handoff`` on
+the layouts of run 031-release-1.1, at commit 5d01734). With a minimum delay
+of 0 the slice's ``wr_`` inputs read -1.8 ps (run 028-input-hold). The
+Liberty views do not depend on the input delays.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -7,18 +7,18 @@ wdb_slice,bench_lookup_hammer_cycles_per_line,4
 wdb_slice,bench_nofind_cycles_per_line,4
 wdb_slice,bench_workload_end_ns,6864
 wdb_slice,bench_workload_start_ns,1884
-wdb_slice,cell_area_um2,7585.35
+wdb_slice,cell_area_um2,7582.5
 wdb_slice,core_area_um2,14197.3
 wdb_slice,die_area_um2,14456.5
 wdb_slice,excepted_endpoints,0
-wdb_slice,exceptions,2
-wdb_slice,hold_slack_ns,0.006174
+wdb_slice,exceptions,1
+wdb_slice,hold_slack_ns,0.008193
 wdb_slice,period_ns,0.833
-wdb_slice,power_mw,72.6258
-wdb_slice,setup_slack_ns,0.007405
+wdb_slice,power_mw,72.5691
+wdb_slice,setup_slack_ns,0.006536
 wdb_slice,synth_cells,41218
-wdb_slice,timed_endpoints,43152
-wdb_slice,wire_length_um,450600
+wdb_slice,timed_endpoints,53899
+wdb_slice,wire_length_um,455339
 wdb_top,bench_drain_cycles_per_line,4.01
 wdb_top,bench_drain_cycles_per_line_all,4.145
 wdb_top,bench_idle_end_ns,6461.8
@@ -27,16 +27,16 @@ wdb_top,bench_lookup_hammer_cycles_per_line,4
 wdb_top,bench_nofind_cycles_per_line,4
 wdb_top,bench_workload_end_ns,6864
 wdb_top,bench_workload_start_ns,1884
-wdb_top,cell_area_um2,7315.11
+wdb_top,cell_area_um2,7408.83
 wdb_top,core_area_um2,111628
 wdb_top,die_area_um2,113164
-wdb_top,excepted_endpoints,440
-wdb_top,exceptions,14
-wdb_top,hold_slack_ns,0.008224
+wdb_top,excepted_endpoints,228
+wdb_top,exceptions,9
+wdb_top,hold_slack_ns,0.007596
 wdb_top,max_delays_ns,0.833
 wdb_top,period_ns,0.833
-wdb_top,power_mw,341.068
-wdb_top,setup_slack_ns,0.017146
-wdb_top,synth_cells,31229
-wdb_top,timed_endpoints,35052
-wdb_top,wire_length_um,1.13284e+06
+wdb_top,power_mw,341.242
+wdb_top,setup_slack_ns,0.008815
+wdb_top,synth_cells,31430
+wdb_top,timed_endpoints,42633
+wdb_top,wire_length_um,1.11576e+06
