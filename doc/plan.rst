@@ -1331,7 +1331,7 @@ routed cells. The layout flow's timing repair may swap any logic cell
 between the three flavours, at the floorplan, after placement, after the
 clock tree and after global routing, and it leaves most cells in RVT. No
 step changes a flavour after detailed routing. The routed layouts of run
-023-release-1.0 (commit 8a912d6) hold the mix below, as the SLVT share
+031-release-1.1 (commit eab19cf) hold the mix below, as the SLVT share
 check of ``make checks`` counts it without macros and physical-only cells.
 
 .. list-table::
@@ -1343,20 +1343,20 @@ check of ``make checks`` counts it without macros and physical-only cells.
      - LVT
      - SLVT
    * - slice
-     - 49,384
+     - 49,799
      - 75.4%
-     - 16.3%
-     - 8.3%
+     - 16.5%
+     - 8.1%
    * - top, own cells
-     - 59,455
-     - 72.9%
-     - 13.2%
-     - 13.9%
+     - 60,392
+     - 73.2%
+     - 12.5%
+     - 14.3%
    * - block, four slices
-     - 256,991
+     - 259,588
      - 74.9%
      - 15.6%
-     - 9.6%
+     - 9.5%
 
 Verification
 ------------
