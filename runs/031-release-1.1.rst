@@ -125,7 +125,10 @@ Hand-off and the checks that CI runs
 ``make handoff`` at 5d01734 wrote the views of both levels and read them
 back: ``handoff_readback: PASS, both layouts and 30 timing sessions read
 back, 78 input hold groups met``. The least input hold with no driver is
-+9.9 ps, on the slice's ``rst_n`` at the fast corner. ``make layout-check``,
++9.9 ps, on the slice's ``rst_n`` at the fast corner. ``make handoff-bad``
+then failed the read-back on each of its five broken views as it must
+(``truncated_liberty``, ``missing_module``, ``input_hold``,
+``input_delay_off``, ``unjudged_gds``). ``make layout-check``,
 ``make flow-results`` and ``make eq-flow`` passed on the build (both flow
 netlists equivalent to the RTL), and ``make doc/layout.png`` drew the new
 picture once its rule was moved beside the merged top's (6062760).
