@@ -48,16 +48,24 @@ gds-bad:
 	  $(cell_gds) $(SLICE_GDS)
 
 # Trial of pin placeholders for the slice's register files: pins drawn into the slice's layout,
-# judged by the slice's DRC and LVS from a copy of its configuration that names this layout
+# judged by the slice's DRC and LVS from a copy of its configuration that names this layout,
+# then merged into the top, whose DRC and LVS are judged the same way
 TRIAL_DIR := $(GDS_DIR)/trial
+TRIAL_TOP_DIR := $(GDS_DIR)/trial_top
 .PHONY: gds-placeholder-trial
 gds-placeholder-trial:
-	mkdir -p $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR) $(TRIAL_TOP_DIR)
 	$(PYTHON_EXE) scripts/pin_placeholder.py --lef $(platform_dir)/lef/fakeregfile_64x64.lef \
 	  --macro fakeregfile_64x64 --layout $(SLICE_GDS) --out $(TRIAL_DIR)/wdb_slice.gds
 	sed 's|^gds = "$(SLICE_GDS)"|gds = "$(TRIAL_DIR)/wdb_slice.gds"|' signoff/wdb_slice.toml > $(TRIAL_DIR)/wdb_slice.toml
 	grep -q '^gds = "$(TRIAL_DIR)/wdb_slice.gds"' $(TRIAL_DIR)/wdb_slice.toml
 	signoff run $(TRIAL_DIR)/wdb_slice.toml --only drc,lvs -j $(SIGNOFF_JOBS) --out $(BUILD)/so_slice_placeholder
+	$(MAKE) --no-print-directory top-gds SLICE_GDS=$(TRIAL_DIR)/wdb_slice.gds GDS_DIR=$(TRIAL_TOP_DIR)
+	sed -e 's|^gds = "$(SLICE_GDS)"|gds = "$(TRIAL_DIR)/wdb_slice.gds"|' \
+	  -e 's|^report = "$(BUILD)/so_wdb_slice_full/report.json"|report = "$(BUILD)/so_slice_placeholder/report.json"|' \
+	  -e 's|^gds = "$(TOP_GDS)"|gds = "$(TRIAL_TOP_DIR)/wdb_top.gds"|' signoff/wdb_top.toml > $(TRIAL_TOP_DIR)/wdb_top.toml
+	test $$(grep -c '^gds = "$(GDS_DIR)/trial\|^report = "$(BUILD)/so_slice_placeholder' $(TRIAL_TOP_DIR)/wdb_top.toml) -eq 3
+	signoff run $(TRIAL_TOP_DIR)/wdb_top.toml --only drc,lvs -j $(SIGNOFF_JOBS) --out $(BUILD)/so_top_placeholder
 
 # Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
 doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
