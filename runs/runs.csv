@@ -39,3 +39,4 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 030-shift-clock,2026-12-24,wdb_top,routed,0.0088,0.000,0.0076,,,,fe161ef,sign-off
 031-release-1.1,2026-12-24,wdb_slice,routed,0.0065,0.000,0.0082,0,0,7583,eab19cf,sign-off
 031-release-1.1,2026-12-24,wdb_top,routed,0.0088,0.000,0.0076,,469,7409,eab19cf,sign-off
+032-placeholder-top,2026-12-24,wdb_top,routed,,,,,0,,01e7fc8,sign-off
