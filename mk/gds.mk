@@ -52,16 +52,17 @@ gds-bad:
 # then merged into the top, whose DRC and LVS are judged the same way
 TRIAL_DIR := $(GDS_DIR)/trial
 TRIAL_TOP_DIR := $(GDS_DIR)/trial_top
+trial_slice_gds = s|^gds = "$(SLICE_GDS)"|gds = "$(TRIAL_DIR)/wdb_slice.gds"|
 .PHONY: gds-placeholder-trial
 gds-placeholder-trial:
 	mkdir -p $(TRIAL_DIR) $(TRIAL_TOP_DIR)
 	$(PYTHON_EXE) scripts/pin_placeholder.py --lef $(platform_dir)/lef/fakeregfile_64x64.lef \
 	  --macro fakeregfile_64x64 --layout $(SLICE_GDS) --out $(TRIAL_DIR)/wdb_slice.gds
-	sed 's|^gds = "$(SLICE_GDS)"|gds = "$(TRIAL_DIR)/wdb_slice.gds"|' signoff/wdb_slice.toml > $(TRIAL_DIR)/wdb_slice.toml
+	sed '$(trial_slice_gds)' signoff/wdb_slice.toml > $(TRIAL_DIR)/wdb_slice.toml
 	grep -q '^gds = "$(TRIAL_DIR)/wdb_slice.gds"' $(TRIAL_DIR)/wdb_slice.toml
 	signoff run $(TRIAL_DIR)/wdb_slice.toml --only drc,lvs -j $(SIGNOFF_JOBS) --out $(BUILD)/so_slice_placeholder
 	$(MAKE) --no-print-directory top-gds SLICE_GDS=$(TRIAL_DIR)/wdb_slice.gds GDS_DIR=$(TRIAL_TOP_DIR)
-	sed -e 's|^gds = "$(SLICE_GDS)"|gds = "$(TRIAL_DIR)/wdb_slice.gds"|' \
+	sed -e '$(trial_slice_gds)' \
 	  -e 's|^report = "$(BUILD)/so_wdb_slice_full/report.json"|report = "$(BUILD)/so_slice_placeholder/report.json"|' \
 	  -e 's|^gds = "$(TOP_GDS)"|gds = "$(TRIAL_TOP_DIR)/wdb_top.gds"|' signoff/wdb_top.toml > $(TRIAL_TOP_DIR)/wdb_top.toml
 	test $$(grep -c '^gds = "$(GDS_DIR)/trial\|^report = "$(BUILD)/so_slice_placeholder' $(TRIAL_TOP_DIR)/wdb_top.toml) -eq 3
