@@ -593,7 +593,11 @@ The scheduler has eight WR places. A place is REQUESTED from its ``sel_``
 until the answer, PREPARED from the answer until acceptance, and PRESENTED
 while ``cmd_`` carries it. At most two places are in use in one slice, one
 for each drain slot. A place stays in use after a withdraw or cancel until
-its ``cmt_`` has been sent.
+its ``cmt_`` has been sent, and is free from the next cycle, because the
+slice takes a request at the edge of the commit. The bank of a cancelled WR
+is guarded for six cycles after its ``cmt_``, so that no PRE and no new
+request goes to it before the slice offers the returned line as a row hit
+again.
 
 The places are needed because of the prepare latency. A place turns round in
 14 cycles or more, and one line every 4 cycles therefore needs at least four
@@ -607,21 +611,22 @@ lookups hitting in each cycle, which gives the longest fills.
 
 The scheduler requests a WR for a bank whose ``ofr_rowhit`` is 1, when a
 place is free and the slice has a free slot. It asks for the rank in use
-first, in the rotation order given below, and then for the other rank. In
-the last four WRs of a run of RANK_RUN, while the other rank has work, it
-asks for the other rank first, so that the other rank's WRs are prepared
-when the run ends. A slice gives at most one of its places to the rank
-that is not asked for first, so that it always keeps a place for the rank
-in use. When both places of a slice still hold WRs of the other rank
-outside those last four WRs, for example after the rank changed because no
-WR of the old rank was eligible, a PREPARED one is cancelled and its line
+first, in the rotation order given below, and then for the other rank. In the
+last four WRs of a run of RANK_RUN, while the other rank has work, it asks
+for the other rank first, so that the other rank's WRs are prepared when the
+run ends. A slice gives at most one of its places to the rank that is not
+asked for first, so that it always keeps a place for the rank in use. It also
+gives at most one place to each bank group of a rank. A second WR of the
+group could follow the first only after TCCD_L_WR (24 cycles), while one
+place turns round in 14, so the second place would only keep the slice's
+other group waiting. When both places of a slice still hold WRs of the other
+rank outside those last four WRs, for example after the rank changed because
+no WR of the old rank was eligible, a PREPARED one is cancelled and its line
 stays buffered. Outside those four WRs a PREPARED WR of the other rank is
-also cancelled when the rank in use has a row hit in its slice that finds
-no free place, so that it does not hold the place through a whole run while
-the slice serves its two bank groups with one place. A second request to a
-bank that already has a place waits until the offers show the first lock
-(five edges after its ``sel_``) and still show a row hit. A request that
-still finds nothing is answered with nothing locked.
+also cancelled when the rank in use has a row hit in its slice that finds no
+free place, so that it does not hold the place through a whole run while the
+slice serves its two bank groups with one place. A request that finds nothing
+is answered with nothing locked.
 
 Command choice
 ~~~~~~~~~~~~~~
@@ -646,16 +651,22 @@ command slots between WRs without delaying the next WR. The ACT or PRE
 that is being loaded is left out of the next choice, so that it is not
 chosen twice.
 
-Before a WR is presented the tracker checks that its bank is open on the
-WR's row and that its rank is not in refresh. An ACT goes to a closed bank
-that has a VALID entry, on the row of the bank's oldest VALID entry, which
-the slice returns for an ACT request (``sel_act``). The scheduler keeps two
-ACT requests or answers at a time. It takes the banks that need an ACT in
-turn over the bank groups, one bank of each group before the next bank of
-any group, so that a rank whose banks are all closed after a refresh has
-row hits in six groups after six ACTs, spaced by TRRD_S rather than TRRD_L.
-A PRE goes to an open bank that has a VALID entry and no VALID row hit, or
-to an UNKNOWN bank that has a VALID entry. It is sent only when no WR of the
+Before a WR is presented the tracker checks that its bank is open on the WR's
+row and that its rank is not in refresh. An ACT goes to a closed bank that
+has a VALID entry, on the row of the bank's oldest VALID entry, which the
+slice returns for an ACT request (``sel_act``). The scheduler keeps two ACT
+requests or answers at a time. It takes the banks that need an ACT in turn
+over the bank groups, one bank of each group before the next bank of any
+group, so that a rank whose banks are all closed after a refresh has row hits
+in six groups after six ACTs, spaced by TRRD_S rather than TRRD_L. No ACT
+request is made for a rank in refresh, and a request that is ready when its
+rank enters refresh is dropped. Its ACT could not be issued before TRFC has
+passed, and both request machines would otherwise wait on such ACTs through
+the refresh while the other rank, which drains alone, needs ACTs for its next
+rows.
+
+A PRE goes to an open bank that has a VALID entry and no VALID row hit, or to
+an UNKNOWN bank that has a VALID entry. It is sent only when no WR of the
 block to that bank is requested, prepared or presented (rule 8).
 
 Bank-group rotation
@@ -679,10 +690,19 @@ groups.
 Rank grouping
 ~~~~~~~~~~~~~
 
-The scheduler stays on one rank while that rank can fill the next TCCD_S
-slot with a legal PREPARED WR. It switches when the rank cannot and the
-other rank can, and after RANK_RUN WRs in a row to one rank while the other
-has a PREPARED WR. A switch costs RANK_GAP cycles.
+The scheduler stays on one rank while that rank can fill the next TCCD_S slot
+with a legal PREPARED WR. It switches when the rank cannot and the other rank
+can, and after RANK_RUN WRs in a row to one rank while the other has work. A
+switch costs RANK_GAP cycles.
+
+The other rank has work when it has row hits or WR places in four bank
+groups, or has had them in fewer groups for 24 cycles. A rank that leaves
+refresh opens its banks one ACT at a time (TRRD_S and TFAW allow one every
+four cycles), and a run started on its first row hit would stall on
+TCCD_L_WR after one or two WRs. Past RANK_RUN, the run goes on until the
+other rank has two PREPARED WRs, or for 16 cycles at most, so that the new
+run starts with WRs in hand. While both ranks have work these conditions
+hold before the run ends, and runs keep their length of RANK_RUN.
 
 Voiding
 ~~~~~~~
