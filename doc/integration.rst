@@ -806,7 +806,8 @@ repair inserted.
 Sign-off's extraction holds coupling capacitance, so the coupling share of
 each bus net (coupling over total capacitance) can be read from it.
 ``make bus-coupling`` gives it for every net on a slice's ``wr_data`` or
-``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. It reads:
+``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. On the
+layout of run 031-release-1.1 it reads:
 
 .. list-table::
    :header-rows: 1
@@ -831,6 +832,42 @@ each bus net (coupling over total capacitance) can be read from it.
      - 59.4%
      - 7.5%
      - M1 9%, M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M7 7%
+
+The three nets with the highest share are ``wr_data`` nets from a repair
+buffer of the top to a slice pin. Every path through such a net starts at the
+``u_ingress`` register of its bit and ends at the pin, so the pin's slack is
+the net's. The slacks below are those of sign-off's timing run of the top in
+``func`` (``build/so_wdb_top_full/timing/func``), at the slow corner for
+setup and at the fast corner for hold, in run 031-release-1.1. None of them
+includes a delay from coupling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Slice pin
+     - Share
+     - Coupling of total capacitance
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ``net28569``
+     - ``u_slice3/wr_data[101]``
+     - 83.9%
+     - 7.3 of 8.7 fF
+     - +153.8 ps
+     - +221.0 ps
+   * - ``net28010``
+     - ``u_slice3/wr_data[180]``
+     - 83.5%
+     - 7.1 of 8.5 fF
+     - +174.8 ps
+     - +211.1 ps
+   * - ``net10928``
+     - ``u_slice1/wr_data[240]``
+     - 82.6%
+     - 9.5 of 11.5 fF
+     - +277.1 ps
+     - +170.3 ps
 
 A share above one half means that a net's neighbours can move its delay by
 more than its ground load does, so you should run a noise and crosstalk
