@@ -5,9 +5,9 @@ The plan of Flathead-WDB was reviewed twice by working concrete cases
 through it. Each row below gives a failing case that the review showed, its severity, the fix that "Flathead-WDB specification" now
 carries, and the test or run that covers it. Rows R1 to R10 come from the
 first review and S1 to S6 from the second, L1 from a fault that the
-layout's closure found, D1 from the trace of the drain rate, H1 to H6
-from a review of the hand-off of release 1.0, and H7 from the release run
-of 1.1. A test name
+layout's closure found, D1 and D2 from the trace of the drain rate, H1 to
+H6 from a review of the hand-off of release 1.0, H7 from the release run
+of 1.1, and H8 to H11 from a review of release 1.1. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -288,3 +288,61 @@ bench passed every test at both levels, unless it names another run.
      - ``make checks``, ``make scan-enable``, ``make handoff`` and ``make
        doc/layout.png`` on the build of run 031
      - passes (run 031)
+   * - D2
+     - After run 014, ``test=workload`` still drains at 4.010 cycles a line
+       on seed 1 and 4.028 over seeds 1 to 48. Both ACT request machines
+       wait out TRFC on banks of a rank in refresh, so the rank that drains
+       alone gets no ACT for some 400 cycles. The first row hit of a
+       refreshed rank ends a run far past RANK_RUN and cancels its prepared
+       WRs, the refreshed rank changes back after one or two WRs, and the
+       old rank restarts from places that settle for five cycles after their
+       cancel. A slice can spend both places on one bank group.
+     - medium
+     - No ACT request for a rank in refresh. A cancelled place is free after
+       its ``cmt_``, with its bank guarded. The other rank has work with row
+       hits in four bank groups, and a run past RANK_RUN waits for two of
+       its prepared WRs. One place for each bank group of a rank in a slice
+       (run 034).
+     - ``test=workload`` with the drain trace over seeds 1 to 96: 1,829
+       cycles lost over seeds 1 to 48 before, 574 after; mean of seeds 2 to
+       48 from 4.028 to 4.009 (run 034). The bank sweep of
+       ``test=drain_empty`` caught a one-cycle switch fault of the first
+       version.
+     - open: 4.003 on seed 1, one 4-cycle gap in a rank's own refresh
+       recovery (run 034)
+   * - H8
+     - The top's DRC reports 469 markers of M4.W.3 on the supply pins of
+       the register files inside the slices, whose cells are empty in the
+       slice's GDS, so the M4 of their vias stands alone at the top.
+     - low
+     - The slice's delivered GDS carries each ``fakeregfile_64x64`` cell
+       with its LEF pin shapes, which the macro's own layout replaces at the
+       final merge, and the cell check holds those cells to the pins alone.
+     - sign-off's DRC and LVS of both levels, ``make gds-bad``
+     - run 032 (trial), and the release run of 1.2
+   * - H9
+     - The idle power ratio rose from 12.41% (run 023) to 13.08% (run 031)
+       with no stated cause, 1.9 points from the limit.
+     - low
+     - ``tests/power/power_groups.py`` splits the change by cell group. The
+       top's clock tree has 96 more leaf buffers on the running branches of
+       ``core_clk`` after the placement changes of run 024, which give 0.62
+       of the 0.67 points (run 033).
+     - run 033, and ``make sim-power`` in each release run
+     - explained (run 033); the ratio of release 1.2 is in its run record
+   * - H10
+     - The README's placed timing gave runs 010 and 014, not the release's
+       own layouts.
+     - low
+     - The README gives the placed slack of the release run at both levels.
+     - the README's targets table
+     - given from the release run of 1.2
+   * - H11
+     - The data buses show coupling shares up to 83.9% against routed
+       margins of 7.6 to 15.5 ps, and no figure ties the two.
+     - low
+     - Crosstalk stays unanalysed in this release. "Flathead-WDB
+       integration notes", section "Not analysed", gives the three worst bus
+       nets with their coupling share and slack.
+     - ``make bus-coupling``
+     - open: not analysed (run 031 figures)
