@@ -73,11 +73,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--source", action="append", default=[], help="a layout whose cells the merge takes")
+    parser.add_argument("--placeholder", action="append", default=[],
+                        help="a layout of macro pin placeholders, each of whose cells the GDS must hold as it is")
     parser.add_argument("--empty-list", help="file to list the cells without layout")
+    parser.add_argument("--placeholder-list", help="file to list the cells that hold a pin placeholder")
     parser.add_argument("--out")
     args = parser.parse_args()
 
-    for path in [args.gds, *args.source]:
+    for path in [args.gds, *args.source, *args.placeholder]:
         if not Path(path).is_file():
             fail(f"{path} is missing")
     lines = []
@@ -99,18 +102,26 @@ def main():
     layout.read(args.gds)
     layers = {str(layout.get_info(layer)): layer for layer in layout.layer_indexes()}
 
-    # Hold each cell taken from a source to that source's definition, shapes counted with repeats
+    # Hold each cell taken from a source to that source's definition, shapes counted with repeats.
+    # A placeholder's cell must also be present, so that a macro cell left empty fails.
     sourced = set()
+    placeholders = set()
     compared = 0
-    for path in args.source:
+    for path in [*args.source, *args.placeholder]:
         source = db.Layout()
         source.read(path)
+        if source.dbu != layout.dbu:
+            fail(f"{path} has a database unit of {source.dbu} um, {args.gds} one of {layout.dbu} um")
         source_layers = {str(source.get_info(layer)): layer for layer in source.layer_indexes()}
         differ = []
         for source_cell in source.each_cell():
             cell = layout.cell(source_cell.name)
             if cell is None:
+                if path in args.placeholder:
+                    fail(f"{args.gds} has no cell {source_cell.name} to hold the pin placeholder of {path}")
                 continue
+            if path in args.placeholder:
+                placeholders.add(cell.name)
             if cell_content(cell, layers) != cell_content(source_cell, source_layers):
                 differ.append(source_cell.name)
             sourced.add(cell.name)
@@ -140,10 +151,14 @@ def main():
         fail(f"the layout has {len(tops)} top cells: {' '.join(tops[:10])}")
     summary = (f"gds_cells: PASS, {len(names)} cells of {tops[0]} each defined once, none holds a shape twice, "
                f"{len(sourced)} equal to their source")
+    if placeholders:
+        summary += f", {' '.join(sorted(placeholders))} exactly the pin placeholder"
     print(summary, flush=True)
     if args.empty_list:
         empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
         Path(args.empty_list).write_text("".join(f"{name}\n" for name in empty))
+    if args.placeholder_list:
+        Path(args.placeholder_list).write_text("".join(f"{name}\n" for name in sorted(placeholders)))
     if args.out:
         Path(args.out).write_text("".join(f"{line}\n" for line in lines) + summary + "\n")
 
