@@ -32,6 +32,7 @@ bench:
 # Layout flow of each level through detailed routing and the ECO to its merged layout, slice
 # views first
 ci-flow-slice: slice-final slice-eco slice-views
+	$(MAKE) slice-gds
 ci-flow-top: top-final top-eco
 	$(MAKE) top-gds
 

@@ -67,8 +67,8 @@ power_instances := u_slice0 u_slice1 u_slice2 u_slice3
 POWER_RUNS = $(foreach window,$(power_windows),wdb_top_$(window) $(foreach instance,$(power_instances),wdb_slice_$(window)_$(instance)))
 slice_layout = build/pd/results/asap7/wdb_slice/base
 top_layout = build/pd/results/asap7/wdb_top/base
-POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,7_eco.def 7_eco.gds wdb_slice.lef \
-  wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib) \
+POWER_INPUTS = build/synth/wdb_slice/synth.v $(addprefix $(slice_layout)/,7_eco.def wdb_slice.lef \
+  wdb_slice_slow.lib wdb_slice_typical.lib wdb_slice_fast.lib) $(SLICE_GDS) \
   build/synth/wdb_top/synth.v $(top_layout)/7_eco.def $(TOP_GDS) $(SLICE_SIGNOFF_REPORT)
 sim-power: sim-power-runs
 	$(MAKE) -s sim-power-ratio

@@ -44,4 +44,4 @@ reason = "the layout flow swaps in scan flops and stitches the chains; scan_en a
 [files]
 synth = "build/synth/wdb_slice/synth.v"
 def = "build/pd/results/asap7/wdb_slice/base/7_eco.def"
-gds = "build/pd/results/asap7/wdb_slice/base/7_eco.gds"
+gds = "build/gds/wdb_slice.gds"

@@ -27,7 +27,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "wdb_slice"
 lef = "build/pd/results/asap7/wdb_slice/base/wdb_slice.lef"
-gds = "build/pd/results/asap7/wdb_slice/base/7_eco.gds"
+gds = "build/gds/wdb_slice.gds"
 lib = { slow = "build/pd/results/asap7/wdb_slice/base/wdb_slice_slow.lib", typical = "build/pd/results/asap7/wdb_slice/base/wdb_slice_typical.lib", fast = "build/pd/results/asap7/wdb_slice/base/wdb_slice_fast.lib" }
 report = "build/so_wdb_slice_full/report.json"
 
