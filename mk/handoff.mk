@@ -16,7 +16,8 @@ signoff_corner_slow := SS
 signoff_corner_fast := FF
 signoff_corner_typical := TT
 
-# Each level delivers the layout that its sign-off run judged
+# Each level delivers the layout that its sign-off run judged. In both, the slice's register
+# files hold the pin placeholder.
 handoff_gds_wdb_slice = $(SLICE_GDS)
 handoff_gds_wdb_top = $(TOP_GDS)
 handoff_gds_sources_wdb_slice = $(cell_gds)
@@ -40,6 +41,7 @@ handoff-clean:
 	rm -rf $(HANDOFF)
 
 # Write the views of one level. Each corner's timing view is written in a session of its own.
+handoff-wdb_slice: $(SLICE_GDS)
 handoff-wdb_top: $(TOP_GDS)
 handoff-wdb_slice handoff-wdb_top: handoff-%:
 	@test -n "$(PYTHON_EXE)" || { echo "handoff: PYTHON_EXE is not set"; exit 1; }
@@ -91,7 +93,8 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 # Copy the judged layout and check that no cell in it is defined twice
 	cp $(handoff_gds_$*) $(HANDOFF)/$*/$*.gds
 	$(PYTHON_EXE) checks/gds_cells.py --gds $(HANDOFF)/$*/$*.gds $(addprefix --source ,$(handoff_gds_sources_$*)) \
-	  --empty-list $(HANDOFF_WORK)/$*/empty_cells.txt --out $(HANDOFF_WORK)/$*/gds_cells.txt
+	  --placeholder $(PIN_PLACEHOLDER_GDS) --empty-list $(HANDOFF_WORK)/$*/empty_cells.txt \
+	  --placeholder-list $(HANDOFF_WORK)/$*/placeholder_cells.txt --out $(HANDOFF_WORK)/$*/gds_cells.txt
 	echo "$(HANDOFF)/$*/$*.gds $* GDS - - gds" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # List every view with its level, corner or mode, digest and origin
@@ -99,6 +102,8 @@ handoff-manifest:
 	$(PYTHON) scripts/handoff_manifest.py --rows $(HANDOFF_WORK)/wdb_slice/rows.txt --rows $(HANDOFF_WORK)/wdb_top/rows.txt \
 	  --inputs wdb_slice $(HANDOFF_WORK)/wdb_slice/inputs.txt --inputs wdb_top $(HANDOFF_WORK)/wdb_top/inputs.txt \
 	  --empty wdb_slice $(HANDOFF_WORK)/wdb_slice/empty_cells.txt --empty wdb_top $(HANDOFF_WORK)/wdb_top/empty_cells.txt \
+	  --placeholders wdb_slice $(HANDOFF_WORK)/wdb_slice/placeholder_cells.txt \
+	  --placeholders wdb_top $(HANDOFF_WORK)/wdb_top/placeholder_cells.txt \
 	  --out $(HANDOFF)/manifest.csv
 
 # Read every view back as chip integration will: the layout, and each level timed at each

@@ -45,12 +45,14 @@ def main():
     parser.add_argument("--rows", action="append", required=True)
     parser.add_argument("--inputs", nargs=2, action="append", metavar=("LEVEL", "FILE"), required=True)
     parser.add_argument("--empty", nargs=2, action="append", metavar=("LEVEL", "FILE"), default=[])
+    parser.add_argument("--placeholders", nargs=2, action="append", metavar=("LEVEL", "FILE"), default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     out = Path(args.out)
     inputs = {level: read_inputs(path) for level, path in args.inputs}
     empty = {level: Path(path).read_text().split() for level, path in args.empty}
+    placeholders = {level: Path(path).read_text().split() for level, path in args.placeholders}
     revision = commit()
 
     rows = []
@@ -87,11 +89,15 @@ def main():
         note = ""
         if view == "GDS":
             cells = " and ".join(empty.get(level, []))
+            pinned = placeholders.get(level, [])
             note = "the layout that sign-off's DRC and LVS judged"
             if level == "wdb_top":
                 note += ", merged once from the routed DEF, the kit's cell layouts and the slice's GDS"
             else:
                 note += ", the layout flow's merge of the routed DEF with the kit's cell layouts"
+            if pinned:
+                note += (f"; {' and '.join(pinned)} {'holds' if len(pinned) == 1 else 'hold'} the LEF pin shapes only, "
+                         "to be replaced by the macro's own layout at the final merge")
             if cells:
                 note += f"; {cells} have no layout in the kit and are empty cells"
         elif view == "Liberty":
