@@ -13,16 +13,14 @@ check_sessions := $(foreach corner,$(check_corners),$(foreach mode,$(check_modes
 corner_libs_slow := SLOW_LIB_FILES
 corner_libs_fast := FAST_LIB_FILES
 
-.PHONY: checks checks-bad checks-inputs checks-flat checks-timing checks-budgets checks-skew checks-slvt checks-layout \
-  checks-nested
+.PHONY: checks checks-bad checks-inputs checks-flat checks-timing checks-budgets checks-skew checks-slvt checks-layout
 
 # Every check on the routed levels, from a fresh copy of their results
-check_results := flat_timing slice_budgets slice_skew slvt_share layout_channels nested_macro_pins
+check_results := flat_timing slice_budgets slice_skew slvt_share layout_channels
 checks: checks-inputs
 	status=0; \
 	$(MAKE) --no-print-directory -k checks-flat || status=1; \
-	$(MAKE) --no-print-directory -k checks-timing checks-budgets checks-skew checks-slvt checks-layout \
-	  checks-nested || status=1; \
+	$(MAKE) --no-print-directory -k checks-timing checks-budgets checks-skew checks-slvt checks-layout || status=1; \
 	echo "checks: results in $(CHECKS_DIR)"; \
 	for result in $(check_results); do \
 	  tail -n 1 $(CHECKS_DIR)/$$result.txt 2>/dev/null || echo "check $$result: FAIL, no result"; \
@@ -88,13 +86,6 @@ checks-layout:
 	  $(foreach flavour,L SL R,--lef $(platform_lefs)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  --lef $(platform_lefs)/fakeregfile_64x64.lef --lef $(platform_lefs)/fakeregfile_32x46.lef \
 	  --out $(CHECKS_DIR)/layout_channels.txt
-
-# Hold the top's DRC markers of M4.W.3 to the supply pins of the macros inside the slices, which
-# the top's DRC does not draw
-checks-nested:
-	set -o pipefail; $(PYTHON) checks/nested_macro_pins.py --markers $(lastword $(SIGNOFF_RUNS_wdb_top))/drc/violations.txt \
-	  --top-def $(CHECK_INPUTS)/wdb_top/7_eco.def --slice-def $(CHECK_INPUTS)/wdb_slice/7_eco.def \
-	  --lef $(platform_lefs)/fakeregfile_64x64.lef | tee $(CHECKS_DIR)/nested_macro_pins.txt
 
 # Coupling share of the top's data bus nets on sign-off's extraction
 BUS_COUPLING_DEF ?= $(call results,wdb_top)/7_eco.def

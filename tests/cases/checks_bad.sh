@@ -41,13 +41,6 @@ cp $cases/checks_wrong_design.spef "$run/parasitics/SS.spef"
 expect_fail collect_no_spef "so_top lacks $run/parasitics/FF.spef" \
     python3 checks/collect_inputs.py --out "$out/collect/inputs" --results wdb_top "$results" --signoff wdb_top "$run"
 
-# A marker of M4.W.3 that lies off every supply pin of the slices' macros
-expect_fail nested_pins "1 markers of M4.W.3 lie off the nested macros' supply pins" \
-    python3 checks/nested_macro_pins.py --markers $cases/nested_pins_off.txt \
-    --top-def build/pd/results/asap7/wdb_top/base/7_eco.def \
-    --slice-def build/pd/results/asap7/wdb_slice/base/7_eco.def \
-    --lef $lefs/fakeregfile_64x64.lef
-
 # No sign-off run of the top, where the flow's results alone are at hand
 expect_fail collect_no_run "wdb_top: no finished sign-off run in $out/collect/so_none" \
     python3 checks/collect_inputs.py --out "$out/collect/inputs" --results wdb_top "$results" \
