@@ -88,7 +88,7 @@ def main():
             source = f"{database} with the {corner} parasitics of sign-off"
         note = ""
         if view == "GDS":
-            cells = " and ".join(empty.get(level, []))
+            cells = empty.get(level, [])
             pinned = placeholders.get(level, [])
             note = "the layout that sign-off's DRC and LVS judged"
             if level == "wdb_top":
@@ -98,8 +98,10 @@ def main():
             if pinned:
                 note += (f"; {' and '.join(pinned)} {'holds' if len(pinned) == 1 else 'hold'} the LEF pin shapes only, "
                          "to be replaced by the macro's own layout at the final merge")
-            if cells:
-                note += f"; {cells} have no layout in the kit and are empty cells"
+            if len(cells) == 1:
+                note += f"; {cells[0]} has no layout in the kit and is an empty cell"
+            elif cells:
+                note += f"; {' and '.join(cells)} have no layout in the kit and are empty cells"
         elif view == "Liberty":
             note = "written in a session with only this corner loaded, from the functional constraints without drivers"
         elif view == "SDC":
