@@ -262,7 +262,8 @@ bench passed every test at both levels, unless it names another run.
      - passes: the top's DRC and LVS on the single merge give release
        1.0's results (run 027), and the release merge defines its 397
        cells once (run 031); with pin placeholders in the slice's GDS both
-       levels' DRC and LVS pass with no M4.W.3 marker (run 032), not kept
+       levels' DRC and LVS pass with no M4.W.3 marker (run 032), and every
+       build delivers that layout since commit d676bc6
    * - H6
      - The integration notes gave figures of run 021, made before the
        scheduler changes, the specification said that RVT replaced cells

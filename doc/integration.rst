@@ -678,9 +678,10 @@ because the top's timing views, constraints and layout take the slice's own.
    * - GDS
      - ``LEVEL.gds``
      - the layout that the level's sign-off DRC and LVS judged: for the slice
-       the layout flow's merge of its routed DEF with the kit's cell layouts,
-       and for the top the merge that ``make top-gds`` writes once from its
-       routed DEF, the kit's cell layouts and ``wdb_slice.gds``
+       the merge of its routed DEF with the kit's cell layouts, with the
+       register files' LEF pins drawn in (``make slice-gds``), and for the
+       top the merge that ``make top-gds`` writes once from its routed DEF,
+       the kit's cell layouts and ``wdb_slice.gds``
    * - LEF
      - ``LEVEL.lef``
      - abstract of the routed database, with every layer in use blocked over
@@ -708,8 +709,14 @@ read the verdict in the manifest before you use them. Only a run that ends in
 SIGNOFF PASS is signed off.
 
 The register-file macros (``fakeregfile_64x64`` and ``fakeregfile_32x46``)
-have no layout in the ASAP7 kit. They are empty cells in both GDS files, and
-the manifest says so in its note on each GDS.
+have no layout in the ASAP7 kit. In both GDS files the ``fakeregfile_64x64``
+cell holds the shapes of the macro's LEF pins only, on the metals' drawing
+layers. It keeps the macro's name, so you must replace it with the macro's
+own layout at the final merge. The pins are drawn because the top's DRC
+draws the LEF pins of the top's own macros only, and would otherwise find
+the M4 of the vias on the slices' register file supply pins standing alone.
+``fakeregfile_32x46`` is placed at the top only and stays an empty cell
+there. The manifest gives both in its note on each GDS.
 
 Each timing view is written in a session with only its own corner loaded,
 because with several corners loaded every view gets the slow corner's
