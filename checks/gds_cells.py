@@ -103,7 +103,7 @@ def main():
     layers = {str(layout.get_info(layer)): layer for layer in layout.layer_indexes()}
 
     # Hold each cell taken from a source to that source's definition, shapes counted with repeats.
-    # A placeholder's cell must also be present, so that a macro cell left empty fails.
+    # A placeholder's cell must also be present.
     sourced = set()
     placeholders = set()
     compared = 0
