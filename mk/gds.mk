@@ -60,15 +60,17 @@ $(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) $(PIN_PLACEHOLDER_GDS) scripts/merge_g
 gds-check: $(TOP_GDS)
 	$(check_top_cells) --gds $(TOP_GDS)
 
-# Compare the merged top with the flow's merge, layer by layer
+# Compare the merged top with the flow's merge, layer by layer. The flow's merge takes the
+# slice's ECO layout, whose register files are empty, so their pin placeholders are left out.
 gds-compare: $(TOP_GDS)
 	$(PYTHON_EXE) scripts/compare_gds.py --gds $(TOP_GDS) --reference $(call results,wdb_top)/6_final.gds \
-	  --top wdb_top --out $(GDS_DIR)/wdb_top_compare.txt
+	  --top wdb_top --leave-out fakeregfile_64x64 --out $(GDS_DIR)/wdb_top_compare.txt
 
-# The cell check on the flow's merge and on small bad layouts, which it must fail
-gds-bad:
-	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/gds_cells_bad.sh $(call results,wdb_top)/6_final.gds \
-	  $(cell_gds) $(SLICE_GDS)
+# The cell check on the flow's merge, on the slice's layout without the pin placeholder and on
+# small bad layouts, which it must fail
+gds-bad: $(PIN_PLACEHOLDER_GDS)
+	PYTHON_EXE=$(PYTHON_EXE) SLICE_ECO_GDS=$(SLICE_ECO_GDS) PIN_PLACEHOLDER_GDS=$(PIN_PLACEHOLDER_GDS) \
+	  bash tests/cases/gds_cells_bad.sh $(call results,wdb_top)/6_final.gds $(cell_gds) $(SLICE_GDS)
 
 # Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
 doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def

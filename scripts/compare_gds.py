@@ -20,12 +20,16 @@ def fail(message):
     sys.exit(1)
 
 
-def read(path, top_name):
+def read(path, top_name, left_out):
     layout = db.Layout()
     layout.read(path)
     top = layout.cell(top_name)
     if top is None:
         fail(f"{path} has no cell {top_name}")
+    for name in left_out:
+        cell = layout.cell(name)
+        if cell is not None:
+            cell.clear()
     return layout, top
 
 
@@ -34,15 +38,18 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--leave-out", action="append", default=[], help="a cell whose content is not compared")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     for path in (args.gds, args.reference):
         if not Path(path).is_file():
             fail(f"{path} is missing")
 
-    layout, top = read(args.gds, args.top)
-    reference, reference_top = read(args.reference, args.top)
+    layout, top = read(args.gds, args.top, args.leave_out)
+    reference, reference_top = read(args.reference, args.top, args.leave_out)
     progress(f"read {args.gds} ({layout.cells()} cells) and {args.reference} ({reference.cells()} cells)")
+    if args.leave_out:
+        progress(f"left out the content of {' '.join(args.leave_out)}")
 
     # XOR each layer of the two, merged, in hierarchical mode
     infos = sorted({str(layout.get_info(layer)) for layer in layout.layer_indexes()}
@@ -68,6 +75,8 @@ def main():
     header = f"{'layer':>8} {'area um2':>14} {'differ':>8} {'diff um2':>12}"
     verdict = (f"compare_gds: {'PASS' if not differing else 'FAIL'}, {differing} of {len(infos)} layers differ "
                f"between {args.gds} and {args.reference}")
+    if args.leave_out:
+        verdict += f", {' '.join(args.leave_out)} left out"
     Path(args.out).write_text("\n".join([header, *rows, verdict]) + "\n")
     print(verdict, flush=True)
     sys.exit(1 if differing else 0)

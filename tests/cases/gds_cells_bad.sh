@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cell check on layouts with a cell defined twice, each of which it must fail
+# Cell check on bad layouts, each of which it must fail
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -44,6 +44,15 @@ if [ -f "$flow_merge" ]; then
         $(printf -- '--source %s ' "${sources[@]}")
 else
     echo "gds_cells_bad: flow_merge: FAIL, $flow_merge is missing"
+    failed=$((failed + 1))
+fi
+
+# The slice's ECO layout, whose register file cell lacks the pin placeholder
+if [ -f "${SLICE_ECO_GDS:-}" ] && [ -f "${PIN_PLACEHOLDER_GDS:-}" ]; then
+    expect_fail no_placeholder "1 cells differ from their definition in $PIN_PLACEHOLDER_GDS" \
+        --gds "$SLICE_ECO_GDS" --source $kit_gds --placeholder "$PIN_PLACEHOLDER_GDS"
+else
+    echo "gds_cells_bad: no_placeholder: FAIL, SLICE_ECO_GDS or PIN_PLACEHOLDER_GDS is missing"
     failed=$((failed + 1))
 fi
 
