@@ -10,6 +10,29 @@ set repair_allowed [expr {![info exists ::env(WDB_ECO_REPAIR)] || $::env(WDB_ECO
 load_design 6_final.odb 6_final.sdc
 source_env_var_if_exists PRE_FINAL_REPORT_TCL
 set_propagated_clock [all_clocks]
+
+# Add the shift mode, as the flow's repair stages do. At the top only that mode times the paths
+# between the two clock ports, which the tester drives from one shift clock. The constraints are
+# judged as they stand, without the flow's own hold margins at the ports.
+set ::clock_tree_built 1
+unset -nocomplain ::env(WDB_PORT_HOLD_TCL)
+source [file join [file dirname [info script]] flow_modes.tcl]
+read_flow_modes
+
+# Ask the flow's hold margin of the paths from the register port's reg_clk registers to the
+# core_clk registers in shift. They are timed there as one clock across some 200 ps of
+# insertion difference, and sign-off's extraction read one of them 3.2 ps lower than this one
+# (run 035).
+if {[llength [get_clocks -quiet reg_clk]]} {
+  set reg_registers [all_registers -clock reg_clk]
+  set core_registers [all_registers -clock core_clk]
+  set_mode shift
+  set_min_delay $::env(HOLD_SLACK_MARGIN) -from $reg_registers -to $core_registers
+  set_mode func
+  puts [format "eco: %d reg_clk registers held %s ps from %d core_clk registers in shift" \
+    [llength $reg_registers] $::env(HOLD_SLACK_MARGIN) [llength $core_registers]]
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set rpt [open $::env(REPORTS_DIR)/7_eco.rpt w]
 
@@ -23,9 +46,7 @@ proc extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
 # Count the violators of each design rule limit at one corner
@@ -51,14 +72,15 @@ proc limit_violations {corner} {
   return $counts
 }
 
-# Measure setup, hold and the limits at every corner
+# Measure setup and hold of both modes, and the limits, at every corner
 proc measure {} {
   set figures [dict create]
   foreach corner $::corners {
     foreach {delay check} {max setup min hold} {
-      set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -scenes $corner \
+      set scenes [list $corner shift_$corner]
+      set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -scenes $scenes \
         -group_path_count 1] {get_property $path slack}]]
-      set failing [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+      set failing [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0]
       set total 0.0
       foreach path $failing {
@@ -148,7 +170,7 @@ if {$needs ne {} && $repair_allowed} {
   global_route -start_incremental
 
   # Repair the limits, then setup, then hold
-  # The repair aims at the flow's own margins, so once it runs it also pads ends that meet by
+  # Setup repair aims at the flow's own margin, so once it runs it also pads ends that meet by
   # less than the margin, not only those that miss.
   repair_design -verbose
   set margins {}
@@ -156,11 +178,9 @@ if {$needs ne {} && $repair_allowed} {
     lappend margins -setup_margin $::env(SETUP_SLACK_MARGIN)
   }
   repair_timing -setup {*}$margins -repair_tns 100 -verbose
-  set margins {}
-  if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
-    lappend margins -hold_margin $::env(HOLD_SLACK_MARGIN)
-  }
-  repair_timing -hold {*}$margins -verbose
+  # Hold is repaired to zero. The flow's margin over every path added 360 cells at the top, whose
+  # routing did not converge (run 035).
+  repair_timing -hold -verbose
 
   # Legalize with the cells that kept their master locked, so only new and resized cells move
   set locked {}
