@@ -261,13 +261,14 @@ take a WR.
 
 The floor in the table is the fastest legal spacing of each run's WRs with
 that run's own refreshes. ``tests/drain/floor.py`` counts it from the trace
-logs that ``tests/drain/seeds.sh`` wrote in run 014-drain-fullest-slice
-(commit 704e821), seeds 1 to 48, and splits the rest by the figures that the
-bench prints. The floor changes rank as soon as the run limit allows, so it
-can count one rank change too many at a refresh, under 0.01 cycles a line.
-The bench of a sign-off run drives seed 1 alone, so run 031-release-1.1 did
-not renew the table. Its top's sign-off run reads 4.01 cycles a line for
-``drain_cycles_per_line`` and 4.145 over all WRs.
+logs that ``tests/drain/seeds.sh`` wrote in run 034-drain-places (commit
+d0d7d0f), seeds 1 to 48, and splits the rest by the figures that the bench
+prints. The floor changes rank as soon as the run limit allows. The
+scheduler now holds a run past RANK_RUN until the other rank has prepared
+WRs, so after a refresh it can change rank once less than the floor counts,
+and the floor is no strict bound (seed 1 reads 4.107 over all WRs against a
+floor of 4.110). The bench of a sign-off run drives seed 1 alone, which reads
+4.003 cycles a line for ``drain_cycles_per_line``.
 
 .. list-table::
    :header-rows: 1
@@ -282,33 +283,32 @@ not renew the table. Its top's sign-off run reads 4.01 cycles a line for
      - +0.125
      -
    * - refreshes of the runs, one rank draining alone
-     - -0.012
+     - -0.016
      -
    * - floor set by DRAM timing and the rank rules
-     - 4.113
+     - 4.109
      - 18.7 GB/s
-   * - same-rank gaps, the excess of ``drain_cycles_per_line`` (4.028)
-     - +0.027
+   * - same-rank gaps, the excess of ``drain_cycles_per_line`` (4.009)
+     - +0.008
      -
    * - waits beyond RANK_GAP at rank changes
-     - +0.027
-     -
-   * - rank changes beyond the floor's
      - +0.003
      -
+   * - rank changes fewer than the floor's
+     - -0.004
+     -
    * - measured over all WRs
-     - 4.169
-     - 18.4 GB/s
+     - 4.117
+     - 18.65 GB/s
 
-Of the 0.169 cycles a line above 4.0, DRAM timing and the rank rules make
-0.113 unavoidable and the scheduler loses 0.056. Half of that loss is the
-same-rank gaps that the specification's figure counts. The other half is
-waits at rank changes, mostly at the change to a rank that has just been
-refreshed and has only one or two WRs ready. Seed 19, whose two refreshes
-fall 362 cycles apart, waits 0.30 cycles a line in its own run (0.006 of the
-mean), because its first refreshed rank wrote four WRs and then none for 315
-cycles while the other rank was in refresh. The parts are rounded to three
-places, and a rate is 64 bytes over the spacing at 0.833 ns a cycle.
+Of the 0.117 cycles a line above 4.0, DRAM timing and the rank rules make
+about 0.109 unavoidable and the scheduler loses 0.008, almost all of it in
+the same-rank gaps that the specification's figure counts (0.056 in run
+014). Most of the gaps that are left fall while one rank drains alone during
+the other's refresh and runs out of bank groups with row hits, or while a
+rank that has just been refreshed opens its banks one ACT at a time. The
+parts are rounded to three places, and a rate is 64 bytes over the spacing
+at 0.833 ns a cycle.
 
 Register programming
 --------------------
