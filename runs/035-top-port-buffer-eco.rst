@@ -36,14 +36,28 @@ judges both modes' constraints as they stand, without the flow's port hold
 margins. On that layout it read the path at +0.6 ps, 3.2 ps above sign-off's
 figure, and repaired nothing, since nothing missed.
 
-A trial ECO that also repaired every check within the flow's 5 ps hold
-margin added 360 cells at the top, and its detailed routing did not
-converge: after nine minutes it swung between 27 and 172 violations from
-pass to pass, and it was stopped. The margin was therefore given to these
-paths before routing instead. In the shift mode the paths between the
-registers of the two clock ports are timed as one clock across about 200 ps
-of insertion difference, so the flow's port hold hook now asks 10 ps more
-hold of them there (a ``set_min_delay`` in the flow's shift mode only, on
-the 121 ``reg_clk`` and 6,602 ``core_clk`` registers that the functional
-mode names). Sign-off reads the committed constraints, which do not carry
-it.
+Two trials of the repair did not converge. One repaired every check within
+the flow's 5 ps hold margin and added 360 cells at the top, the other ran
+the limit and setup repairs before the hold repair, as the stage always
+had, and added 191 cells for one hold end. In both the top's detailed
+routing swung between about 25 and 170 violations from pass to pass for
+seven to nine minutes, and each was stopped. A trial that asked 10 ps more
+hold of these paths in the flow's own shift mode, before routing, added 660
+hold buffers at the tree and failed global routing at the spine's west edge
+(GRT-0232, 168% near (127.7, 109.4) um).
+
+The ECO stage now asks the flow's hold margin (5 ps) of the paths from the
+register port's 121 ``reg_clk`` registers to the 6,602 ``core_clk``
+registers in the shift mode only, by a ``set_min_delay`` of its own session,
+runs each repair only where something misses, and repairs hold to zero. On
+the same layout:
+
+.. code-block:: text
+
+   eco: 121 reg_clk registers held 5 ps from 6602 core_clk registers in shift
+   eco: before: fast hold, worst slack -4.4 ps, 1 failing endpoints, TNS -4.4 ps
+   eco: repairing hold
+   eco: 84 cells added, 2 resized, 86 cells moved or changed, 133 nets routed again
+   eco: 0 router violations left
+   eco: after: slow setup, worst slack 9.5 ps, 0 failing endpoints, TNS 0.0 ps
+   eco: after: fast hold, worst slack 7.7 ps, 0 failing endpoints, TNS 0.0 ps

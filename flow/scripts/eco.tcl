@@ -169,18 +169,25 @@ if {$needs ne {} && $repair_allowed} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
-  # Repair the limits, then setup, then hold
+  # Repair the limits, then setup, then hold, each only where it misses. The top's routing did
+  # not converge after a repair of 191 cells for one hold end (run 035), most of them from the
+  # limit repair, which found nothing that missed.
   # Setup repair aims at the flow's own margin, so once it runs it also pads ends that meet by
-  # less than the margin, not only those that miss.
-  repair_design -verbose
-  set margins {}
-  if {[info exists ::env(SETUP_SLACK_MARGIN)]} {
-    lappend margins -setup_margin $::env(SETUP_SLACK_MARGIN)
+  # less than the margin, not only those that miss. Hold is repaired to zero, since the margin
+  # over every path added 360 cells at the top.
+  if {"slew" in $needs || "cap" in $needs} {
+    repair_design -verbose
   }
-  repair_timing -setup {*}$margins -repair_tns 100 -verbose
-  # Hold is repaired to zero. The flow's margin over every path added 360 cells at the top, whose
-  # routing did not converge (run 035).
-  repair_timing -hold -verbose
+  if {"setup" in $needs} {
+    set margins {}
+    if {[info exists ::env(SETUP_SLACK_MARGIN)]} {
+      lappend margins -setup_margin $::env(SETUP_SLACK_MARGIN)
+    }
+    repair_timing -setup {*}$margins -repair_tns 100 -verbose
+  }
+  if {"hold" in $needs} {
+    repair_timing -hold -verbose
+  }
 
   # Legalize with the cells that kept their master locked, so only new and resized cells move
   set locked {}
