@@ -7,7 +7,8 @@ carries, and the test or run that covers it. Rows R1 to R10 come from the
 first review and S1 to S6 from the second, L1 from a fault that the
 layout's closure found, D1 and D2 from the trace of the drain rate, H1 to
 H6 from a review of the hand-off of release 1.0, H7 from the release run
-of 1.1, and H8 to H11 from a review of release 1.1. A test name
+of 1.1, H8 to H11 from a review of release 1.1, and H12 from the layout of
+the new scheduler. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -347,3 +348,17 @@ bench passed every test at both levels, unless it names another run.
        nets with their coupling share and slack.
      - ``make bus-coupling``
      - open: not analysed (run 031 figures)
+   * - H12
+     - The timing-driven placer's repair removed ``reg_rst_n``'s port buffer,
+       which sign-off's electrical check wants, and sign-off read a shift
+       hold path from a ``reg_clk`` register to a ``core_clk`` register at
+       -2.6 ps at the fast corner, which the ECO stage could not see, since
+       it timed the functional constraints alone.
+     - medium
+     - Placement repair puts back and keeps a buffer on every input port that
+       meets logic directly. The ECO stage times both modes, asks the flow's
+       hold margin of the shift paths between the two clock ports' registers,
+       and runs each repair only where something misses.
+     - sign-off's electrical and timing groups at the top (run 035), and
+       ``make eco-bad``
+     - passes on the top of run 035

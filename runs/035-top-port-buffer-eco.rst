@@ -61,3 +61,36 @@ the same layout:
    eco: 0 router violations left
    eco: after: slow setup, worst slack 9.5 ps, 0 failing endpoints, TNS 0.0 ps
    eco: after: fast hold, worst slack 7.7 ps, 0 failing endpoints, TNS 0.0 ps
+
+Sign-off's timing and electrical groups on that ECO's layout (commit
+ef8d014, the slice of run 031):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 292 s
+   PASS  slack        42 of 42 items passed, 292 s
+
+The worst slack there is +25.8 ps setup at the slow corner and +7.6 ps hold
+at the fast corner, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed top)
+     - Run 034
+     - This run
+   * - Ports without a buffer (sign-off)
+     - 1 (``reg_rst_n``)
+     - 0
+   * - Worst hold, fast, shift (sign-off)
+     - -2.6 ps (the layout with the port buffer kept)
+     - +7.6 ps
+   * - Worst setup, slow (flow after the ECO)
+     - +12.4 ps
+     - +9.5 ps
+   * - Cells added by the ECO
+     - 0
+     - 84
+
+Not run: the whole sign-off of this layout, which the release run makes
+from a clean build.

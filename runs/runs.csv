@@ -42,3 +42,4 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 032-placeholder-top,2026-12-24,wdb_top,routed,,,,,0,,01e7fc8,sign-off
 034-drain-places,2026-12-24,wdb_top,placed,-0.0258,-0.032,-0.0168,,,64313,d0d7d0f,flow
 034-drain-places,2026-12-24,wdb_top,routed,0.0124,0.000,0.0065,0,0,66022,d0d7d0f,flow
+035-top-port-buffer-eco,2026-12-24,wdb_top,eco,0.0258,0.000,0.0076,,,,ef8d014,sign-off
