@@ -20,6 +20,11 @@ proc swap_flavour {path to} {
     }
     set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
     set master [[$inst getMaster] getName]
+
+    # Leave the kept port buffers alone, which the database refuses to change
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {[regexp {^(DFF|SDF|ICG|fakeregfile)} $master]
         || ![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $master -> stem flavour] || $flavour eq $to} {
       continue
