@@ -194,8 +194,8 @@ bench passed every test at both levels, unless it names another run.
      - ``test=workload`` with the drain trace over 48 seeds, and the held WR
        of ``test=drain_empty`` and the entry reuse of ``test=core_reset``,
        which catch the mutants of the changes (run 019)
-     - open: 4.010 (run 031), mean 4.028 over seeds 1 to 48 (run 014,
-       commit 704e821)
+     - 4.010 (run 031), mean 4.028 over seeds 1 to 48 (run 014, commit
+       704e821), continued in D2
    * - H1
      - The shift constraints held ``scan_en`` at 1 and the functional ones at
        0, so no sign-off session timed its tree to about 48,000 SE pins and
@@ -311,7 +311,9 @@ bench passed every test at both levels, unless it names another run.
        ``test=drain_empty`` caught a one-cycle switch fault of the first
        version.
      - open: 4.003 on seed 1, one 4-cycle gap in a rank's own refresh
-       recovery (run 034)
+       recovery (runs 034 and 036); the slice's mutant score fell to 25 of
+       30 and the gating bench's ``test=core_reset`` stops, both open (run
+       036)
    * - H8
      - The top's DRC reports 469 markers of M4.W.3 on the supply pins of
        the register files inside the slices, whose cells are empty in the
@@ -321,7 +323,7 @@ bench passed every test at both levels, unless it names another run.
        with its LEF pin shapes, which the macro's own layout replaces at the
        final merge, and the cell check holds those cells to the pins alone.
      - sign-off's DRC and LVS of both levels, ``make gds-bad``
-     - run 032 (trial), and the release run of 1.2
+     - passes: both levels' DRC and LVS clean, no M4.W.3 marker (run 036)
    * - H9
      - The idle power ratio rose from 12.41% (run 023) to 13.08% (run 031)
        with no stated cause, 1.9 points from the limit.
@@ -331,14 +333,15 @@ bench passed every test at both levels, unless it names another run.
        ``core_clk`` after the placement changes of run 024, which give 0.62
        of the 0.67 points (run 033).
      - run 033, and ``make sim-power`` in each release run
-     - explained (run 033); the ratio of release 1.2 is in its run record
+     - explained (run 033); 13.81% in run 036, not split by group
    * - H10
      - The README's placed timing gave runs 010 and 014, not the release's
        own layouts.
      - low
      - The README gives the placed slack of the release run at both levels.
      - the README's targets table
-     - given from the release run of 1.2
+     - given: slice +22.1 ps, top -45.3 ps, which misses the budget by
+       3.6 ps (run 036)
    * - H11
      - The data buses show coupling shares up to 83.9% against routed
        margins of 7.6 to 15.5 ps, and no figure ties the two.
@@ -361,4 +364,5 @@ bench passed every test at both levels, unless it names another run.
        and runs each repair only where something misses.
      - sign-off's electrical and timing groups at the top (run 035), and
        ``make eco-bad``
-     - passes on the top of run 035
+     - passes: electrical and timing at both levels (runs 035 and 036),
+       ``make eco-bad`` after commit 7903659

@@ -43,3 +43,7 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 034-drain-places,2026-12-24,wdb_top,placed,-0.0258,-0.032,-0.0168,,,64313,d0d7d0f,flow
 034-drain-places,2026-12-24,wdb_top,routed,0.0124,0.000,0.0065,0,0,66022,d0d7d0f,flow
 035-top-port-buffer-eco,2026-12-24,wdb_top,eco,0.0258,0.000,0.0076,,,,ef8d014,sign-off
+036-release-1.2,2026-12-25,wdb_slice,placed,0.0221,0.000,-0.0024,,,,12d8a91,flow
+036-release-1.2,2026-12-25,wdb_top,placed,-0.0453,-1.097,-0.0057,,,,12d8a91,flow
+036-release-1.2,2026-12-25,wdb_slice,routed,0.0112,0.000,0.0069,0,0,7514,12d8a91,sign-off
+036-release-1.2,2026-12-25,wdb_top,routed,0.0068,0.000,0.0058,,0,7557,12d8a91,sign-off

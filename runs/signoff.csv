@@ -1,42 +1,42 @@
 name,figure,value
-wdb_slice,bench_drain_cycles_per_line,4.01
-wdb_slice,bench_drain_cycles_per_line_all,4.145
-wdb_slice,bench_idle_end_ns,6461.8
-wdb_slice,bench_idle_start_ns,3125.8
+wdb_slice,bench_drain_cycles_per_line,4.003
+wdb_slice,bench_drain_cycles_per_line_all,4.107
+wdb_slice,bench_idle_end_ns,6446.8
+wdb_slice,bench_idle_start_ns,3110.8
 wdb_slice,bench_lookup_hammer_cycles_per_line,4
 wdb_slice,bench_nofind_cycles_per_line,4
 wdb_slice,bench_workload_end_ns,6864
 wdb_slice,bench_workload_start_ns,1884
-wdb_slice,cell_area_um2,7582.5
+wdb_slice,cell_area_um2,7513.51
 wdb_slice,core_area_um2,14197.3
 wdb_slice,die_area_um2,14456.5
 wdb_slice,excepted_endpoints,0
 wdb_slice,exceptions,1
-wdb_slice,hold_slack_ns,0.008193
+wdb_slice,hold_slack_ns,0.006884
 wdb_slice,period_ns,0.833
-wdb_slice,power_mw,72.5691
-wdb_slice,setup_slack_ns,0.006536
+wdb_slice,power_mw,73.1792
+wdb_slice,setup_slack_ns,0.01124
 wdb_slice,synth_cells,41218
 wdb_slice,timed_endpoints,53899
-wdb_slice,wire_length_um,455339
-wdb_top,bench_drain_cycles_per_line,4.01
-wdb_top,bench_drain_cycles_per_line_all,4.145
-wdb_top,bench_idle_end_ns,6461.8
-wdb_top,bench_idle_start_ns,3125.8
+wdb_slice,wire_length_um,455338
+wdb_top,bench_drain_cycles_per_line,4.003
+wdb_top,bench_drain_cycles_per_line_all,4.107
+wdb_top,bench_idle_end_ns,6446.8
+wdb_top,bench_idle_start_ns,3110.8
 wdb_top,bench_lookup_hammer_cycles_per_line,4
 wdb_top,bench_nofind_cycles_per_line,4
 wdb_top,bench_workload_end_ns,6864
 wdb_top,bench_workload_start_ns,1884
-wdb_top,cell_area_um2,7408.83
+wdb_top,cell_area_um2,7557.03
 wdb_top,core_area_um2,111628
 wdb_top,die_area_um2,113164
 wdb_top,excepted_endpoints,228
 wdb_top,exceptions,9
-wdb_top,hold_slack_ns,0.007596
+wdb_top,hold_slack_ns,0.005832
 wdb_top,max_delays_ns,0.833
 wdb_top,period_ns,0.833
-wdb_top,power_mw,341.242
-wdb_top,setup_slack_ns,0.008815
-wdb_top,synth_cells,31430
-wdb_top,timed_endpoints,42633
-wdb_top,wire_length_um,1.11576e+06
+wdb_top,power_mw,344.643
+wdb_top,setup_slack_ns,0.006825
+wdb_top,synth_cells,31923
+wdb_top,timed_endpoints,43121
+wdb_top,wire_length_um,1.1423e+06
