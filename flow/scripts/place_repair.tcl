@@ -35,6 +35,7 @@ foreach port [get_ports -filter "direction == input"] {
     set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
     if {$cell eq "" || ![get_property $cell is_buffer]} {
       set bare 1
+      break
     }
   }
   if {$bare} {
