@@ -35,7 +35,8 @@ The trial synthesis gives the estimated setup slack alone. The top row of
 run 008 has the flow's setup, since its sign-off setup was not kept, and the
 hold of its sign-off run. Runs 019 and 022 measured function and power, so
 their timing columns are empty. Run 033 read the power runs of runs 023 and
-031 again and measured nothing of its own, so it has no row.
+031 again and measured nothing of its own, so it has no row, and neither
+has run 039, which read those of runs 031 and 036.
 
 Run numbers 009, 016, 017, 018 and 020 have no record and no row. No commit
 in the history names them, so there are no figures of theirs to give, and
