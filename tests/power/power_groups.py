@@ -16,7 +16,7 @@ GROUPS = [
     ("clock gates", "cell", r"^ICG"),
     ("hold buffers", "instance", r"^hold\d"),
     ("repair buffers", "instance", r"^(rebuffer|load_slew|max_length|wire|split)\d"),
-    ("port buffers", "instance", r"^(input|output|scan_out_buffer)\d"),
+    ("port buffers", "instance", r"^(input|output|scan_out_buffer|port_buffer)\d"),
     ("fill and tap cells", "cell", r"^(FILLER|DECAP|TAPCELL)"),
     ("logic and registers", "instance", r""),
 ]
