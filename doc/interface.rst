@@ -49,7 +49,14 @@ Both clocks must run while either reset is asserted. The minimum lengths are:
 A core reset alone drops every buffered write, every command in flight and
 the DFI data of every WR that has not finished on DFI. It returns every
 register to its reset value and marks every bank's state unknown, so the
-block sends PRE to a bank before its first ACT there. From the third
+block sends PRE to a bank before its first ACT there. The block does not see
+the commands that ``mon_`` reports while it is in reset, which lasts a few
+cycles past the rise of ``core_rst_n``. It therefore counts every rule of
+the command port from its last reset cycle, as if every command had been
+issued to every bank in that cycle. Its first PRE to a bank comes at least
+TRAS and WLAT + 4 + TWR after that cycle, and its first ACT to a rank at
+least TRFC and TFAW after it, so that its commands are legal against every
+command reported on ``mon_``, also those reported during the reset. From the third
 ``core_clk`` edge at which ``core_rst_n`` is low until the reset ends,
 ``wr_ready``, ``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``,
 ``lkp_data_valid`` and ``dfi_wrdata_en_p0``/``_p1`` are low. ``lkp_ready``
