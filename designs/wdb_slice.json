@@ -53,7 +53,7 @@
       "+test=collide",
       "+test=drain_empty",
       "+test=void",
-      "+test=onegroup",
+      "+test=onegroup+slice_entries",
       "+test=lookup_hammer",
       "+test=nofind",
       "+test=core_reset",
