@@ -7,8 +7,9 @@ carries, and the test or run that covers it. Rows R1 to R10 come from the
 first review and S1 to S6 from the second, L1 from a fault that the
 layout's closure found, D1 and D2 from the trace of the drain rate, H1 to
 H6 from a review of the hand-off of release 1.0, H7 from the release run
-of 1.1, H8 to H11 from a review of release 1.1, and H12 from the layout of
-the new scheduler. A test name
+of 1.1, H8 to H11 from a review of release 1.1, H12 from the layout of
+the new scheduler, and M1 to M9 from the slice's mutant survivors of
+release 1.2 (run 038), one row for each survivor. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -313,7 +314,8 @@ bench passed every test at both levels, unless it names another run.
      - open: 4.003 on seed 1, one 4-cycle gap in a rank's own refresh
        recovery (runs 034 and 036); the slice's mutant score fell to 25 of
        30 and the gating bench's ``test=core_reset`` stops, both open (run
-       036)
+       036); the score is 27 of 30 again with ``test=slice_entries`` (run
+       038, rows M1 to M9)
    * - H8
      - The top's DRC reports 469 markers of M4.W.3 on the supply pins of
        the register files inside the slices, whose cells are empty in the
@@ -366,3 +368,85 @@ bench passed every test at both levels, unless it names another run.
        ``make eco-bad``
      - passes: electrical and timing at both levels (runs 035 and 036),
        ``make eco-bad`` after commit 7903659
+   * - M1
+     - Survivor 7, ``in_bank[840]`` stuck at 0: slice 0 never offers local
+       bank 13 while its only line is in entry 8. No bench run left a line
+       there after the scheduler of run 034.
+     - medium
+     - ``test=slice_entries`` steers the last line of each local bank of
+       slice 0 into each of its 64 entries through the write port and
+       requires it drained last in its bank, within a bound.
+     - ``test=onegroup+slice_entries``; all 1,024 bits of ``in_bank`` held
+       at 0 in a copy of the RTL (run 038)
+     - caught (run 038)
+   * - M2
+     - Survivor 6, bit 49 of ``new_hit_blocked`` inverted: a lock in the
+       cycle after a new row hit of a bank takes the new line and the
+       older line in entry 49 together.
+     - medium
+     - ``test=slice_entries`` locks the only row hit of bank 13, in entry
+       49, while a second line of its row takes an entry 1 to 5 cycles
+       after IDLE_CYCLES; the WR must carry the older line's column.
+     - ``test=onegroup+slice_entries`` (offset 3)
+     - caught (run 038)
+   * - M3
+     - Survivor 8, ``phase[0]`` stuck at 0 where FILL holds.
+     - none
+     - Equivalent: FILL holds with bit 0 at 0, and the unused code 3 is
+       never reached.
+     - reasoning in run 038
+     - survivor, equivalent
+   * - M4
+     - Survivor 19, ``new_ready_blocked`` stuck at 1: a new line is not its
+       bank's oldest VALID line for one cycle.
+     - none
+     - Not reachable from the top: an ACT request reaches S1 four edges
+       after the offer that asks for it, and the line behind the offer can
+       only leave VALID by a lock on an open, settled row.
+     - reasoning in run 038
+     - survivor, not reachable
+   * - M5
+     - Survivor 21, five terms of ``pipeline_idle`` stuck at 1:
+       ``sts_empty`` ignores S1 traffic and lookup hits.
+     - none
+     - Redundant at the top (its own write, request and commit terms cover
+       them), except a lookup to a running empty slice, where the mutant
+       keeps to the interface and the RTL does not (M9).
+     - reasoning and a probe run in run 038
+     - survivor, redundant
+   * - M6
+     - Survivor 96, ``~prep_act_valid`` stuck at 1 in ``pipeline_idle``.
+     - none
+     - Redundant at the top: an ACT answer goes to a slice whose line waits
+       for that ACT, so ``sts_count`` is above 0 then.
+     - reasoning in run 038
+     - survivor, redundant
+   * - M7
+     - Survivor 103, ``~next_free_any`` stuck at 1: the next free entry is
+       picked again in every cycle.
+     - none
+     - Not reachable from the top: ``wr_ready`` lets a write into a slice
+       with one FREE entry only in the cycle after the write that took the
+       other, where the pick is the RTL's.
+     - reasoning in run 038; a full slice 0 at write gaps of 1 to 4 did
+       not catch it
+     - survivor, not reachable
+   * - M8
+     - Survivor 106, ``phase == SETUP`` stuck at 1 for ``engine_col``.
+     - none
+     - Equivalent: ``prep_wr_col`` takes the column only at
+       ``answer_fill``, and the locked entry and its address stay from
+       SETUP to then.
+     - reasoning in run 038
+     - survivor, equivalent
+   * - M9
+     - While lookups keep reaching an empty slice whose clock runs,
+       STATUS.EMPTY reads 0, and drain mode and CTRL.FLUSH stay on, with
+       nothing buffered, because each lookup in S1 clears the slice's
+       ``sts_empty``.
+     - medium
+     - Not fixed (the RTL is unchanged here): the top could leave lookups
+       out of STATUS.EMPTY, or the interface could state the case.
+     - a bench copy with lookups to slice 0 after a flush (run 038); no
+       sign-off test, since the RTL would fail it
+     - open

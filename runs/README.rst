@@ -33,8 +33,8 @@ holds the figures that sign-off's ``--record`` wrote.
 
 The trial synthesis gives the estimated setup slack alone. The top row of
 run 008 has the flow's setup, since its sign-off setup was not kept, and the
-hold of its sign-off run. Runs 019 and 022 measured function and power, so
-their timing columns are empty. Run 033 read the power runs of runs 023 and
+hold of its sign-off run. Runs 019, 022 and 038 measured function and
+power, so their timing columns are empty. Run 033 read the power runs of runs 023 and
 031 again and measured nothing of its own, so it has no row.
 
 Run numbers 009, 016, 017, 018 and 020 have no record and no row. No commit

@@ -47,3 +47,5 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 036-release-1.2,2026-12-25,wdb_top,placed,-0.0453,-1.097,-0.0057,,,,12d8a91,flow
 036-release-1.2,2026-12-25,wdb_slice,routed,0.0112,0.000,0.0069,0,0,7514,12d8a91,sign-off
 036-release-1.2,2026-12-25,wdb_top,routed,0.0068,0.000,0.0058,,0,7557,12d8a91,sign-off
+038-slice-mutants,2026-12-25,wdb_slice,function,,,,,,,3ff4ed0,sign-off
+038-slice-mutants,2026-12-25,wdb_top,function,,,,,,,3ff4ed0,sign-off
