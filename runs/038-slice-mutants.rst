@@ -93,8 +93,8 @@ and every line must be accepted within 12 cycles a line plus 300 of the
 release. Rounds of 16, 32, 48 and 63 lines reach the entries below 16, 32,
 48 and 63, with the banks of each entry turned round from round to round.
 Entry 63 is reached by a round of one line after a round that took entries
-0 to 62, because the 64th entry is only taken in the cycle right after the
-63rd (see mutant 103). On seed 1 the sweep made 80 rounds of 2,605 lines
+0 to 62 and left it as the pick; a round of 64 lines would leave no FREE
+entry, and the pick after it would be whichever entry drains first. On seed 1 the sweep made 80 rounds of 2,605 lines
 and reached all 1,024 entries and banks; the last WR of a round came at
 most 786 cycles after its release, against a bound of 1,056 for 63 lines.
 
@@ -116,8 +116,9 @@ offset, 3 on this RTL, it takes its entry in the cycle before the idle
 drain's lock, when the age matrix has no row for it yet. The line in entry
 49 is the older, so the lock must take it alone and its WR must carry
 column 1; the second line follows. With mutant 6 the lock takes both, and
-the WR carries column 3, the two columns ORed. At the other offsets the
-mutant changes nothing. The test costs about 800 cycles an offset.
+the WR carries column 3, the two columns ORed. In a first, wider form of
+the test the mutant passed offsets -4 to 2 and failed at 3. The test costs
+about 800 cycles an offset.
 
 Both parts together ran 43,337 cycles (36 us) in 2.9 s on the RTL. On the
 unmutated RTL the test passed on seeds 1, 2 and 3.
