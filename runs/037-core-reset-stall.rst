@@ -6,7 +6,8 @@ Release 1.2 (run 036) left the slice clock gating bench failing
 rank 0, the bench's arbiter model neither accepted nor voided it, and 217
 lines stayed buffered. This run found the cause in the bench, mended it in
 ``tb/wdb_arbiter.sv`` and gave the arbiter model two checks that fail on it.
-The RTL is that of 12d8a91 throughout (main's RTL, unchanged). The bench is
+The RTL is that of 12d8a91 throughout (main's RTL, unchanged), except in
+"The bank tracker's fix and the reset report test". The bench is
 that of a504b82 before the change, 95e969e with the checks alone, and a6453c8
 with the checks and the fix. The gating bench ran in the four-state simulator
 through ``tests/gate/run.sh`` (``+test=core_reset``, and ``+seed=N``, which the
@@ -212,8 +213,8 @@ pending row. Bench and coverage pass at both levels:
    OPEN  mutants      1 of 2 items passed, 640 s                      (wdb_slice)
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-Open: a REF right after a core reset
-------------------------------------
+A REF right after a core reset
+------------------------------
 
 Gating seed 36 on a504b82 failed on something else, which the fix hides only
 by changing that seed's traffic. The core reset of the handshake sweep let
@@ -240,14 +241,104 @@ least TRFC after the rank's REF).
 The interface does not exempt reports of the first cycles after
 ``core_rst_n`` rises. The RTL of release 1.1 fails the same way on gating
 seed 43, where ``core_rst_n`` rose for cycle 8763 and the REF was reported in
-8764. This is for the RTL's owner. Either the block
-takes ``mon_`` reports from the cycle in which ``core_rst_n`` rises, or the
-interface states the cycles in which the arbiter must not report. The bench
-then needs the sequencer muted after every core reset, as it is after
-``core_reset_mid_traffic`` and ``both_reset``, but not after the resets of
-``core_reset_in_handshake``. Its directed command in the first cycle after a
-reset would also need to move. Neither the RTL nor the bench was changed for
-it.
+8764. This run left the fault open for the RTL's owner. The next section
+gives the fix and the test that now covers it.
+
+The bank tracker's fix and the reset report test
+------------------------------------------------
+
+Commit af291e0 starts every timer of the bank tracker at zero in reset, as
+if every command had been issued in its last reset cycle. Its first PRE to a
+bank after a core reset then waits TRAS and WLAT + 4 + TWR from that cycle,
+and its first ACT to a rank waits TRFC and TFAW, so the block's commands are
+legal against the reports that the tracker did not take. Commit e5907e1
+states the rule in "Flathead-WDB interface", section "Clocks and resets".
+
+The bench could not see the fault on its own. Its DDR5 checker judged the
+block's commands against a view that dropped every report made while
+``core_rst_n`` was low and every timer at both edges of the reset. Commit
+b4e65c6 keeps every report. A report from the fall of ``core_rst_n`` to the
+third cycle after its rise sets the timers and leaves the banks' states
+unknown, because the tracker takes reports from edge *b*\ +4 on. A later
+report is taken as before, and a PRE to a bank in unknown state now keeps
+TRAS and WLAT + 4 + TWR. With this change alone, ``test=core_reset`` fails
+the tracker of fe9f288 on 10 of seeds 1 to 16 in Verilator, on REFs that the
+sequencer reported during a reset (seed 1, cycle 4342: ACT 321 cycles after
+REF, TRFC 354).
+
+Commit 3f975ab adds ``reports_around_reset`` at the end of
+``test_core_reset``, so sign-off's ``core_reset`` run and the gating bench
+both run it. It makes 21 core resets of 64 cycles with the buffer empty and
+refresh off. In each, the directed queue reports a PREA and a REF of one
+rank, and on the other rank ACTs to six banks (four of them within TFAW), a
+WR to one of them and a PRE to another, all within 70 cycles before and 2
+after the REF. The REF goes in a cycle from 66 before the rise of
+``core_rst_n`` (2 before its fall) to 10 after it: 66, 64, 63, 62, 40, 20 and
+4 to 1 before, the rise itself, and 1 to 10 after. ``lkp_ready`` rose 7
+cycles after the rise in every reset. During the reset the bench offers a
+line in another row to each of those banks and to two banks of the REF's
+rank, and writes WMARK with HIGH 1, which the block performs after the
+reset, so the block drains the lines at once. The test fails when a report
+misses its planned cycle, when ``core_rst_n`` rises in another cycle than
+planned, when ``lkp_ready`` rises after the last REF, and when the lines are
+not written within 3000 cycles of the rise. Each of these failed once on a
+scratch copy of the bench that broke it.
+
+On the tracker of fe9f288 the test fails in all 21 resets, with 38 errors
+on every seed, because its traffic is directed. Every reset with the REF
+from 66 cycles before to 3 after the rise fails on TRFC. Those from 40
+before to 2 after also fail on WLAT + 4 + TWR, and those from 3 to 10 after
+fail on TRAS of ACTs reported up to 3 cycles after the rise. Verilator, seed
+2, with ``+soft``:
+
+.. code-block:: text
+
+   [14197] ERROR: block presented ACT r0 bg0 b0 row 2000 in cycle 14197: ACT 114 cycles after REF, TRFC 354
+   [14510] reset reports around cycle -66 from the rise, REF of rank 0: lkp_ready at 7, first PRE at 16, first ACT at 38
+   [17085] ERROR: block presented PRE r1 bg1 b2 in cycle 17085: PRE 57 cycles after WR, WLAT+4+TWR 59
+   [24987] ERROR: block presented PRE r1 bg1 b2 in cycle 24987: PRE 37 cycles after ACT, TRAS 39
+   BENCH FAIL: 38 errors, first: block presented ACT r0 bg0 b0 row 2000 in cycle 14197: ACT 114 cycles after REF, TRFC 354
+
+On the RTL of af291e0 every reset gives the same figures, with the first PRE
+at 66 and the first ACT at 366 cycles after the rise:
+
+.. code-block:: text
+
+   [26151] reset reports around cycle 3 from the rise, REF of rank 1: lkp_ready at 7, first PRE at 66, first ACT at 366
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank tracker
+     - Sign-off's bench (Verilator)
+     - Gating bench (four-state)
+   * - fe9f288
+     - fails seeds 1 to 16
+     - fails seed 1 (ACT 114 cycles after REF)
+   * - af291e0
+     - passes seeds 1 to 48
+     - passes seeds 1 to 8, 36 and 43
+
+Without b4e65c6 the test finds no fault of the old tracker in the resets
+with the REF from 66 to 3 cycles before the rise. It also fails the new RTL
+with 12 PREs "to a bank that is closed" in the resets with the REF from 2
+before to 3 after the rise, closed by reports that the block does not take.
+TFAW and the TRP after another source's PRE never bind. The block's first
+ACT follows its own PRE by TRP and comes 38 or more cycles after the rise on
+either tracker, later than either rule allows.
+
+``signoff run signoff/wdb_top.toml --only lock,design,bench`` on 3f975ab
+passes (``PASS bench 16 of 16 items``, with
+``bench_drain_cycles_per_line=4.003``), with ``core_reset`` in 3.7 s and all
+12 runs in 22.7 s. The slice's passes too (``PASS bench 15 of 15 items``),
+and ``make sim-gate`` passes 12 of 12 runs. The +trace logs of the other 11
+runs at the default seed are the same line for line as before b4e65c6, and
+so is ``core_reset`` up to the new test. ``test=workload`` on seed 1 still
+gives 4.003 and 4.107. On
+the bench of a504b82, gating seed 36 passes on the RTL of af291e0 and fails
+on that of fe9f288 with the PRE to a closed bank in cycle 8866, as above.
+That seed's traffic differs between the two RTLs, so it shows no more than
+the new test does.
 
 Changes to the bench since 48d3530
 ----------------------------------
@@ -262,6 +353,9 @@ adds:
   used; one line in ``tb/wdb_tb.sv`` prints the run's longest wait.
 - a6453c8: directed ACTs held back while their rank is in refresh, which
   ends the stall.
+- b4e65c6 and 3f975ab: the DDR5 checker's view keeps the reports of a core
+  reset, and ``test=core_reset`` gets the reset report test (see "The bank
+  tracker's fix and the reset report test").
 
 ``runs/runs.csv`` gets no row. Its columns hold timing and area and a
 ``figures`` kind from the flow, sign-off, synthesis or a check of ``make
@@ -281,3 +375,12 @@ Not checked
 - ``signoff/pending`` (``wdb_top.gate.core_reset``), the README and
   ``doc/design_review.rst`` still give the core_reset failure as open. This
   run did not change them.
+- For the reset report test: sign-off's ``gatesim``, ``coverage`` and
+  ``mutants`` were not run, the gating bench ran the old tracker on seed 1
+  alone, and the scratch builds with the old tracker and the broken checks
+  are not kept in the repository.
+- After b4e65c6 the other 11 runs pass seeds 1 to 16 in Verilator, except
+  ``test=drain_empty`` on seeds 7, 10 and 11 ("timed STATUS reads did not
+  cover both sides of the EMPTY bound"), which fails the same way on the
+  bench before it. Sign-off runs seed 1, which passes. This was not looked
+  into.
