@@ -8,8 +8,9 @@ first review and S1 to S6 from the second, L1 from a fault that the
 layout's closure found, D1 and D2 from the trace of the drain rate, H1 to
 H6 from a review of the hand-off of release 1.0, H7 from the release run
 of 1.1, H8 to H11 from a review of release 1.1, H12 from the layout of
-the new scheduler, and M1 to M9 from the slice's mutant survivors of
-release 1.2 (run 038), one row for each survivor. A test name
+the new scheduler, H13 to H19 from release 1.2's open items and review,
+and M1 to M9 from the slice's mutant survivors of release 1.2 (run 038),
+one row for each survivor. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -368,6 +369,79 @@ bench passed every test at both levels, unless it names another run.
        ``make eco-bad``
      - passes: electrical and timing at both levels (runs 035 and 036),
        ``make eco-bad`` after commit 7903659
+   * - H13
+     - The gating bench's ``test=core_reset`` stalls on seed 1 (run 036):
+       the arbiter model's directed ACT for the first cycle after a core
+       reset opens a bank of rank 0 after its PREA, the REF never becomes
+       legal, and the block's ACT to that rank is neither accepted nor
+       voided.
+     - medium
+     - The arbiter model holds a directed ACT back while its rank's refresh
+       is under way. It fails a run on any ACT between a rank's PREA and its
+       REF, and on a presented command that waits past a bound drawn from
+       the DDR5 timing (888 cycles at the reset values).
+     - ``test=core_reset`` on seeds 1 to 48 in both benches (run 037)
+     - passes (run 037)
+   * - H14
+     - A REF reported in the cycles after ``core_rst_n`` rises finds the
+       bank tracker still in reset, and the block presents an ACT 351
+       cycles after it against TRFC 354 (gating bench, seed 36, run 037).
+     - high
+     - The tracker starts every timer at zero in reset, so that the block's
+       first PRE and ACT after a core reset are legal against every
+       command reported during the reset. "Flathead-WDB interface",
+       section "Clocks and resets", states the rule.
+     - ``test=core_reset``, whose reset report test places another
+       source's PREA, REF, ACT, WR and PRE from before the fall of
+       ``core_rst_n`` to ten cycles after its rise, and the DDR5 checker,
+       which holds the block to those reports (run 037)
+     - passes; fails the old tracker in all 21 resets (run 037)
+   * - H15
+     - The top places at -45.3 ps against the budget of -41.7 ps (run 036),
+       on the WR pick, whose group and place are encoded and decoded again
+       through 22 cells.
+     - medium
+     - Each place's bank group and its side of the round-robin start are
+       registered, every pair of places is ordered from registers, and each
+       pool masks that order. A region for the scheduler's registers was
+       tried and dropped (-68.7 ps).
+     - the placed slack of the release run, run 040
+     - passes: +5.0 ps, and -11.0 ps with the tracker of H14 (run 040)
+   * - H16
+     - The functional constraints time the scan ports, and the wire from a
+       west scan port to ``u_slice2`` is the longest of the top (-25.8 ps
+       placed in run 034).
+     - low
+     - The ports stay timed, because the specification's limits give them a
+       budget in both modes and sign-off requires each mode's constraints
+       to set it. Repair meets them with buffers.
+     - sign-off's timing at the top
+     - kept (run 040)
+   * - H17
+     - The idle ratio rises from 13.08% to 13.81% between releases 1.1 and
+       1.2, 1.19 points below the bar.
+     - low
+     - No fix. The top's clock tree, built for the scheduler of run 034,
+       has 22 more running leaves, and 56 new registers run in idle.
+     - ``make sim-power``, run 039
+     - explained (run 039)
+   * - H18
+     - The scheduler computes its rank switch condition twice, names the
+       guard of a cancelled WR's bank SETTLE_WAIT, and the placement
+       repair's port loop scans every load after the first bare one.
+     - low
+     - One wire (``switch_now``) feeds both registers, the constant is
+       GUARD_WAIT, and the loop stops at the first bare load. Nothing else
+       changes.
+     - every bench run, and the release run
+     - done (commits c6db447, c06cc90, d13cc68)
+   * - H19
+     - The integration notes' tables and the hand-off views of release 1.2
+       were not renewed from its release run.
+     - low
+     - Both are renewed from the release run of 1.3.
+     - ``make handoff``, "Flathead-WDB integration notes"
+     - open until the release run
    * - M1
      - Survivor 7, ``in_bank[840]`` stuck at 0: slice 0 never offers local
        bank 13 while its only line is in entry 8. No bench run left a line
