@@ -111,10 +111,39 @@ false path in the flow would only hide from repair what sign-off checks. The
 ports carry no function while ``scan_en`` is 0, and repair meets them with
 buffers on the wire.
 
+Routed trials
+-------------
+
+The kept placement was carried through the tree, routing and the ECO stage
+at 8 threads. The ECO stage found nothing to repair (slow setup +11.8 ps,
+fast hold +1.7 ps), and sign-off's timing and electrical groups
+(``signoff run --only slack,electrical``) passed on its layout:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 282 s
+   PASS  slack        42 of 42 items passed, 282 s
+   figures: period_ns=0.833 setup_slack_ns=0.016327 hold_slack_ns=0.008593
+
+The bank tracker's reset fix (commit af291e0, run 037) changed the top's
+netlist again (31,581 cells, the same with 4 and 8 synthesis threads). Its
+top places at -11.0 ps, within the budget, on the PRE candidate's rotating
+pick (``pre_start`` to ``pre_start``, 21 cells), and the WR pick no longer
+appears among the failing endpoints:
+
+.. code-block:: text
+
+   paths: setup WNS -11.0 ps, TNS -36.4 ps; hold WNS -2.4 ps
+   paths:     2 endpoints, worst   -11.0 ps  u_sched.pre_start[*] -> u_sched.pre_start[*]
+   paths:     2 endpoints, worst    -8.4 ps  scan_in[*] -> u_slice2/scan_in[*]
+   paths:     1 endpoints, worst    -2.7 ps  u_slice3/scan_out[*] -> scan_out[*]
+
+Routed, the flow's ECO stage read slow setup +13.2 ps and fast hold +8.0 ps
+and repaired nothing.
+
 Not checked here
 ----------------
 
-The kept placement was not carried through the tree and routing in this
-run. The release run builds both levels from a clean checkout and gives the
-routed figures. The trials' SLVT shares are of placed cells, without fill
+The release run builds both levels from a clean checkout and gives the
+routed sign-off figures of the final netlist. The trials' SLVT shares are of placed cells, without fill
 and tap cells, and not sign-off's count.

@@ -52,3 +52,6 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 040-wr-pick-one-hot,2026-12-25,wdb_top,placed,-0.0498,-1.275,-0.0050,,,,c06cc90,flow
 040-wr-pick,2026-12-25,wdb_top,placed,0.0050,0.000,-0.0058,,,,1ddb8fa,flow
 040-wr-pick-region,2026-12-25,wdb_top,placed,-0.0687,-0.829,-0.0032,,,,1ddb8fa,flow
+040-wr-pick,2026-12-25,wdb_top,routed,0.0163,0.000,0.0086,,,,1ddb8fa,sign-off
+040-wr-pick-tracker,2026-12-25,wdb_top,placed,-0.0110,-0.036,-0.0024,,,,af291e0,flow
+040-wr-pick-tracker,2026-12-25,wdb_top,routed,0.0132,0.000,0.0080,,,,af291e0,flow
