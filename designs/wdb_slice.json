@@ -59,7 +59,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
-      "+test=csr"
+      "+test=csr+empty_lookups"
     ]
   },
   "spec": "doc/slice_ports.rst",

@@ -70,7 +70,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
-      "+test=csr"
+      "+test=csr+empty_lookups"
     ]
   },
   "spec": "doc/interface.rst",
