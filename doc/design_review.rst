@@ -443,10 +443,15 @@ bench passed every test at both levels, unless it names another run.
      - While lookups keep reaching an empty slice whose clock runs,
        STATUS.EMPTY reads 0, and drain mode and CTRL.FLUSH stay on, with
        nothing buffered, because each lookup in S1 clears the slice's
-       ``sts_empty``.
+       ``sts_empty``. After a flush of slice 0 with a lookup in every cycle,
+       reads sampled 10 and 352 cycles after the last DFI beat give EMPTY 0,
+       DRAIN 1 and FLUSH 1.
      - medium
-     - Not fixed (the RTL is unchanged here): the top could leave lookups
-       out of STATUS.EMPTY, or the interface could state the case.
-     - a bench copy with lookups to slice 0 after a flush (run 038); no
-       sign-off test, since the RTL would fail it
-     - open
+     - STATUS.EMPTY counts each slice's lines (``sts_count``) in place of
+       its empty flag, which still keeps the slice's clock running
+       (b1b5409, ``wdb_sched.sv`` only).
+     - ``test=empty_lookups`` in the run ``test=csr+empty_lookups``: a
+       flush of slice 0 with a lookup to it in every cycle, EMPTY 1 sampled
+       1 to 6 cycles past the bound after the last DFI beat, then FLUSH 0
+       and DRAIN 0, also after the lookups stop
+     - passes (run 038) with b1b5409, fails on the RTL without it

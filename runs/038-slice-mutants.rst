@@ -316,4 +316,237 @@ Not checked
   before.
 - Survivors 19 and 103 are argued from the RTL and the top's rules, not
   proved; sign-off's proof did not decide them within its time.
-- The EMPTY departure (M9) is open.
+- The EMPTY departure (M9) is fixed by b1b5409 on its own branch, not on
+  the RTL of this run's commits (below).
+
+The sweep after a core reset
+----------------------------
+
+Since af291e0 the block counts every DDR5 rule from its last reset cycle,
+as the interface now states in "Flathead-WDB interface", section "Clocks and
+resets". The sweep starts with a core reset, and on that RTL its first round
+failed:
+
+.. code-block:: text
+
+   BENCH FAIL: entry sweep, round 0 of 16 lines from entry 0: buffer not empty after 492 cycles (3 lines, occupancy 3 0 0 0) (cycle 17569)
+
+A trace of ``+test=slice_entries`` alone (seed 1) shows why. ``core_rst_n``
+rose in cycle 733, the 16 lines of round 0 were released in cycle 800, and
+the bound of 12 cycles a line plus 300 ran out in cycle 1292. The PREs to
+the 16 banks came in cycles 823 to 840, as before, but the first ACT had to
+wait for TRFC (354) from the block's last reset cycle and came in cycle
+1099, 366 cycles after the rise, where it had come in cycle 845 before
+af291e0. From the first ACT the round drained as fast as before. Rank 1's
+eight lines are in two bank groups, so TCCD_L_WR paces them at 12 cycles a
+line, and the last WR came in cycle 1296, with its data on DFI until cycle
+1318. The hold-off delayed the round by 254 cycles, more than the 246
+cycles by which it had met its bound before.
+
+.. code-block:: text
+
+   [823] accepted PRE r0 bg0 b0
+   [840] accepted PRE r1 bg1 b3
+   [1099] accepted ACT r0 bg0 b0 row 200
+   [1280] accepted WR r1 bg0 b3 col 11
+   BENCH FAIL: entry sweep, round 0 of 16 lines from entry 0: buffer not empty after 492 cycles (3 lines, occupancy 3 0 0 0) (cycle 1292)
+
+Commit e61d471 counts a round's bound from its release or from the first
+cycle in which the interface allows an ACT after the last core reset,
+whichever is later. That cycle is the rise of ``core_rst_n`` plus 8 (the
+block has left reset when ``lkp_ready`` rises), plus the largest of TRFC,
+TFAW and max(TRAS, WLAT + 4 + TWR) + TRP, taken from the timing registers
+in force. At the reset values it is 362 cycles after the rise, so round 0's
+bound starts 295 cycles after its release. Every later round is released
+long after the hold-off and keeps its bound as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 0, seed 1
+     - RTL before af291e0
+     - RTL of af291e0
+   * - first ACT
+     - cycle 845
+     - cycle 1099
+   * - last WR
+     - cycle 1046
+     - cycle 1296
+   * - end of the bound, bench of 1d9ca8a
+     - 1292, pass
+     - 1292, fail
+   * - end of the bound, bench of e61d471
+     - 1587, pass
+     - 1587, pass
+
+The RTL before af291e0 was a copy with ``wdb_banks.sv`` of fe9f288 in the
+build folder. On the RTL of this branch the joined run passes on seeds 1, 2
+and 3 and still reaches every entry and bank:
+
+.. code-block:: text
+
+   [17076] entry sweep, round 0 of 16 lines from entry 0: released 67 cycles after the core reset, bound counted from cycle 17372, 295 cycles later
+   [55759] entry sweep: 80 rounds, 2605 lines, 1024 of 1024 entries and banks reached, last WR of a round 786 cycles after the start of its bound at most
+   BENCH PASS
+
+Copies of the RTL in the build folder show that the test still catches
+both survivors. Mutant 6 was built without assertions, because with them
+the slice's own check of a single lock stops the run before the bench sees
+the WR:
+
+.. code-block:: text
+
+   in_bank[840] held at 0 (mutant 7), +test=onegroup+slice_entries: BENCH FAIL: entry sweep, round 5 of 17 lines from entry 16: buffer not empty after 504 cycles (1 lines, occupancy 1 0 0 0) (cycle 19275)
+   bit 49 inverted (mutant 6), +test=onegroup+slice_entries:        BENCH FAIL: block presented WR r1 bg1 b1 col 3 for line 25004b03 (r1 bg1 b1 row 300 col 3), which is not buffered (cycle 58154)
+   in_bank[0][0] held at 0, +test=slice_entries:                    BENCH FAIL: entry sweep, round 0 of 16 lines from entry 0: buffer not empty after 787 cycles (1 lines, occupancy 1 0 0 0) (cycle 1587)
+   both mutants, +test=onegroup:                                    BENCH PASS
+
+The third line shows that round 0 still fails when a line is never
+offered, with the hold-off added to its bound.
+
+STATUS with lookups to an empty slice
+-------------------------------------
+
+Survivor 21's probe is now a bench test, ``test=empty_lookups`` (commit
+aa63df8). It writes eight lines to slice 0, sets CTRL.FLUSH with a lookup to
+slice 0 offered in every cycle, and keeps the lookups going after the buffer
+has drained. A STATUS read is started 10 cycles before the EMPTY bound after
+the last DFI beat (6 cycles at WLAT 19), so that the core samples it 1 to 6
+cycles past the bound, and must give EMPTY 1. The interface bounds only the
+rise of EMPTY, so the CTRL and STATUS reads that follow it must give FLUSH 0
+and DRAIN 0. The same reads are made 200 cycles later, after the lookups
+stop, and after a second flush with no lookups. The test fails when fewer
+than half of the cycles of the reads took a lookup, so that it cannot pass
+with the lookups gone. A copy of the bench with the lookup source held off
+failed that way:
+
+.. code-block:: text
+
+   [981] ERROR: empty lookups, lookups running: 0 lookups taken in the 141 cycles of the reads
+
+It follows the csr tests in the run ``+test=csr+empty_lookups`` of both
+design files (commit d7cbf75), which takes 3.4 s in Verilator, within the
+40 s. On the RTL of this branch the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL: empty lookups, lookups running: STATUS.EMPTY 0 sampled 10 cycles after the last DFI beat, then CTRL.FLUSH 1, STATUS.EMPTY 0 and STATUS.DRAIN 1, 142 lookups in 142 cycles, expected EMPTY 1 from 6 cycles on, then FLUSH 0, EMPTY 1 and DRAIN 0 (cycle 45687)
+
+The bench stops at its first failure, so the test was also run alone with
+``+soft``, which reports every failure and goes on. With a lookup in every
+cycle the RTL reads EMPTY 0 and DRAIN 1 and keeps FLUSH at 1 for as long as
+the lookups go on, and every read gives EMPTY 1, DRAIN 0 and FLUSH 0 once
+they stop:
+
+.. code-block:: text
+
+   [987] ERROR: empty lookups, lookups running: STATUS.EMPTY 0 sampled 10 cycles after the last DFI beat, then CTRL.FLUSH 1, STATUS.EMPTY 0 and STATUS.DRAIN 1, 142 lookups in 142 cycles, expected EMPTY 1 from 6 cycles on, then FLUSH 0, EMPTY 1 and DRAIN 0
+   [1328] ERROR: empty lookups, lookups running, 200 cycles later: STATUS.EMPTY 0 sampled 352 cycles after the last DFI beat, then CTRL.FLUSH 1, STATUS.EMPTY 0 and STATUS.DRAIN 1, 142 lookups in 142 cycles, expected EMPTY 1 from 6 cycles on, then FLUSH 0, EMPTY 1 and DRAIN 0
+   [1484] empty lookups, lookups stopped: EMPTY 1 sampled 508 cycles after the last DFI beat, then FLUSH 0, EMPTY 1 and DRAIN 0, 0 lookups in 141 cycles
+   [1796] empty lookups, no lookups: EMPTY 1 sampled 8 cycles after the last DFI beat, then FLUSH 0, EMPTY 1 and DRAIN 0, 0 lookups in 140 cycles
+   BENCH FAIL: 2 errors, first: empty lookups, lookups running: ...
+
+Commit b1b5409 on branch ``emptyfix`` changes ``wdb_sched.sv`` alone:
+STATUS.EMPTY counts each slice's lines (``sts_count``) in place of its
+empty flag, which still keeps the slice's clock running. With that file in
+a copy of the RTL, the joined run passes:
+
+.. code-block:: text
+
+   [45687] empty lookups, lookups running: EMPTY 1 sampled 10 cycles after the last DFI beat, then FLUSH 0, EMPTY 1 and DRAIN 0, 142 lookups in 142 cycles
+   [46028] empty lookups, lookups running, 200 cycles later: EMPTY 1 sampled 352 cycles after the last DFI beat, then FLUSH 0, EMPTY 1 and DRAIN 0, 142 lookups in 142 cycles
+   [46184] empty lookups, lookups stopped: EMPTY 1 sampled 508 cycles after the last DFI beat, then FLUSH 0, EMPTY 1 and DRAIN 0, 0 lookups in 141 cycles
+   [46496] empty lookups, no lookups: EMPTY 1 sampled 9 cycles after the last DFI beat, then FLUSH 0, EMPTY 1 and DRAIN 0, 0 lookups in 140 cycles
+   BENCH PASS
+
+``+test=empty_lookups`` alone on seeds 1 to 12 sampled the first read 7
+to 12 cycles after the last beat and failed on every seed on this RTL and
+passed on every seed with b1b5409.
+
+Every run with the scheduler of b1b5409
+---------------------------------------
+
+Every bench run of the design files, built as ``tests/drain/run.sh`` builds
+the bench (Verilator, default seed), on this branch's bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of this branch
+     - with ``wdb_sched.sv`` of b1b5409
+   * - ``+test=csr+empty_lookups``
+     - fail (3.4 s)
+     - pass (3.4 s)
+   * - ``+test=onegroup+slice_entries``
+     - pass (3.3 s)
+     - pass (3.2 s)
+   * - the other ten runs
+     - pass, 0.7 to 2.7 s each
+     - pass, 0.7 to 2.8 s each
+
+``test=workload`` on seed 1 gives the same figure on both, in the plain
+bench and in ``tests/drain/run.sh`` with ``tests/drain/seeds.sh``:
+
+.. code-block:: text
+
+   FIGURE drain_cycles_per_line 4.003
+   FIGURE drain_cycles_per_line_all 4.107
+   drain seeds: seed 1 figure 4.003 all WRs 4.107 lost 4 BENCH PASS
+
+``make sim-gate``'s script ran the two changed runs on this branch's RTL,
+and all twelve runs on a clone of the branch with b1b5409's
+``wdb_sched.sv``, in the four-state simulator:
+
+.. code-block:: text
+
+   this branch:  +test=csr+empty_lookups FAILED in 3 s: GATE CHECK FAIL, ... 0 errors (the bench's failure above)
+   this branch:  +test=onegroup+slice_entries passed in 2 s
+   with b1b5409: 12 of 12 runs passed in 41 s
+
+Sign-off ran on that clone (``--out build/so_slice`` with ``--only
+lock,design,bench,mutants -j 4``). The lock check was not applicable in the
+clone, which has no lock to compare with.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 79 s
+   PASS  mutants      2 of 2 items passed, 485 s
+   6,all,caught,test=onegroup+slice_entries,...
+   7,all,caught,test=onegroup+slice_entries,rtl/wdb_slice_age.sv:109: u_age.in_bank[840] stuck at 0
+
+The slice catches 27 of 30 and 17 of 20 in control, with survivors 8, 19,
+21, 96, 103 and 106 as before. With b1b5409, STATUS.EMPTY no longer reads
+``sts_empty``, so mutant 21 changes only when a slice's clock stops, which
+the sign-off bench may not see.
+
+At the top (``--out build/so_top`` with ``--only
+lock,design,bench,coverage,mutants -j 4``) every check that ran passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 143 s
+   PASS  coverage     3 of 3 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 530 s
+           99.679 % (at least 90), 1551 of 1556 covered
+           99.297 % (at least 90), 565 of 569 covered
+           86.667 % (at least 85), 26 of 30 caught
+           70 % (at least 70), 14 of 20 caught
+
+The top's survivors are those of run 036: 10, 16, 17 and 24 and, in
+control, 90, 93, 95, 96, 104 and 109. The line count differs from the
+1,562 above because b1b5409 changes the scheduler's lines.
+
+Left open by these two changes:
+
+- The sign-off bench of this branch fails ``+test=csr+empty_lookups`` until
+  b1b5409 is merged. Nothing in this branch changes the RTL.
+- The hold-off in the sweep's bound takes the block's last reset cycle as
+  8 cycles after ``core_rst_n`` rises, the latest that the interface's
+  ``lkp_ready`` rule allows, not the cycle that the RTL uses.
+- DRAIN and FLUSH are required at 0 only in the two reads after the timed
+  STATUS read, about 45 and 90 cycles later, because the interface gives
+  them no bound in cycles of their own.
+- Gate-level simulation (``gatesim``) was not run.
