@@ -241,7 +241,7 @@ least TRFC after the rank's REF).
 The interface does not exempt reports of the first cycles after
 ``core_rst_n`` rises. The RTL of release 1.1 fails the same way on gating
 seed 43, where ``core_rst_n`` rose for cycle 8763 and the REF was reported in
-8764. This run left the fault open for the RTL's owner. The next section
+8764. The bench fix alone left this fault in the RTL. The next section
 gives the fix and the test that now covers it.
 
 The bank tracker's fix and the reset report test
