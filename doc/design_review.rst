@@ -381,7 +381,7 @@ bench passed every test at both levels, unless it names another run.
        REF, and on a presented command that waits past a bound drawn from
        the DDR5 timing (888 cycles at the reset values).
      - ``test=core_reset`` on seeds 1 to 48 in both benches (run 037)
-     - passes (run 037)
+     - passes: both benches (runs 037 and 041)
    * - H14
      - A REF reported in the cycles after ``core_rst_n`` rises finds the
        bank tracker still in reset, and the block presents an ACT 351
@@ -395,7 +395,7 @@ bench passed every test at both levels, unless it names another run.
        source's PREA, REF, ACT, WR and PRE from before the fall of
        ``core_rst_n`` to ten cycles after its rise, and the DDR5 checker,
        which holds the block to those reports (run 037)
-     - passes; fails the old tracker in all 21 resets (run 037)
+     - passes (run 041); fails the old tracker in all 21 resets (run 037)
    * - H15
      - The top places at -45.3 ps against the budget of -41.7 ps (run 036),
        on the WR pick, whose group and place are encoded and decoded again
@@ -406,7 +406,7 @@ bench passed every test at both levels, unless it names another run.
        pool masks that order. A region for the scheduler's registers was
        tried and dropped (-68.7 ps).
      - the placed slack of the release run, run 040
-     - passes: +5.0 ps, and -11.0 ps with the tracker of H14 (run 040)
+     - passes: -15.8 ps (run 041)
    * - H16
      - The functional constraints time the scan ports, and the wire from a
        west scan port to ``u_slice2`` is the longest of the top (-25.8 ps
@@ -416,7 +416,7 @@ bench passed every test at both levels, unless it names another run.
        budget in both modes and sign-off requires each mode's constraints
        to set it. Repair meets them with buffers.
      - sign-off's timing at the top
-     - kept (run 040)
+     - passes: scan input to ``u_slice2`` +33.9 ps and scan output +77.9 ps, routed (run 041)
    * - H17
      - The idle ratio rises from 13.08% to 13.81% between releases 1.1 and
        1.2, 1.19 points below the bar.
@@ -424,7 +424,7 @@ bench passed every test at both levels, unless it names another run.
      - No fix. The top's clock tree, built for the scheduler of run 034,
        has 22 more running leaves, and 56 new registers run in idle.
      - ``make sim-power``, run 039
-     - explained (run 039)
+     - explained (run 039); 12.60% in run 041
    * - H18
      - The scheduler computes its rank switch condition twice, names the
        guard of a cancelled WR's bank SETTLE_WAIT, and the placement
@@ -434,7 +434,7 @@ bench passed every test at both levels, unless it names another run.
        GUARD_WAIT, and the loop stops at the first bare load. Nothing else
        changes.
      - every bench run, and the release run
-     - done (commits c6db447, c06cc90, d13cc68)
+     - done (commits c6db447, c06cc90, d13cc68; run 041)
    * - H19
      - The integration notes' tables and the hand-off views of release 1.2
        were not renewed from its release run.

@@ -55,3 +55,7 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 040-wr-pick,2026-12-25,wdb_top,routed,0.0163,0.000,0.0086,,,,1ddb8fa,sign-off
 040-wr-pick-tracker,2026-12-25,wdb_top,placed,-0.0110,-0.036,-0.0024,,,,af291e0,flow
 040-wr-pick-tracker,2026-12-25,wdb_top,routed,0.0132,0.000,0.0080,,,,af291e0,flow
+041-release-1.3,2026-12-25,wdb_slice,placed,0.0221,0.000,-0.0024,,,,86d9e3d,flow
+041-release-1.3,2026-12-25,wdb_top,placed,-0.0158,-0.049,-0.0051,,,,86d9e3d,flow
+041-release-1.3,2026-12-25,wdb_slice,routed,0.0112,0.000,0.0069,0,0,7514,86d9e3d,sign-off
+041-release-1.3,2026-12-25,wdb_top,routed,0.0281,0.000,0.0087,,0,7417,86d9e3d,sign-off

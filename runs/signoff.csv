@@ -27,16 +27,16 @@ wdb_top,bench_lookup_hammer_cycles_per_line,4
 wdb_top,bench_nofind_cycles_per_line,4
 wdb_top,bench_workload_end_ns,6864
 wdb_top,bench_workload_start_ns,1884
-wdb_top,cell_area_um2,7557.03
+wdb_top,cell_area_um2,7417.43
 wdb_top,core_area_um2,111628
 wdb_top,die_area_um2,113164
 wdb_top,excepted_endpoints,228
 wdb_top,exceptions,9
-wdb_top,hold_slack_ns,0.005832
+wdb_top,hold_slack_ns,0.008662
 wdb_top,max_delays_ns,0.833
 wdb_top,period_ns,0.833
-wdb_top,power_mw,344.643
-wdb_top,setup_slack_ns,0.006825
-wdb_top,synth_cells,31923
-wdb_top,timed_endpoints,43121
-wdb_top,wire_length_um,1.1423e+06
+wdb_top,power_mw,343.929
+wdb_top,setup_slack_ns,0.028075
+wdb_top,synth_cells,31494
+wdb_top,timed_endpoints,43013
+wdb_top,wire_length_um,1.13309e+06
