@@ -125,6 +125,45 @@ of commit 86d9e3d, ``tests/drain/seeds.sh`` over seeds 1 to 48 and
    * - seeds at 4.000, of 48
      - 5
 
+The bench of this release with the RTL of release 1.2 (commit 12d8a91) gives
+the same figures on seed 1, 4.003 and 4.107, so the workload's traffic is
+unchanged by the bench's new tests and checks.
+
+Changes to the bench
+--------------------
+
+Every change to ``tb/`` since commit 48d3530, in order, with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 95e969e
+     - The arbiter model fails a run on any ACT between a rank's PREA and its
+       REF, and on a presented command that waits past the liveness bound.
+     - New checks for the core_reset stall (run 037).
+   * - a6453c8
+     - A directed ACT waits while its rank's refresh is under way.
+     - Bench fault behind the core_reset stall (run 037).
+   * - 36077ca, 23b4e6e
+     - ``test=slice_entries``, and runs may join tests with '+'.
+     - New test for the slice's survivors 6 and 7 (run 038).
+   * - b4e65c6
+     - The DDR5 checker keeps the reports made during a core reset.
+     - Bench fault: it could not see the tracker's reset fault (run 037).
+   * - 3f975ab
+     - ``reports_around_reset`` in ``test=core_reset``.
+     - New test for the tracker's reset fault (run 037).
+   * - e61d471
+     - The entry sweep's bound counts from the block's hold-off after a core
+       reset.
+     - Follows the interface's new reset rule (run 038).
+   * - aa63df8
+     - ``test=empty_lookups``.
+     - New test for design review M9 (run 038).
+
 Idle ratio
 ----------
 
