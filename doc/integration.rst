@@ -12,12 +12,13 @@ two rows on either side of a central spine of top logic. Its behaviour at
 the ports is given in "Flathead-WDB interface", and its design in
 "Flathead-WDB specification".
 
-The figures in these notes come from run 031-release-1.1 (commit eab19cf).
+The figures in these notes come from run 041-release-1.3 (commit 86d9e3d).
 It built both levels by ``make signoff`` from a clean clone with an empty
-build folder, with the slice routed at 16:53 and the top at 16:59 on
-2026-12-24, judged each level by its whole sign-off run and ran the
-project's checks on the result. A figure that names another run is one that
-run 031-release-1.1 did not measure, and the text beside it says why.
+build folder, with the slice routed at 05:27 and the top at 05:32 on
+2026-12-25 (their ECO stages wrote the routed DEFs at 05:27:52 and
+05:33:07), judged each level by its whole sign-off run and ran the project's
+checks on the result. A figure that names another run is one that run
+041-release-1.3 did not measure, and the text beside it says why.
 
 Instantiation
 -------------
@@ -129,17 +130,17 @@ arrival at the registers, with the early and late derates of 5% averaged.
      - slice registers
      - ``reg_clk`` registers
    * - slow (SS)
-     - 421.6 ps
-     - 234.8 to 241.1 ps
-     - 187.0 ps
-     - 421.7 to 428.1 ps
-     - 129.3 ps
+     - 398.1 ps
+     - 220.9 to 229.4 ps
+     - 181.7 to 181.8 ps
+     - 402.6 to 411.2 ps
+     - 135.8 ps
    * - fast (FF)
-     - 254.7 ps
-     - 140.4 to 147.4 ps
-     - 111.5 ps
-     - 251.9 to 258.9 ps
-     - 74.0 ps
+     - 242.7 ps
+     - 130.1 to 145.3 ps
+     - 108.1 to 108.2 ps
+     - 238.2 to 253.5 ps
+     - 83.7 ps
 
 The figures of the top's registers, for both clocks, are those of the top's
 whole sign-off run, and the slice figures those of the flat ``func``
@@ -150,7 +151,7 @@ When you balance ``core_clk`` to this block, use the top's figure, since the
 port budgets count from the mean arrival at the block's own registers. Each
 slice's clock branch is padded so that its registers' mean arrival lies
 within 30 ps of that of the top registers that talk to it. The flat
-sessions measured at most 6.7 ps (``u_slice1``, slow corner).
+sessions measured at most 13.3 ps (``u_slice0``, slow corner).
 
 Resets
 ------
@@ -166,6 +167,16 @@ specification", section "Resets". You can assert the two resets separately.
 A core reset alone drops all buffered lines, and you should flush the buffer
 first if the lines must reach DRAM. A register reset alone leaves the
 registers and traffic as they are.
+
+The block does not see the commands that ``mon_`` reports while it is in
+reset. It therefore counts every DRAM timing rule from its last reset cycle,
+as if every bank had taken a command in that cycle, and sends PRE to a bank
+before its first ACT there. Its first PRE to a bank comes at least TRAS and
+WLAT + 4 + TWR after that cycle, and its first ACT to a rank at least TRFC
+and TFAW after it. Your arbiter can therefore keep issuing the commands of
+other sources during a core reset, and the block's first commands after it
+are legal against them. The rules are in "Flathead-WDB interface", section
+"Clocks and resets".
 
 Command arbiter
 ---------------
@@ -261,14 +272,22 @@ take a WR.
 
 The floor in the table is the fastest legal spacing of each run's WRs with
 that run's own refreshes. ``tests/drain/floor.py`` counts it from the trace
-logs that ``tests/drain/seeds.sh`` wrote in run 034-drain-places (commit
-d0d7d0f), seeds 1 to 48, and splits the rest by the figures that the bench
-prints. The floor changes rank as soon as the run limit allows. The
-scheduler now holds a run past RANK_RUN until the other rank has prepared
-WRs, so after a refresh it can change rank once less than the floor counts,
-and the floor is no strict bound (seed 1 reads 4.107 over all WRs against a
-floor of 4.110). The bench of a sign-off run drives seed 1 alone, which reads
-4.003 cycles a line for ``drain_cycles_per_line``.
+logs that ``tests/drain/seeds.sh`` wrote for seeds 1 to 48 on a Verilator
+build of commit 86d9e3d (run 041-release-1.3), and splits the rest by the
+figures that the bench prints. The figures equal those of run
+034-drain-places, since the scheduler's WR pick of run 040 was proven equal
+to the one before it. The floor changes rank as soon as the run limit allows. The scheduler
+holds a run past RANK_RUN until the other rank has prepared WRs, so after a
+refresh it can change rank once less than the floor counts, and the floor is
+no strict bound for a single seed (seed 1 reads 4.107 over all WRs against
+its own floor of 4.110, a figure of run 034 that run 041 did not print).
+
+The bench of a sign-off run drives seed 1 alone. In both sign-off runs of
+run 041-release-1.3 it reads 4.003 cycles a line for
+``drain_cycles_per_line``, above the specification's 4.0, and 4.107 over all
+WRs, so the top's sign-off run stays open on this goal. The mean of seeds 2
+to 48 is 4.009, 5 of the 48 seeds read exactly 4.000, and the scheduler
+loses 574 cycles over seeds 1 to 48.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +320,9 @@ floor of 4.110). The bench of a sign-off run drives seed 1 alone, which reads
      - 4.117
      - 18.65 GB/s
 
-Of the 0.117 cycles a line above 4.0, DRAM timing and the rank rules make
-about 0.109 unavoidable and the scheduler loses 0.008, almost all of it in
+Of the 0.117 cycles a line above 4.0 over all WRs of seeds 1 to 48, DRAM
+timing and the rank rules make about 0.109 unavoidable and the scheduler
+loses 0.008, almost all of it in
 the same-rank gaps that the specification's figure counts (0.056 in run
 014). Most of the gaps that are left fall while one rank drains alone during
 the other's refresh and runs out of bank groups with row hits, or while a
@@ -328,6 +348,8 @@ timing registers only while ``STATUS.EMPTY`` is 1. To change them in
 operation, write CTRL with ENABLE 0 and FLUSH 1, read CTRL until FLUSH reads
 0, program the registers, and then set ENABLE again. A flush with ENABLE 1
 under steady traffic may not finish, because it waits for an empty buffer.
+Lookups alone do not hold it up, because ``STATUS.EMPTY`` counts the lines
+buffered in the slices and not their activity.
 
 The fields and their reset values are in "Flathead-WDB interface", section
 "Registers". HIGH is used as at most ENTRIES - 8 and LOW as at most HIGH - 1.
@@ -354,7 +376,7 @@ scan shift passed on all 41 chains of the routed top with its slices.
      - ``core_clk``
    * - 32 to 39
      - the top's ``core_clk`` chains
-     - 812 or 813
+     - 819 or 820
      - ``core_clk``
    * - 40
      - the top's ``reg_clk`` chain
@@ -369,11 +391,11 @@ clock, and the paths of the register crossing are timed in that clock too.
 run while it is high. The scan ports are timed at 40% of the shift period on
 either side. In functional mode tie ``scan_en`` low.
 
-The least hold slack in the flat ``shift`` timing is +7.6 ps at the fast
-corner, on a path along a chain in the top (see "Flat timing"). The whole
-sign-off runs of run 031-release-1.1, which time the slices by their timing
-views at the top, read the same +7.6 ps at the top and +8.2 ps in the
-slice.
+The least hold slack in the flat ``shift`` timing is +6.9 ps at the fast
+corner, on a path along a chain in the data path of each slice
+(``u_data.fwd_data``, see "Flat timing"). The whole sign-off runs, which
+time the slices by their timing views at the top, read +8.7 ps at the top
+and the same +6.9 ps in the slice.
 
 ``scan_en`` is timed in shift like the chains, from 40% of the shift period at
 the top's pin. It reaches 9,461 scan flops and 1,286 clock gates in each
@@ -390,21 +412,21 @@ from the pins that the port drives.
      - Setup slack
      - Hold slack
    * - slow
-     - 127.0 ps
-     - 557.6 ps
-     - +2,280.1 ps
-     - +77.4 ps
+     - 127.1 ps
+     - 579.8 ps
+     - +2,273.9 ps
+     - +68.9 ps
    * - fast
-     - 69.5 ps
-     - 285.4 ps
-     - +2,621.4 ps
-     - +37.9 ps
+     - 66.0 ps
+     - 301.9 ps
+     - +2,606.7 ps
+     - +28.7 ps
 
 At the top, ``make scan-enable`` reads the top's netlist and extraction with
-the slice's timing views. It reaches 6,618 scan flops, 959 clock gates and
+the slice's timing views. It reaches 6,677 scan flops, 966 clock gates and
 the four slices' ``scan_en`` pins. The flat ``shift`` sessions time the whole
-tree, the slices' insides included. Both ran on the release layouts, with
-the check scripts of commit feb54a6 (see run 031-release-1.1).
+tree, the slices' insides included, and reach 44,521 scan flops and 6,110
+clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -416,24 +438,150 @@ the check scripts of commit feb54a6 (see run 031-release-1.1).
      - Hold slack, flat
      - Hold slack at a clock gate, flat
    * - slow
-     - 133.7 to 1,361.3 ps
-     - 1,794.9 ps
-     - +4,014.4 ps (``u_slice2/clockgate$_489/SE``)
-     - +62.8 ps
-     - +398.6 ps (``u_slice1/clockgate$_495/SE``)
+     - 168.9 to 1,357.5 ps
+     - 1,424.5 ps
+     - +4,244.5 ps (``u_regs.write_pin$_DFF_P_/SE``)
+     - +110.5 ps
+     - +560.5 ps (``u_slice1/clockgate$_186/SE``)
    * - fast
-     - 70.6 to 670.4 ps
-     - 892.5 ps
-     - +5,000.7 ps
-     - +20.2 ps (``u_clkrst.core_rst[0]``)
-     - +207.5 ps (``u_slice1/clockgate$_186/SE``)
+     - 90.6 to 667.7 ps
+     - 737.0 ps
+     - +5,083.1 ps
+     - +50.9 ps (``u_banks.trp_m2[6]$_DFF_P_/SE``)
+     - +289.4 ps (``u_slice1/clockgate$_186/SE``)
 
 Insertion is counted from the pins that the port drives. You must change
-``scan_en`` at least 1.9 ns, the flat slow insertion with its setup, before
+``scan_en`` at least 1.5 ns, the flat slow insertion with its setup, before
 the next shift or capture edge. It may change at the edge that it follows,
 counted like the port budgets from the mean clock arrival, since the shift
 constraints give it a minimum input delay of 0 and the least hold slack is
-+20.2 ps.
++50.9 ps.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS, at the ASAP7 core
+voltage (0.7 V, and 0.63 V at the slow corner). It is fed from the chip's
+bumps on M9, placed as the table below gives. Each bump is modelled as feed
+points along the block's M9 straps under its 16 um pad. If your bump map
+places the bumps farther apart, in other rows or off the straps, the IR drop
+figures do not hold and the drop must be checked again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Placement
+   * - pitch
+     - 50 um between the bumps of one rail, in x and in y
+   * - rows
+     - both rails in the same rows, VDD and VSS alternating every 25 um
+       along a row
+   * - origin
+     - the VDD grid centred on the die, the first VDD bump at
+       (12.87, 18.94) um and the first VSS bump at (37.87, 18.94) um
+   * - pads
+     - 16 um, over the block's M9 straps of 2 um at a 6 um pitch
+   * - count
+     - 50 VDD and 45 VSS bumps on the 475.74 x 237.87 um die
+
+The south row stands 18.9 um from the south edge, over the staging macros,
+with VDD pads over the two outer macros and a VSS pad between the two inner
+ones. The staging macros draw the top's densest current.
+
+The block draws an estimated 343.9 mW in the bench's sustained workload at
+the typical corner (the top's whole sign-off run), of which 323.1 mW is
+macros and the four slices, each slice counted with the 73.18 mW of its own
+run. That is 491 mA on each rail at 0.7 V. With no traffic and refresh only,
+all four slice clocks stop at their gates, and the standard cells draw
+7.33 mW against 58.16 mW in the workload, 12.60%, within the specification's
+15% (power runs of the routed layouts, each slice with its own activity).
+Of the idle figure, the top's cells are 7.04 mW (96.1%) and each slice's
+0.07 mW (1.0%), against 39.4% and 15.0 to 15.2% of the workload figure. The
+top's own clock tree keeps running and is 4.74 mW of the idle figure.
+
+The limit on static IR drop is 2% of the supply on each rail. The drops of
+the two levels add along the path from bump to cell, so the limit is shared:
+0.4% inside a slice, which is fed over its whole area by its M6 pins, and
+1.6% in the top, which carries the whole block current from the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, limit 1.6%
+     - Slice, limit 0.4%
+     - Sum, limit 2%
+   * - VDD
+     - 1.082% (7.58 mV)
+     - 0.293% (2.05 mV)
+     - 1.38%
+   * - VSS
+     - 1.394% (9.76 mV)
+     - 0.289% (2.02 mV)
+     - 1.68%
+
+The drops are estimates from the whole sign-off runs of each level, static,
+at the workload's power. The top's worst drop on VDD is at the clock buffer
+of the staging macro ``u_staging.u_rf1``, and that on VSS at a leaf buffer
+of the ``core_clk`` tree (``clkbuf_leaf_65_core_clk``, at x = 221.8 um,
+y = 14.0 um) in the spine near the south edge. In the slice the worst drop
+on both rails is at the register files' supply pins.
+
+Timing at the ports
+-------------------
+
+The port budgets above are the specification's. Sign-off times the top with
+the slices as their timing views, at the slow corner (SS, 0.63 V, 100 C) and
+the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
+hold uncertainty, and each input driven by a BUFx4 and each output loaded
+with 10 fF. The block's side of each port path has the rest of the
+cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
+whole sign-off run meets it at both corners.
+
+Input hold
+~~~~~~~~~~
+
+Sign-off assumes a BUFx4 driver at every input. If you drive an input with
+no such driver, keep the earliest arrival at each input at or after the
+minimum delay below, counted like the budgets from the mean clock arrival
+at the block's registers. The figures hold every input with no driver, with
+the 8 ps hold uncertainty and a margin of 10 ps for the layouts of the next
+release. Their derivation is in "Flathead-WDB specification", section
+"Input hold budgets". The hand-off constraints carry them as
+``set_input_delay -min``, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``wdb_top``
+     - ``wdb_slice`` views
+   * - ``wr_``
+     - 0
+     - 15 ps
+   * - ``lkp_``
+     - 0
+     - 0
+   * - ``cmd_``, ``mon_``
+     - 0
+     -
+   * - ``csr_``
+     - 5 ps
+     -
+   * - ``scan_``
+     - 0
+     - 10 ps
+   * - ``bev_``, ``sel_``, ``rst_n``
+     -
+     - 0
+   * - ``cmt_``
+     -
+     - 5 ps
+
+The top has no ``dfi_`` input, and its resets have no hold check. The slice
+column applies only where you use the slice's views alone, since inside the
+block the top drives the slice inputs and its own timing holds them.
 
 Flat timing
 ~~~~~~~~~~~
@@ -456,53 +604,50 @@ figures here differ by a few ps from sign-off's.
      - Setup, ``shift``
      - Hold, ``shift``
    * - top only
-     - +21.3 (slow)
-     - +7.6 (fast)
-     - +9,188 (slow)
-     - +7.6 (fast)
+     - +31.6 (slow)
+     - +8.7 (fast)
+     - +9,203 (slow)
+     - +8.7 (fast)
    * - top to slice
-     - +58.9 (slow, ``u_slice2``)
-     - +49.9 (fast, ``u_slice2``)
-     - +9,226 (slow)
-     - +49.9 (fast)
+     - +28.3 (slow, ``u_slice2``)
+     - +37.8 (fast, ``u_slice2``)
+     - +9,195 (slow)
+     - +37.8 (fast)
    * - slice to top
-     - +15.5 (slow, ``u_slice2``)
-     - +40.1 (fast, ``u_slice1``)
-     - +9,183 (slow)
-     - +40.1 (fast)
+     - +35.2 (slow, ``u_slice2``)
+     - +37.7 (fast, ``u_slice2``)
+     - +9,202 (slow)
+     - +37.7 (fast)
    * - slice internal
-     - +62.5 (slow)
-     - +8.2 (fast)
-     - +9,230 (slow)
-     - +8.2 (fast)
+     - +28.4 (slow)
+     - +6.9 (fast)
+     - +9,195 (slow)
+     - +6.9 (fast)
    * - input to a register
-     - +16.9 (slow, ``mon_type[2]``)
-     - +13.8 (fast, ``csr_wdata[15]``)
-     - +696.8 (slow, ``core_rst_n``)
-     - +20.2 (fast)
+     - +30.2 (slow, ``mon_bg[1]``)
+     - +14.9 (fast, ``csr_wdata[13]``)
+     - +639.0 (slow, ``core_rst_n``)
+     - +24.9 (fast, ``mon_row[17]``)
    * - register to output
-     - +82.6 (slow, ``scan_out[2]``)
-     - +57.1 (fast)
-     - +5,547 (slow, ``scan_out[40]``)
-     - +58.0 (fast)
+     - +91.4 (slow, ``lkp_hit``)
+     - +53.8 (fast, ``lkp_data[260]``)
+     - +5,593 (slow, ``scan_out[21]``)
+     - +54.0 (fast)
 
 Slack is in ps, worst over both corners, with the corner and, where it
 matters, the instance or port. In the ``func`` sessions no path misses and
-the total negative slack is 0. The worst setup path between the levels runs
-from ``u_slice2``'s ``ofr_rowhit[10]`` to the scheduler
-(``u_sched.sel_bank[8]``), which is also the worst setup path of the top's
-sign-off run. The worst hold path of the block is a path along a chain in
-the ``reg_clk`` register front end (``u_regs``). The sessions read the whole
-sign-off runs of the slice (SIGNOFF PASS) and of the top (SIGNOFF OPEN on the
-469 pending M4.W.3 markers of DRC and the pending drain rate goal, timing
-passed), both of commit eab19cf.
+the total negative slack is 0. The worst setup path of the block runs from
+the top's ``u_ingress.compare_row[2][7]`` into ``u_slice2``'s
+``wr_rowhit_s1`` register, while the worst setup path of the top's own
+sign-off run (+28.1 ps) lies in the register front end, from
+``u_regs.hold_addr[1]`` to ``u_regs.core_rdata[16]``. The worst hold path of
+the block is a path along a chain in the data path of each slice, from
+``u_data.fwd_data[92]`` to ``u_data.fwd_data[37]``. The sessions read the
+whole sign-off runs of the slice (SIGNOFF PASS) and of the top (SIGNOFF OPEN
+on the pending drain rate goal alone, timing and DRC passed), both of commit
+86d9e3d.
 
-The ``shift`` sessions of the release run first stopped before they timed
-any path, because each session runs its own copy of the check's script and
-the script that measures ``scan_en`` was not copied beside it. The copy was
-mended in commit bfb2bbc, and ``make checks`` was run again at commit feb54a6
-on the same layouts and sign-off runs, which gave the ``shift`` columns. In
-``shift`` no path misses either. Its setup slacks are large because the
+In ``shift`` no path misses either. Its setup slacks are large because the
 shift period is 10 ns, and its least input slack is that of the reset's
 bound of one core cycle.
 
@@ -534,112 +679,112 @@ the delay from the slice's mean clock arrival to the last cell inside.
      - in
      - 250
      - 528
-     - 211.6 / 132.1
-     - 212.2 / 259.0
-     - 210.1 / 162.0
-     - 208.3 / 258.5
+     - 208.7 / 76.1
+     - 216.7 / 254.4
+     - 208.9 / 116.8
+     - 213.6 / 270.9
    * - ``cmt_``
      - in
      - 250
      - 528
-     - 219.4 / 189.0
-     - 221.1 / 372.3
-     - 219.9 / 182.1
-     - 217.9 / 286.6
+     - 207.9 / 244.0
+     - 211.1 / 392.5
+     - 210.1 / 152.3
+     - 211.9 / 249.9
    * - ``lkp_``
      - in
      - 250
      - 528
-     - 208.2 / 212.1
-     - 213.4 / 151.3
-     - 206.1 / 161.1
-     - 211.5 / 156.3
+     - 187.5 / 137.2
+     - 187.5 / 106.8
+     - 186.6 / 130.4
+     - 190.6 / 128.1
    * - ``rst_n``
      - in
      - 250
      - 528
-     - 159.7 / 464.1
-     - 160.5 / 366.6
-     - 159.6 / 470.1
-     - 160.4 / 378.4
+     - 186.9 / 438.8
+     - 188.2 / 398.5
+     - 186.5 / 429.5
+     - 187.9 / 415.4
    * - ``scan_``
      - in
      - 250
      - 528
-     - 195.6 / 57.5
-     - 203.1 / 98.2
-     - 198.7 / 41.9
-     - 194.6 / 43.2
+     - 211.2 / 50.2
+     - 212.9 / 85.4
+     - 206.6 / 33.9
+     - 209.9 / 44.6
    * - ``sel_``
      - in
      - 250
      - 528
-     - 210.2 / 155.7
-     - 218.4 / 351.0
-     - 216.0 / 176.0
-     - 211.6 / 214.2
+     - 188.5 / 247.0
+     - 189.3 / 374.5
+     - 188.1 / 165.4
+     - 189.6 / 230.0
    * - ``wr_``
      - in
      - 250
      - 528
-     - 212.1 / 69.1
-     - 226.7 / 77.0
-     - 212.0 / 58.9
-     - 218.1 / 67.3
+     - 208.1 / 46.7
+     - 217.0 / 60.5
+     - 215.3 / 28.3
+     - 215.4 / 67.8
    * - ``drn_``
      - out
      - 250
      - 528
-     - 182.0 / 73.1
-     - 181.3 / 115.9
-     - 181.2 / 61.7
-     - 176.6 / 115.7
+     - 183.1 / 70.5
+     - 181.1 / 83.2
+     - 183.1 / 57.9
+     - 177.0 / 77.5
    * - ``fwd_``
      - out
      - 250
      - 528
-     - 188.3 / 139.0
-     - 188.1 / 32.7
-     - 190.0 / 126.9
-     - 183.6 / 37.8
+     - 192.5 / 147.8
+     - 191.5 / 50.9
+     - 195.7 / 174.6
+     - 195.3 / 106.3
    * - ``ofr_``
      - out
      - 250
      - 528
-     - 184.0 / 21.8
-     - 183.7 / 24.6
-     - 188.8 / 15.5
-     - 184.4 / 28.7
+     - 181.5 / 38.6
+     - 183.2 / 90.9
+     - 183.2 / 52.5
+     - 179.1 / 48.6
    * - ``prep_``
      - out
      - 250
      - 528
-     - 177.7 / 30.9
-     - 175.4 / 24.9
-     - 175.3 / 29.1
-     - 180.0 / 27.4
+     - 197.3 / 45.1
+     - 206.6 / 38.4
+     - 194.6 / 35.2
+     - 199.7 / 45.4
    * - ``scan_``
      - out
      - 250
      - 528
-     - 167.0 / 82.6
-     - 167.3 / 170.8
-     - 170.1 / 106.0
-     - 169.0 / 112.8
+     - 151.4 / 107.5
+     - 151.9 / 164.0
+     - 161.8 / 93.6
+     - 161.3 / 98.3
    * - ``sts_``
      - out
      - 250
      - 528
-     - 189.2 / 210.6
-     - 191.1 / 150.8
-     - 190.4 / 147.7
-     - 190.6 / 168.5
+     - 208.0 / 389.0
+     - 204.3 / 293.6
+     - 205.0 / 172.3
+     - 205.0 / 140.8
 
 Each cell gives the worst slice share and the worst setup slack in ps at the
 slow corner, from the flat ``func`` session. Every share is within the
-250 ps, the largest being 226.7 ps on ``wr_`` in ``u_slice1``, and at the
-fast corner none exceeds 113.5 ps. ``scan_en`` is constant in ``func`` and is
-not in the table. The shares of one group differ by up to 15 ps between the
+250 ps, the largest being 217.0 ps on ``wr_`` in ``u_slice1``, and at the
+fast corner none exceeds 125.0 ps. ``scan_en`` is constant in ``func`` and is
+not in the table. The shares of one group differ by up to 12 ps between the
 instances, because the slew at each pin and the clock arrival inside differ
 with the placement, and the budgets hold in all four.
 
@@ -727,12 +872,19 @@ the slices by the slice's views, so they leave out the paths inside the
 slices, as the top's own sign-off does.
 
 With the minimum input delays of "Input hold", the sessions that write the
-views read +8.2 ps of hold at the slice and +7.6 ps at the top at the fast
-corner with no driver, and the read-back meets every input group with no
-driver, the least being +9.9 ps on the slice's ``rst_n`` (``make handoff`` on
-the layouts of run 031-release-1.1, at commit 5d01734). With a minimum delay
-of 0 the slice's ``wr_`` inputs read -1.8 ps (run 028-input-hold). The
-Liberty views do not depend on the input delays.
+views read +2.2 ps of hold at the slice and +8.7 ps at the top at the fast
+corner with no driver, and the read-back meets all 78 input groups with no
+driver (``make handoff`` on the layouts of run 041-release-1.3). The least is
++2.2 ps on the slice's ``sel_`` inputs (``sel_bank[2]``) at the fast corner,
+with a minimum delay of 0. Note that this is less than the 10 ps margin that
+"Input hold" keeps for the next layout, although the group still meets hold.
+The slice's ``wr_`` inputs read +17.0 ps with their 15 ps, and with a minimum
+delay of 0 they read -1.8 ps (run 028-input-hold, not run again). The
+manifest gives the slice's run as SIGNOFF PASS and the top's as SIGNOFF
+OPEN, and it names the commit as 86d9e3d with local changes, because the
+release clone held a new layout picture and a new line of the sign-off
+record when the views were written. The Liberty views do not depend on the
+input delays.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -813,8 +965,7 @@ repair inserted.
 Sign-off's extraction holds coupling capacitance, so the coupling share of
 each bus net (coupling over total capacitance) can be read from it.
 ``make bus-coupling`` gives it for every net on a slice's ``wr_data`` or
-``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. On the
-layout of run 031-release-1.1 it reads:
+``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. It reads:
 
 .. list-table::
    :header-rows: 1
@@ -826,27 +977,34 @@ layout of run 031-release-1.1 it reads:
      - Route segments by layer
    * - ``wr_data``
      - 2,560
-     - 83.9%
-     - 47.6%
-     - M1 4%, M2 18%, M3 21%, M4 21%, M5 22%, M6 12%, M7 3%
+     - 82.5%
+     - 48.5%
+     - M1 5%, M2 16%, M3 19%, M4 21%, M5 23%, M6 13%, M7 3%
    * - ``fwd_data``
      - 2,048
-     - 80.3%
-     - 37.5%
-     - M1 6%, M2 18%, M3 24%, M4 25%, M5 20%, M6 6%, M7 1%
+     - 83.5%
+     - 38.4%
+     - M1 7%, M2 17%, M3 22%, M4 25%, M5 22%, M6 7%, M7 1%
    * - ``lkp_data``
      - 512
-     - 59.4%
+     - 61.4%
      - 7.5%
      - M1 9%, M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M7 7%
 
-The three nets with the highest share are ``wr_data`` nets from a repair
-buffer of the top to a slice pin. Every path through such a net starts at the
-``u_ingress`` register of its bit and ends at the pin, so the pin's slack is
-the net's. The slacks below are those of sign-off's timing run of the top in
-``func`` (``build/so_wdb_top_full/timing/func``), at the slow corner for
-setup and at the fast corner for hold, in run 031-release-1.1. None of them
-includes a delay from coupling.
+The layers are those of each group's worst net. The highest share of run
+041-release-1.3 is on a ``fwd_data`` net (``_06879_``), and that of
+``wr_data`` on ``net6760``.
+
+The table below is that of run 031-release-1.1 and was not renewed. Its
+report of the coupling share gives the worst net of each group alone, so
+run 041-release-1.3 named no three nets with the highest share, and their
+slacks were not read. In run 031 these three were ``wr_data`` nets from a
+repair buffer of the top to a slice pin. Every path through such a net
+starts at the ``u_ingress`` register of its bit and ends at the pin, so the
+pin's slack is the net's. The slacks are those of sign-off's timing run of
+the top in ``func`` (``build/so_wdb_top_full/timing/func``), at the slow
+corner for setup and at the fast corner for hold. None of them includes a
+delay from coupling.
 
 .. list-table::
    :header-rows: 1
@@ -881,4 +1039,4 @@ more than its ground load does, so you should run a noise and crosstalk
 delay analysis on these buses before tape-out. The extraction is one set of
 parasitics for all three corners, and the share was read at the slow one.
 Electromigration of the signal wires and of the power straps was not
-checked, although the power grid carries 487 mA on each rail.
+checked, although the power grid carries 491 mA on each rail.
