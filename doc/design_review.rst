@@ -441,7 +441,7 @@ bench passed every test at both levels, unless it names another run.
      - low
      - Both are renewed from the release run of 1.3.
      - ``make handoff``, "Flathead-WDB integration notes"
-     - open until the release run
+     - done: both renewed from run 041
    * - M1
      - Survivor 7, ``in_bank[840]`` stuck at 0: slice 0 never offers local
        bank 13 while its only line is in entry 8. No bench run left a line
