@@ -96,6 +96,19 @@ Project checks
    gds_cells_bad: 6 of 6 cases failed as they must
    eco-bad: the check failed the planted slice without repair, as it must
 
+``make handoff`` then built the hand-off views of both levels from the same
+build:
+
+.. code-block:: text
+
+   handoff_manifest: wrote build/handoff/manifest.csv, 22 views at 86d9e3dbb40eb1b6535b86a86ad21392b76c7dd6+modified
+   handoff_readback: PASS, both layouts and 30 timing sessions read back, 78 input hold groups met
+   handoff: views in build/handoff, exit 0 after 197 s
+
+The manifest marks the tree as modified because sign-off's ``--record``
+had rewritten ``runs/signoff.csv`` in the clone, and ``make doc/layout.png``
+had drawn the new picture there. Neither file is an input of a view.
+
 ``make scan-enable`` gives the top an insertion of 168.9 to 1,357.5 ps at the
 slow corner, setup +4,257.4 ps and hold +46.1 ps at the fast corner, and the
 slice 127.1 to 579.8 ps with hold +28.7 ps.
