@@ -7,7 +7,8 @@ synthesized and routed both levels, ran both ECO stages, drew the register
 files' pins into the slice's layout, merged the top, ran the whole sign-off
 run of each level, and then the project's checks, the netlist and power
 simulations and every bad case. It exited 0. The slice's ``--release`` run
-followed on the same build, and ``make handoff`` built the hand-off views.
+followed on the same build from 06:34 to 06:52, and ``make handoff`` built
+the hand-off views.
 
 Verdicts
 --------
@@ -20,6 +21,13 @@ Verdicts
          fail bench_drain_cycles_per_line: 4.003 (at most 4)
    PASS  mutants      2 of 2 items passed      (slice: 27 of 30, 17 of 20; top: 26 of 30, 14 of 20)
    PASS  drc          3 of 3 items passed, 1673 s      (top)
+
+The slice's ``--release`` run on the same build, which also compares the
+recorded figures, passes too:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults     (--release)
 
 The slice is signed off again. The top is open on the drain goal alone, which
 ``signoff/pending`` lists with its best figure and cause; its levels check
