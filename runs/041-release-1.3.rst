@@ -204,8 +204,12 @@ Not run or not clean
   the test itself ("timed STATUS reads did not cover both sides of the EMPTY
   bound"), on the bench of release 1.2 as on this one. Sign-off runs the
   default seed, which passes. The test's timed reads are not fixed.
-- The bench's new STATUS read with a sampled cycle
-  (``status_read_sampled``) repeats the timing loop of an older check in
-  ``tb/wdb_tb.sv`` instead of sharing it.
+- The bench's new STATUS read with a sampled cycle repeated the timing loop
+  of an older check. After this run both share one task (commit 617f057); the +trace logs of the two runs that use it are the same line
+  for line, and sign-off's bench passes at both levels.
+- The scheduler computes the next round-robin start twice, in
+  ``group_start_next`` and in the register's own update. One expression
+  should feed both. It is left as it is, because an RTL change after this
+  run would change the layouts that it judged.
 - Gate-level simulation of the new reset report test runs only in sign-off's
   own gatesim, at its default seed.
