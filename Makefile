@@ -66,7 +66,7 @@ signoff: ci-flow-slice ci-flow-top
 	signoff run signoff/wdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_wdb_top_full || status=1; \
 	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
 	    || status=1; \
-	$(MAKE) -k bus-coupling scan-enable SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full || status=1; \
+	$(MAKE) -k bus-coupling clock-coupling scan-enable SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full || status=1; \
 	$(MAKE) -k scan-enable SCAN_LEVEL=wdb_top || status=1; \
 	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad bus-coupling-bad gds-bad eco-bad || status=1; \
 	wait $$power || { echo "signoff: sim-power failed"; status=1; }; \

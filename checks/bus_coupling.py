@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 """Coupling share of the top's data bus nets"""
 import argparse
+import math
 import re
 import sys
 from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from flat_paths import ParseError, read_boundary  # noqa: E402
 
 GROUPS = (
     ("wr_data", re.compile(r"\(\s*(?:u_slice\d\s+wr_data|PIN\s+wr_data)\[")),
@@ -11,6 +16,8 @@ GROUPS = (
     ("lkp_data", re.compile(r"\(\s*PIN\s+lkp_data\[")),
 )
 LAYER = re.compile(r"(?:ROUTED|NEW)\s+(M\d)")
+ENDS = re.compile(r"\(\s*(u_slice\d|PIN)\s+((?:wr_data|fwd_data|lkp_data)\[\d+\])\s*\)")
+TOP = 20
 
 
 def fail(message):
@@ -25,6 +32,7 @@ def unescape(name):
 def bus_nets(def_path):
     """Map each bus net to its group, and count its route segments by layer"""
     nets = {}
+    ends = {}
     layers = defaultdict(Counter)
     inside = False
     text = []
@@ -46,9 +54,56 @@ def bus_nets(def_path):
             for group, pattern in GROUPS:
                 if pattern.search(statement):
                     nets[unescape(name)] = group
+                    ends[unescape(name)] = [pin if owner == "PIN" else f"{owner}/{pin}"
+                                            for owner, pin in ENDS.findall(statement.split("+", 1)[0])]
                     layers[group].update(LAYER.findall(statement))
                     break
-    return nets, layers
+    return nets, ends, layers
+
+
+def read_ports(path):
+    """{port: (setup slack, hold slack)} from a flat session's port file."""
+    ports = {}
+    if not path.is_file():
+        fail(f"{path} is missing")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            values = [float(value) for value in fields[2:6]]
+        except ValueError:
+            fail(f"{path}:{number}: cannot parse '{line[:120]}'")
+        if len(fields) != 6:
+            fail(f"{path}:{number}: cannot parse '{line[:120]}'")
+        ports[fields[1]] = (min(values[0:2]), min(values[2:4]))
+    return ports
+
+
+def end_slack(session, ends):
+    """Worst setup and hold slack at the slice pins and ports of one net in a flat session."""
+    setup, hold = math.inf, math.inf
+    for end in ends:
+        if "/" in end:
+            entry = session["pins"].get(end)
+            if entry is None:
+                fail(f"{end} is not in the boundary timing of {session['folder']}")
+            for _, _, slacks in entry["leaves"]:
+                setup = min(setup, *slacks)
+            hold = min(hold, entry["hold"])
+        else:
+            if end not in session["ports"]:
+                fail(f"{end} is not in the port timing of {session['folder']}")
+            setup = min(setup, session["ports"][end][0])
+            hold = min(hold, session["ports"][end][1])
+    return setup, hold
+
+
+def read_session(folder):
+    folder = Path(folder)
+    try:
+        pins = read_boundary(folder / "boundary.txt")
+    except ParseError as error:
+        fail(str(error))
+    return {"folder": folder, "pins": pins, "ports": read_ports(folder / "ports.txt")}
 
 
 def coupling(spef_path, nets):
@@ -94,9 +149,13 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spef_file")
     parser.add_argument("--report", help="file for the per-group table")
+    parser.add_argument("--setup", nargs=2, metavar=("PLAIN", "BOUND"),
+                        help="flat sessions at the slow corner, without and under the crosstalk bound")
+    parser.add_argument("--hold", nargs=2, metavar=("PLAIN", "BOUND"),
+                        help="flat sessions at the fast corner, without and under the crosstalk bound")
     args = parser.parse_args()
 
-    nets, layers = bus_nets(args.def_file)
+    nets, ends, layers = bus_nets(args.def_file)
     if not nets:
         fail(f"no wr_data, fwd_data or lkp_data net in {args.def_file}")
     caps = coupling(args.spef_file, nets)
@@ -118,6 +177,27 @@ def main():
         total = sum(layers[group].values())
         mix = ", ".join(f"{layer} {100.0 * count / total:.0f}%" for layer, count in sorted(layers[group].items()))
         lines.append(f"{group:<10} {len(shares):>5} {100 * worst:>6.1f}% {100 * mean:>6.1f}%  {worst_name}; {mix}")
+    # The nets of each group with the highest share, with their slack
+    if args.setup and args.hold:
+        sessions = [read_session(folder) for folder in args.setup + args.hold]
+        lines.append("")
+        lines.append(f"The {TOP} nets of each group with the highest coupling share, with the worst slack at their slice pins")
+        lines.append("and ports in ps: setup at the slow corner and hold at the fast corner, without and under the bound")
+        lines.append(f"{'group':<10} {'net':<24} {'share':>7} {'setup':>8} {'bound':>8} {'hold':>8} {'bound':>8}  ends")
+        for group, _ in GROUPS:
+            shares = sorted(((coupled / (grounded + coupled), name)
+                             for name, (grounded, coupled) in caps.items() if nets[name] == group), reverse=True)
+            for share, name in shares[:TOP]:
+                if not ends[name]:
+                    fail(f"{name} reaches no slice pin or port")
+                values = [end_slack(session, ends[name])[0 if index < 2 else 1] for index, session in enumerate(sessions)]
+                if not all(math.isfinite(value) for value in values):
+                    fail(f"{name} has no timed path through {' '.join(ends[name])}")
+                lines.append(f"{group:<10} {name:<24} {100 * share:6.1f}% " + " ".join(f"{value:8.1f}" for value in values)
+                             + f"  {' '.join(ends[name])}")
+    elif args.setup or args.hold:
+        fail("the slack columns need both --setup and --hold")
+
     text = "\n".join(lines)
     print(text, flush=True)
     if args.report:

@@ -137,6 +137,10 @@ def main():
                 if not latency.is_file():
                     fail(f"{latency} is missing")
                 manifest.append(f"latency {level} {corner} {copy(latency, target / latency.name)}")
+                view = results / f"wdb_slice_{corner}.lib"
+                if not view.is_file():
+                    fail(f"{view} is missing")
+                manifest.append(f"view {level} {corner} {copy(view, target / view.name)}")
         progress(f"{level}: copied the routed DEF from {results}")
 
         # Take the netlist and parasitics of sign-off's run on that DEF

@@ -124,13 +124,18 @@ foreach instance $instances {
 progress "linked wdb_top with [llength [get_cells *]] top cells"
 
 # Read the top's parasitics and the slice's once for each instance
-read_spef [dict get $manifest spef wdb_top]
-puts $summary "parasitics wdb_top [dict get $manifest spef wdb_top] [dict get $manifest spef_source wdb_top]"
-progress "read the top's parasitics"
+# Under a crosstalk bound each level's extraction is read from a copy whose coupling
+# capacitance is scaled by the bound's factor (CHECK_COUPLING, copies in CHECK_COUPLING_DIR).
+source [file join [file dirname [info script]] coupling_copy.tcl]
+set spef_top [coupling_copy wdb_top [dict get $manifest spef wdb_top] $summary]
+set spef_slice [coupling_copy wdb_slice [dict get $manifest spef wdb_slice] $summary]
+read_spef $spef_top
+progress "read the top's parasitics from $spef_top"
 foreach instance $instances {
-    read_spef -path $instance [dict get $manifest spef wdb_slice]
+    read_spef -path $instance $spef_slice
     progress "read the slice's parasitics into $instance"
 }
+puts $summary "parasitics wdb_top [dict get $manifest spef wdb_top] [dict get $manifest spef_source wdb_top]"
 puts $summary "parasitics wdb_slice [dict get $manifest spef wdb_slice] [dict get $manifest spef_source wdb_slice]"
 
 # List every driver without parasitics, with its cell
@@ -331,6 +336,17 @@ close $boundary
 if {$pin_count == 0} {
     fail "no slice pins were found"
 }
+
+# Write setup and hold slack at every data port
+set port_file [open $out_dir/ports.txt w]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set times {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        lappend times [get_property $port $property]
+    }
+    puts $port_file [join [list [get_property $port direction] [get_full_name $port] {*}$times] "\t"]
+}
+close $port_file
 
 # Write the clock arrival at every rising-edge register and at each slice's clock root
 set arrivals [open $out_dir/clock_arrivals.txt w]

@@ -33,7 +33,7 @@ checks-bad:
 
 # Copy the routed DEFs and the sign-off runs' netlists and parasitics, and list the Liberty of each corner
 checks-inputs:
-	rm -rf $(CHECK_INPUTS) $(CHECKS_DIR)/flat $(foreach result,$(check_results),$(CHECKS_DIR)/$(result).txt)
+	rm -rf $(CHECK_INPUTS) $(CHECKS_DIR)/flat $(CROSSTALK_DIR) $(foreach result,$(check_results) crosstalk,$(CHECKS_DIR)/$(result).txt)
 	$(PYTHON) checks/collect_inputs.py --out $(CHECK_INPUTS) \
 	  $(foreach level,wdb_slice wdb_top,--results $(level) $(call results,$(level)) \
 	    $(foreach run,$(SIGNOFF_RUNS_$(level)),--signoff $(level) $(run)))
@@ -51,7 +51,7 @@ checks-flat:
 # Each session runs its own copy of the scripts, since the timer reads a script as it goes
 $(CHECKS_DIR)/flat/%/done:
 	mkdir -p $(dir $@)
-	cp checks/flat_timing.tcl checks/scan_enable_paths.tcl $(dir $@)
+	cp checks/flat_timing.tcl checks/scan_enable_paths.tcl checks/coupling_copy.tcl $(dir $@)
 	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
 	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(word 1,$(subst _, ,$*)).txt \
 	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_SLICE_SDC=constraints/wdb_slice_$(word 2,$(subst _, ,$*)).sdc \
@@ -87,14 +87,85 @@ checks-layout:
 	  --lef $(platform_lefs)/fakeregfile_64x64.lef --lef $(platform_lefs)/fakeregfile_32x46.lef \
 	  --out $(CHECKS_DIR)/layout_channels.txt
 
-# Coupling share of the top's data bus nets on sign-off's extraction
-BUS_COUPLING_DEF ?= $(call results,wdb_top)/7_eco.def
-BUS_COUPLING_SPEF ?= $(SIGNOFF_RUNS_wdb_top)/parasitics/SS.spef
+# Crosstalk bound: every coupling capacitance grounded at twice its value for setup at the
+# slow corner, and at none of it for hold at the fast corner, on the flat block and on each
+# level alone, each session beside its figure without the bound
+CROSSTALK_DIR := $(CHECKS_DIR)/crosstalk
+CROSSTALK_JOBS ?= 4
+crosstalk_factor_slow := 2
+crosstalk_factor_fast := 0
+crosstalk_levels := wdb_slice wdb_top
+crosstalk_spefs := $(foreach level,$(crosstalk_levels),$(foreach corner,$(check_corners),$(CROSSTALK_DIR)/spef/$(level)_$(corner).spef))
+crosstalk_level_sessions := $(foreach level,$(crosstalk_levels),$(foreach session,$(check_sessions),\
+  $(CROSSTALK_DIR)/plain/$(level)/$(session)/done $(CROSSTALK_DIR)/bound/$(level)/$(session)/done))
 
-.PHONY: bus-coupling bus-coupling-bad
-bus-coupling:
-	mkdir -p $(CHECKS_DIR)
-	$(PYTHON) checks/bus_coupling.py $(BUS_COUPLING_DEF) $(BUS_COUPLING_SPEF) --report $(CHECKS_DIR)/bus_coupling.txt
+.PHONY: crosstalk crosstalk-sessions crosstalk-bad
+crosstalk:
+	test -s $(CHECK_INPUTS)/manifest.txt || $(MAKE) --no-print-directory checks-inputs
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(CROSSTALK_JOBS) crosstalk-sessions || status=1; \
+	$(PYTHON) checks/crosstalk_summary.py --flat $(CHECKS_DIR)/flat --crosstalk $(CROSSTALK_DIR) \
+	  --sessions $(check_sessions) --manifest $(CHECK_INPUTS)/manifest.txt \
+	  --out $(CHECKS_DIR)/crosstalk.txt || status=1; \
+	$(PYTHON) checks/slice_skew.py --session $(CROSSTALK_DIR)/flat/slow_func --session $(CROSSTALK_DIR)/flat/fast_func \
+	  --manifest $(CHECK_INPUTS)/manifest.txt --out $(CHECKS_DIR)/crosstalk_skew.txt || status=1; \
+	exit $$status
+
+crosstalk-sessions: $(foreach session,$(check_sessions),$(CHECKS_DIR)/flat/$(session)/done \
+  $(CROSSTALK_DIR)/flat/$(session)/done) $(crosstalk_level_sessions)
+
+# The flat block under the bound
+$(CROSSTALK_DIR)/flat/%/done: | $(crosstalk_spefs)
+	mkdir -p $(dir $@)
+	cp checks/flat_timing.tcl checks/scan_enable_paths.tcl checks/coupling_copy.tcl $(dir $@)
+	CHECK_COUPLING=$(crosstalk_factor_$(word 1,$(subst _, ,$*))) CHECK_COUPLING_DIR=$(CROSSTALK_DIR)/spef \
+	  CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(word 1,$(subst _, ,$*)).txt \
+	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_SLICE_SDC=constraints/wdb_slice_$(word 2,$(subst _, ,$*)).sdc \
+	  CHECK_OUT=$(dir $@) \
+	  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit $(dir $@)flat_timing.tcl > $(dir $@)sta.log 2>&1 \
+	  || { grep -v '^Warning' $(dir $@)sta.log | tail -n 20; exit 1; }
+	grep '^flat_timing:' $(dir $@)sta.log | tail -n 1
+	touch $@
+
+# Each level alone, without and under the bound
+level_word = $(if $(filter 1,$(2)),$(patsubst %/,%,$(dir $(1))),$(word $(2),x $(subst _, ,$(notdir $(1)))))
+define level_recipe
+	mkdir -p $(dir $@)
+	cp checks/level_timing.tcl checks/coupling_copy.tcl $(dir $@)
+	$(1) CHECK_LEVEL=$(call level_word,$*,1) CHECK_CORNER=$(call level_word,$*,2) CHECK_MODE=$(call level_word,$*,3) \
+	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(call level_word,$*,2).txt \
+	  CHECK_SDC=constraints/$(call level_word,$*,1)_$(call level_word,$*,3).sdc CHECK_OUT=$(dir $@) \
+	  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit $(dir $@)level_timing.tcl > $(dir $@)sta.log 2>&1 \
+	  || { grep -v '^Warning' $(dir $@)sta.log | tail -n 20; exit 1; }
+	grep '^level_timing:' $(dir $@)sta.log | tail -n 1
+	touch $@
+endef
+
+$(CROSSTALK_DIR)/plain/%/done:
+	$(call level_recipe,)
+
+$(CROSSTALK_DIR)/bound/%/done: | $(crosstalk_spefs)
+	$(call level_recipe,CHECK_COUPLING=$(crosstalk_factor_$(call level_word,$*,2)) CHECK_COUPLING_DIR=$(CROSSTALK_DIR)/spef)
+
+# Sign-off's extraction of each level with its coupling scaled by the corner's factor
+$(crosstalk_spefs): $(CROSSTALK_DIR)/spef/%.spef:
+	mkdir -p $(dir $@)
+	$(PYTHON) checks/scale_coupling.py $(crosstalk_factor_$(lastword $(subst _, ,$*))) \
+	  $(CHECK_INPUTS)/$(patsubst %_$(lastword $(subst _, ,$*)),%,$*)/$(scan_corner_spef_$(lastword $(subst _, ,$*))).spef $@
+
+# Coupling share of the top's data bus nets on sign-off's extraction, with the slack of the
+# nets that couple most, without and under the crosstalk bound
+.PHONY: bus-coupling bus-coupling-bad clock-coupling
+bus-coupling: $(foreach session,slow_func fast_func,$(CHECKS_DIR)/flat/$(session)/done $(CROSSTALK_DIR)/flat/$(session)/done)
+	$(PYTHON) checks/bus_coupling.py $(CHECK_INPUTS)/wdb_top/7_eco.def $(CHECK_INPUTS)/wdb_top/SS.spef \
+	  --setup $(CHECKS_DIR)/flat/slow_func $(CROSSTALK_DIR)/flat/slow_func \
+	  --hold $(CHECKS_DIR)/flat/fast_func $(CROSSTALK_DIR)/flat/fast_func --report $(CHECKS_DIR)/bus_coupling.txt
+
+# Coupling share of every clock net of each level
+clock-coupling:
+	$(foreach level,$(crosstalk_levels),$(PYTHON) checks/clock_coupling.py $(level) $(CHECK_INPUTS)/$(level)/7_eco.def \
+	  $(CHECK_INPUTS)/$(level)/SS.spef --report $(CHECKS_DIR)/clock_coupling_$(level).txt || exit 1;)
 
 # An extraction without coupling capacitance must fail
 bus-coupling-bad:

@@ -96,5 +96,30 @@ expect_fail layout_channels "miss: channel between u_slice0 and u_slice1 14.000 
     python3 checks/layout_channels.py --top-def $cases/checks_channel_top.def --slice-def $cases/checks_channel_slice.def \
     --slice-lef $cases/checks_channel_slice.lef --lef $lefs/asap7sc7p5t_28_R_1x_220121a.lef --out "$out/layout_channels.txt"
 
+# An extraction without coupling capacitance, which the crosstalk bound cannot scale
+expect_fail scale_coupling "holds no coupling capacitance" \
+    python3 checks/scale_coupling.py 2 $cases/bus_coupling_ground.spef "$out/ground_scaled.spef"
+
+# Clock nets whose extraction holds no coupling
+expect_fail clock_coupling "holds no coupling capacitance on any clock net" \
+    python3 checks/clock_coupling.py wdb_top $cases/clock_coupling_ground.def $cases/clock_coupling_ground.spef
+
+# A flat session that loses 30 ps of setup under the crosstalk bound, and one that was read
+# without the bound's factor
+bound=$out/crosstalk
+rm -rf "$bound"
+mkdir -p "$bound/plain" "$bound/crosstalk/flat"
+cp -r $cases/checks_flat_slice_hold "$bound/plain/slow_func"
+cp -r $cases/checks_flat_slice_hold "$bound/crosstalk/flat/slow_func"
+echo "coupling_factor 2" >> "$bound/crosstalk/flat/slow_func/summary.txt"
+sed -i '2s/^max\t31.200/max\t-30.000/' "$bound/crosstalk/flat/slow_func/paths.txt"
+expect_fail crosstalk_bound "miss: setup -30.0 ps under the bound, flat slow_func, top to slice" \
+    python3 checks/crosstalk_summary.py --flat "$bound/plain" --crosstalk "$bound/crosstalk" --sessions slow_func \
+    --manifest "$out/manifest.txt" --out "$out/crosstalk.txt"
+sed -i 's/^coupling_factor 2$/coupling_factor 1/' "$bound/crosstalk/flat/slow_func/summary.txt"
+expect_fail crosstalk_factor "names the coupling factor 1.0, not 2.0" \
+    python3 checks/crosstalk_summary.py --flat "$bound/plain" --crosstalk "$bound/crosstalk" --sessions slow_func \
+    --manifest "$out/manifest.txt" --out "$out/crosstalk.txt"
+
 echo "checks_bad: $passed of $((passed + failed)) checks failed on their bad input as they must"
 [ $failed -eq 0 ]
