@@ -15,6 +15,9 @@ if {[info exists ::slice_gates]} {
   pad_slice_branches $::env(WDB_SLICE_VIEWS) BUFx2_ASAP7_75t_L 8 10
 }
 
+# Rule the tree's nets above the leaves
+source [file join [file dirname [info script]] clock_rule.tcl]
+
 # Read both modes again with the tree built, so that port budgets count from the mean clock
 # arrival at the registers
 source [file join [file dirname [info script]] flow_modes.tcl]
