@@ -975,10 +975,7 @@ leaf buffers and clock gates, is routed with a rule of double width and
 double spacing, on M4 to M6 in the slice and M5 to M7 at the top, the least
 used layers at global routing. Coupling on such a net moves the arrival of
 every register below it, while the leaf nets at the registers are many and
-short and keep the default rule. The write data, forward data and lookup
-data nets of the top, from their registers or slice pins through the
-repair buffers, are routed with double spacing, because they run side by
-side across the spine and lose most under the crosstalk bound.
+short and keep the default rule.
 
 The gate's clock leads the top's registers by the slice insertion delay
 (300 to 480 ps first-cut), so its enable has the period less that delay,

@@ -3,11 +3,6 @@
 # Keep the ruled clock nets on their own layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
-# Space the buses from their neighbours, where the level names their sources
-if {[info exists ::env(COUPLING_RULE_SOURCES)]} {
-  source [file join [file dirname [info script]] coupling_rule.tcl]
-}
-
 # Read both modes with the tree built, ahead of the repair after global routing
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] flow_modes.tcl]

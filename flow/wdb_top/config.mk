@@ -67,9 +67,6 @@ export TNS_END_PERCENT = 100
 # layers at global route (12.3% and 20.6%).
 export CLOCK_ROUTING_LAYERS = M5-M7
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/grt_modes.tcl
-# Write data to the slices, forward data from them and lookup data to the ports, which run
-# side by side across the spine
-export COUPLING_RULE_SOURCES = u_ingress.write_data*/QN u_ingress.lkp_data*/QN u_slice*/fwd_data*
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(scripts)/top_final_report.tcl
