@@ -53,7 +53,7 @@ export WDB_SLICE_VIEWS = $(slice_views)
 # differently between the corners.
 export WDB_CLOCK_TRIM_MASTERS = $(foreach size,BUFx2 BUFx3 BUFx4 BUFx4f,$(foreach flavour,SL L R,$(size)_ASAP7_75t_$(flavour)))
 export PRE_CTS_TCL = $(scripts)/top_cts.tcl
-export CTS_ARGS = -max_skew 30 -apply_ndr none -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/cts_repair.tcl
 # Input ports are repaired to 10 ps more hold margin than registers, from the tree to routing.
