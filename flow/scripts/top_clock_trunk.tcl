@@ -231,12 +231,14 @@ proc pad_slice_branches {views pad_master early_limit late_limit} {
   set errors [slice_clock_errors $insertion]
   for {set round 0} {$round < 60} {incr round} {
     set lowest ""
+    set latest ""
     set earliest ""
     dict for {name by_corner} $errors {
       set low [tcl::mathfunc::min {*}[dict values $by_corner]]
       set middle [expr {($low + [tcl::mathfunc::max {*}[dict values $by_corner]]) / 2}]
       if {$lowest eq "" || $low < $lowest} {
         set lowest $low
+        set latest $name
       }
       set out [expr {[slice_worst_error $errors $name] > $early_limit}]
       if {$name ni $finished && $out && $middle > 0 && ($earliest eq "" || $middle > $earliest_middle)} {
@@ -245,8 +247,18 @@ proc pad_slice_branches {views pad_master early_limit late_limit} {
       }
     }
 
-    # Delay the top's tap while a slice pin comes later than the limit
+    # Take a pad out of the latest branch, else delay the top's tap, while a slice pin comes
+    # later than the limit
+    # Without the first step a pad that one corner needs can make the other corner late, and
+    # the tap and the pads then grow together until the rounds run out.
     if {$lowest < -$late_limit} {
+      set pad [driving_pad [[$block findInst [lindex [dict get $::slice_gates $latest] 0]] findITerm CLK]]
+      if {$pad ne "NULL" && [string match *_clock_pad* [$pad getName]]} {
+        remove_clock_buffer [$pad getName]
+        lappend finished $latest
+        set errors [slice_clock_errors $insertion]
+        continue
+      }
       set tap_buffer [$block findInst clock_tap]
       set input [$tap_buffer findITerm A]
       lassign [instance_centre $tap_buffer] x y
@@ -317,5 +329,6 @@ proc pad_slice_branches {views pad_master early_limit late_limit} {
         $corner $name $mean $lead [dict get $insertion $corner] [expr {[dict get $insertion $corner] - $lead}]]
     }
   }
-  puts [format "slice clocks: %d pad buffers, worst skew over both corners %.1f ps" $pads [worst_error [slice_clock_errors $insertion]]]
+  set kept [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {_clock_pad[0-9]+$|^clock_tap_delay[0-9]+$}]]
+  puts [format "slice clocks: %d pad buffers, worst skew over both corners %.1f ps" $kept [worst_error [slice_clock_errors $insertion]]]
 }
