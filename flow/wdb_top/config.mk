@@ -67,6 +67,8 @@ export TNS_END_PERCENT = 100
 # layers at global route (12.3% and 20.6%).
 export CLOCK_ROUTING_LAYERS = M5-M7
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/grt_modes.tcl
+# The slices' scan outputs, whose nets cross the die to the west edge
+export WDB_REBUFFER_PORTS = scan_out*
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(scripts)/top_final_report.tcl
