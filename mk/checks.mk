@@ -49,17 +49,21 @@ checks-flat:
 	$(MAKE) --no-print-directory -j$(CHECK_JOBS) $(foreach session,$(check_sessions),$(CHECKS_DIR)/flat/$(session)/done)
 
 # Each session runs its own copy of the scripts, since the timer reads a script as it goes
-$(CHECKS_DIR)/flat/%/done:
+define flat_recipe
 	mkdir -p $(dir $@)
 	cp checks/flat_timing.tcl checks/scan_enable_paths.tcl checks/coupling_copy.tcl $(dir $@)
-	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	$(1) CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
 	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(word 1,$(subst _, ,$*)).txt \
 	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_SLICE_SDC=constraints/wdb_slice_$(word 2,$(subst _, ,$*)).sdc \
 	  CHECK_OUT=$(dir $@) \
 	  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit $(dir $@)flat_timing.tcl > $(dir $@)sta.log 2>&1 \
 	  || { grep -v '^Warning' $(dir $@)sta.log | tail -n 20; exit 1; }
-	grep '^flat_timing:' $(dir $@)sta.log
+	grep '^flat_timing:' $(dir $@)sta.log | tail -n 1
 	touch $@
+endef
+
+$(CHECKS_DIR)/flat/%/done:
+	$(call flat_recipe,)
 
 # Judge the flat sessions
 checks-timing:
@@ -116,17 +120,7 @@ crosstalk-sessions: $(foreach session,$(check_sessions),$(CHECKS_DIR)/flat/$(ses
 
 # The flat block under the bound
 $(CROSSTALK_DIR)/flat/%/done: | $(crosstalk_spefs)
-	mkdir -p $(dir $@)
-	cp checks/flat_timing.tcl checks/scan_enable_paths.tcl checks/coupling_copy.tcl $(dir $@)
-	CHECK_COUPLING=$(crosstalk_factor_$(word 1,$(subst _, ,$*))) CHECK_COUPLING_DIR=$(CROSSTALK_DIR)/spef \
-	  CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
-	  CHECK_MANIFEST=$(CHECK_INPUTS)/manifest.txt CHECK_LIBS=$(CHECK_INPUTS)/libs_$(word 1,$(subst _, ,$*)).txt \
-	  CHECK_SDC=constraints/wdb_top_$(word 2,$(subst _, ,$*)).sdc CHECK_SLICE_SDC=constraints/wdb_slice_$(word 2,$(subst _, ,$*)).sdc \
-	  CHECK_OUT=$(dir $@) \
-	  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit $(dir $@)flat_timing.tcl > $(dir $@)sta.log 2>&1 \
-	  || { grep -v '^Warning' $(dir $@)sta.log | tail -n 20; exit 1; }
-	grep '^flat_timing:' $(dir $@)sta.log | tail -n 1
-	touch $@
+	$(call flat_recipe,CHECK_COUPLING=$(crosstalk_factor_$(word 1,$(subst _, ,$*))) CHECK_COUPLING_DIR=$(CROSSTALK_DIR)/spef)
 
 # Each level alone, without and under the bound
 level_word = $(if $(filter 1,$(2)),$(patsubst %/,%,$(dir $(1))),$(word $(2),x $(subst _, ,$(notdir $(1)))))
