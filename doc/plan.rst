@@ -970,12 +970,13 @@ branch is then padded so that the slice pin leads the top's registers by the
 slice's insertion delay in the routed slice's timing views, within the
 boundary skew budget of 30 ps.
 
-Every clock net above the leaves, from the root to the nets that feed the
-leaf buffers and clock gates, is routed with a rule of double width and
-double spacing, on M4 to M6 in the slice and M5 to M7 at the top, the least
-used layers at global routing. Coupling on such a net moves the arrival of
-every register below it, while the leaf nets at the registers are many and
-short and keep the default rule.
+Every clock net of the top above the leaves, from the root to the nets
+that feed the leaf buffers, clock gates and slice pins, is routed with a
+rule of double width and double spacing on M5 to M7, the least used layers
+at global routing. Coupling on such a net moves the arrival of every
+register below it, while the leaf nets at the registers are many and short
+and keep the default rule. Inside the slice the tree builder's own rule of
+double width and spacing covers the upper half of the tree's levels.
 
 The gate's clock leads the top's registers by the slice insertion delay
 (300 to 480 ps first-cut), so its enable has the period less that delay,

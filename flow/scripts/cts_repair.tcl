@@ -15,8 +15,10 @@ if {[info exists ::slice_gates]} {
   pad_slice_branches $::env(WDB_SLICE_VIEWS) BUFx2_ASAP7_75t_L 8 10
 }
 
-# Rule the tree's nets above the leaves
-source [file join [file dirname [info script]] clock_rule.tcl]
+# Rule the tree's nets above the leaves, where the level gives them layers
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+  source [file join [file dirname [info script]] clock_rule.tcl]
+}
 
 # Read both modes again with the tree built, so that port budgets count from the mean clock
 # arrival at the registers

@@ -55,9 +55,6 @@ export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # global route repair
-# Clock nets above the leaves, on double width and spacing. M5 is the least used of M4 to M6
-# at global route (46.5%, against 58.1% and 59.8%), and M2 and M3 are left to pin access.
-export CLOCK_ROUTING_LAYERS = M4-M6
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/grt_modes.tcl
 
 # final report
