@@ -9,8 +9,9 @@ layout's closure found, D1 and D2 from the trace of the drain rate, H1 to
 H6 from a review of the hand-off of release 1.0, H7 from the release run
 of 1.1, H8 to H11 from a review of release 1.1, H12 from the layout of
 the new scheduler, H13 to H19 from release 1.2's open items and review,
-and M1 to M9 from the slice's mutant survivors of release 1.2 (run 038),
-one row for each survivor. A test name
+M1 to M9 from the slice's mutant survivors of release 1.2 (run 038),
+one row for each survivor, and X1 to X8 from the crosstalk bound of
+release 1.4 (runs 042 and 044). A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -349,11 +350,12 @@ bench passed every test at both levels, unless it names another run.
      - The data buses show coupling shares up to 83.9% against routed
        margins of 7.6 to 15.5 ps, and no figure ties the two.
      - low
-     - Crosstalk stays unanalysed in this release. "Flathead-WDB
-       integration notes", section "Not analysed", gives the three worst bus
-       nets with their coupling share and slack.
-     - ``make bus-coupling``
-     - open: not analysed (run 031 figures)
+     - ``make crosstalk`` bounds the delay that coupling adds, and ``make
+       bus-coupling`` gives the 20 nets of each bus with the highest share
+       and their slack with and without the bound. "Flathead-WDB integration
+       notes", section "Crosstalk", gives the figures.
+     - ``make crosstalk``, ``make bus-coupling``
+     - analysed (run 044); the paths left negative are rows X2 to X6
    * - H12
      - The timing-driven placer's repair removed ``reg_rst_n``'s port buffer,
        which sign-off's electrical check wants, and sign-off read a shift
@@ -529,3 +531,93 @@ bench passed every test at both levels, unless it names another run.
        1 to 6 cycles past the bound after the last DFI beat, then FLUSH 0
        and DRAIN 0, also after the lookups stop
      - passes (run 038) with b1b5409, fails on the RTL without it
+   * - X1
+     - Under the crosstalk bound at the slow corner, the slices' registers
+       are clocked 32 ps later and the top's 9 ps later, on the layouts of
+       release 1.3, so the boundary skew reaches +37.5 ps at ``u_slice0``
+       and +31.7 ps at ``u_slice2`` against its 30 ps budget. The clock nets
+       above the leaves have coupling shares up to 74.5% in the slice and
+       57.1% at the top.
+     - medium
+     - The top's clock nets above the leaves (219 nets) are routed with
+       double width and spacing on M5 to M7 (``clock_rule.tcl``). The same
+       rule on the slice's 130 nets signed the slice off but grew its pin
+       loads, and every top on those views missed setup on the
+       ``scan_out`` ports after routing, so the slice keeps the tree
+       builder's rule on its upper half (run 042).
+     - ``make crosstalk`` (``crosstalk_skew.txt``, clock arrival table),
+       ``make clock-coupling``
+     - done for the top (run 044): boundary skew under the bound +21.1 ps slow, -5.6 ps fast; the top's clock nets above the leaves have a weighted coupling share of 27.8% against 21.4%, since double width adds coupling to the layers above and below; the slice's tree is open
+   * - X2
+     - Under the bound the write data to the south slices and the forward
+       data back lose up to 119 ps and 95 ps of setup on release 1.3
+       (-90.7 ps from ``u_ingress.write_data[212]`` to ``u_slice1``, -60.2
+       ps from ``u_slice1`` to ``combine_data[505]``), through chains of ten
+       repair buffers that drive 10 to 23 fF of bus wire each.
+     - medium
+     - Double spacing on the 10,188 bus nets routed, but crowded the spine:
+       the ``scan_out`` ports then missed by 138.7 ps after routing and the
+       ECO stage left 93,951 router violations, so the rule was dropped
+       (run 042). No fix is in the layout.
+     - ``make crosstalk``, ``make bus-coupling``
+     - open (run 044): -66.3 ps top to slice, -35.4 ps slice to top under the bound; +40.3 and +19.6 ps without it
+   * - X3
+     - Under the bound the slice's lookup compare misses setup by 114.7 ps:
+       ``lkp_addr_s1[27]`` drives 20.8 fF of broadcast wire through repair
+       buffers to the 64 comparators, and the hit reduces to
+       ``lookup_index`` in the same cycle.
+     - medium
+     - Double spacing on the 515 lookup and write address broadcast nets
+       raised the slice's global route overflow from 194 to 3,170 tracks
+       (11.9% of the slice over capacity), so it was dropped. The compare
+       loop cannot be pipelined ("Flathead-WDB specification", section
+       "Write").
+     - ``make crosstalk``
+     - open (run 044): -114.7 ps under the bound, +28.4 ps without it
+   * - X4
+     - Under the bound the register port's path from ``u_regs.hold_addr``
+       to ``u_regs.core_rdata``, under its one-period maximum delay, misses
+       setup by 29.0 ps on release 1.3: it carries 12 hold buffers, each
+       with its own coupled wire.
+     - low
+     - none; listed
+     - ``make crosstalk``
+     - open (run 044): -56.8 ps under the bound, +19.6 ps without it
+   * - X5
+     - Under the bound the scan paths miss setup in ``func`` on release
+       1.3: from ``scan_in`` ports into the slices' first scan flops (-47.7
+       ps), and from the slices' last scan flops to ``scan_out`` ports
+       (-10.2 ps), whose nets cross the die to the west edge.
+     - low
+     - none; listed. In ``shift`` the same paths have over 2 ns of slack
+       under the bound.
+     - ``make crosstalk``
+     - open (run 044): -65.2 ps at ``scan_in[26]`` into ``u_slice3`` under the bound; the scan outputs keep +18.2 ps
+   * - X6
+     - Under the bound at the fast corner (no coupling) hold at an input
+       register of the register port misses, ``csr_wdata[21]`` into
+       ``u_regs.wdata_pin[21]``, -3.2 ps on release 1.3.
+     - low
+     - none; listed
+     - ``make crosstalk``
+     - open (run 044): the worst hold under the bound is now ``scan_in[36]`` into ``u_banks.since_group_write[11][7]``, -2.4 ps in ``func`` and -2.5 ps in ``shift``
+   * - X7
+     - With the slice's clock rule the top's slice branch padding did not
+       settle: tap delays and pads grew together for 60 rounds and put the
+       top's registers at 578.5 ps in place of 404.6 ps.
+     - medium
+     - The loop takes a pad out of the latest branch before it delays the
+       top's tap (332966e).
+     - the clock tree stage's log, on the slice views of run 042
+     - fixed: 18 buffers and 5.6 ps on those views; 16 buffers and 4.5 ps in run 044
+   * - X8
+     - The repair before global routing can leave a chain of small buffers
+       on a ``scan_out`` port net, 14 to 17 buffers and 350 ps across the
+       top where run 041 had 6 and 214 ps, and the repair after global
+       routing does not undo it.
+     - low
+     - The top's ``scan_out`` nets lose their repair buffers before global
+       routing and are buffered again from their routed length (51f8589).
+     - the global route stage's log
+     - done (run 044): 132 buffers taken out, the top routed at +10.7 ps setup before the ECO stage
+

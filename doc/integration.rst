@@ -951,21 +951,110 @@ routed levels", section "Cells of the merged layouts"). The read-back does
 not compare the Liberty views with flat timing, which ``make checks`` runs on
 the netlists and parasitics.
 
-Not analysed
-~~~~~~~~~~~~
+Crosstalk
+~~~~~~~~~
 
-Neither crosstalk nor electromigration has been analysed, and no sign-off
-check covers them. Crosstalk matters most on the 512-bit data buses, which
-run side by side across the spine and through the 11.87 um channels between
-the slice rows. The layout gives these nets no rule of their own. They are
-routed on M2 to M7 like any signal, with no wider spacing and no shields,
-and their only repeaters are the buffers that the flow's timing and slew
-repair inserted.
+Sign-off's timing grounds each coupling capacitance once, so it carries no
+delay for neighbours that switch. ``make crosstalk`` bounds that delay with
+the Miller coupling factor bound of static timing without timing windows.
+Each coupling capacitance of sign-off's extraction is grounded at twice its
+value for setup at the slow corner and left out for hold at the fast
+corner, on the flat block with the four slices and on each level alone, in
+``func`` and ``shift`` ("Checks on the routed levels", section "Crosstalk
+bound"). You should read the figures as a bound, not as a prediction. The
+bound has no timing windows, so every neighbour is taken to switch against
+the victim in the same cycle. It applies one factor to a clock path's
+launch and capture branches, does not cover glitch noise, and uses one
+extraction for both corners, since sign-off writes the same parasitics at
+each.
 
-Sign-off's extraction holds coupling capacitance, so the coupling share of
-each bus net (coupling over total capacitance) can be read from it.
-``make bus-coupling`` gives it for every net on a slice's ``wr_data`` or
-``fwd_data`` pins and on the ``wr_data`` and ``lkp_data`` ports. It reads:
+Flat ``func``, worst slack of each class in ps, from run 044-release-1.4
+(commit c4f50e7). ``shift`` adds only the hold at ``scan_in[36]`` below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, slow
+     - Under the bound
+     - Hold, fast
+     - Under the bound
+   * - top only
+     - +19.6
+     - -56.8
+     - +7.8
+     - +8.1
+   * - top to slice
+     - +40.3
+     - -66.3
+     - +40.9
+     - +48.2
+   * - slice to top
+     - +19.6
+     - -35.4
+     - +39.5
+     - +19.8
+   * - slice internal
+     - +28.4
+     - -114.7
+     - +6.9
+     - +5.0
+   * - input to top
+     - +22.1
+     - -6.6
+     - +15.2
+     - -2.4
+   * - input to slice
+     - +9.0
+     - -65.2
+     - 
+     - 
+   * - register to output
+     - +92.9
+     - +18.2
+     - +55.8
+     - +62.3
+
+The total negative setup slack under the bound is -114.9 ns. These paths stay
+negative, and the design review lists each with what limits it (rows X2 to
+X6):
+
+- Inside each slice, the lookup compare, -114.7 ps: ``lkp_addr_s1`` drives
+  its broadcast to the 64 comparators through repair buffers, and the hit
+  reduces to ``lookup_index`` in the same cycle. A spacing rule on the 515
+  broadcast nets overflowed the slice's routing.
+- From the top's write data registers to the south slices (-66.3 ps,
+  ``write_data[219]`` into ``u_slice1``) and from the slices' forward data
+  back (-35.4 ps, ``u_slice1`` into ``combine_data[498]``), through chains
+  of repair buffers along the spine. A spacing rule on the 10,188 bus nets
+  crowded the spine and broke the scan ports' timing and the ECO route.
+- The register port's path from ``hold_addr`` to ``core_rdata`` under its
+  one-period maximum delay, -56.8 ps, which carries a chain of hold
+  buffers.
+- The scan input ports into the slices' first scan flops in ``func``,
+  -65.2 ps at ``scan_in[26]``, and one input to the scheduler,
+  ``mon_type[1]``, -6.6 ps.
+- Hold at ``scan_in[36]`` into ``u_banks.since_group_write[11][7]``, -2.4 ps
+  in ``func`` and -2.5 ps in ``shift``.
+
+Under the bound the slices' registers are clocked 21 to 26 ps later at the
+slow corner and the top's 12 ps later, so the boundary skew is +21.1 ps
+(``u_slice1``) at the slow corner and -5.6 ps at the fast corner, within the
+30 ps budget. On the layouts of release 1.3 it was +37.5 ps.
+
+The top's clock nets above the leaves, 219 of them from the root to the
+nets that feed the leaf buffers, clock gates and slice pins, are routed
+with double width and double spacing on M5 to M7. Their coupling share,
+weighted by capacitance, is 27.8% (worst 71.4% on a 2.1 fF net), where the
+tree builder's rule on half the levels gave 21.4% in release 1.3: double
+width adds the coupling to the layers above and below. The slice's tree
+keeps the tree builder's rule on its upper half (130 nets above the leaves,
+39.7% weighted, worst 74.5%), because the rule on the slice grew its pin
+loads and the top's scan ports then missed setup ("Flathead-WDB design
+review", row X1). The leaf nets keep the default rule at both levels (top
+1,054 nets, mean 21.0%; slice 1,362 nets, mean 30.0%).
+
+The data buses keep the default rule. ``make bus-coupling`` reads:
 
 .. list-table::
    :header-rows: 1
@@ -974,37 +1063,25 @@ each bus net (coupling over total capacitance) can be read from it.
      - Nets
      - Worst share
      - Mean share
-     - Route segments by layer
+     - Route segments by layer, worst net
    * - ``wr_data``
      - 2,560
-     - 82.5%
-     - 48.5%
-     - M1 5%, M2 16%, M3 19%, M4 21%, M5 23%, M6 13%, M7 3%
+     - 84.0%
+     - 47.1%
+     - M1 5%, M2 17%, M3 20%, M4 21%, M5 22%, M6 12%, M7 3%
    * - ``fwd_data``
      - 2,048
-     - 83.5%
-     - 38.4%
-     - M1 7%, M2 17%, M3 22%, M4 25%, M5 22%, M6 7%, M7 1%
+     - 82.1%
+     - 38.9%
+     - M1 7%, M2 16%, M3 22%, M4 25%, M5 22%, M6 7%, M7 1%
    * - ``lkp_data``
      - 512
-     - 61.4%
-     - 7.5%
+     - 45.8%
+     - 7.2%
      - M1 9%, M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M7 7%
 
-The layers are those of each group's worst net. The highest share of run
-041-release-1.3 is on a ``fwd_data`` net (``_06879_``), and that of
-``wr_data`` on ``net6760``.
-
-The table below is that of run 031-release-1.1 and was not renewed. Its
-report of the coupling share gives the worst net of each group alone, so
-run 041-release-1.3 named no three nets with the highest share, and their
-slacks were not read. In run 031 these three were ``wr_data`` nets from a
-repair buffer of the top to a slice pin. Every path through such a net
-starts at the ``u_ingress`` register of its bit and ends at the pin, so the
-pin's slack is the net's. The slacks are those of sign-off's timing run of
-the top in ``func`` (``build/so_wdb_top_full/timing/func``), at the slow
-corner for setup and at the fast corner for hold. None of them includes a
-delay from coupling.
+Of the 20 nets of each group with the highest share, these three lose most
+setup under the bound, at their slice pins:
 
 .. list-table::
    :header-rows: 1
@@ -1012,31 +1089,39 @@ delay from coupling.
    * - Net
      - Slice pin
      - Share
-     - Coupling of total capacitance
-     - Setup slack, slow
-     - Hold slack, fast
-   * - ``net28569``
-     - ``u_slice3/wr_data[101]``
-     - 83.9%
-     - 7.3 of 8.7 fF
-     - +153.8 ps
-     - +221.0 ps
-   * - ``net28010``
-     - ``u_slice3/wr_data[180]``
-     - 83.5%
-     - 7.1 of 8.5 fF
-     - +174.8 ps
-     - +211.1 ps
-   * - ``net10928``
-     - ``u_slice1/wr_data[240]``
-     - 82.6%
-     - 9.5 of 11.5 fF
-     - +277.1 ps
-     - +170.3 ps
+     - Setup, slow
+     - Under the bound
+     - Hold, fast
+     - Under the bound
+   * - ``_08167_``
+     - ``u_slice1/fwd_data[10]``
+     - 77.5%
+     - +160.9
+     - -2.7
+     - +201.7
+     - +124.8
+   * - ``net26940``
+     - ``u_slice1/wr_data[61]``
+     - 79.9%
+     - +121.9
+     - +3.5
+     - +202.9
+     - +153.9
+   * - ``net6071``
+     - ``u_slice1/wr_data[30]``
+     - 79.7%
+     - +157.8
+     - +43.3
+     - +198.5
+     - +145.4
 
-A share above one half means that a net's neighbours can move its delay by
-more than its ground load does, so you should run a noise and crosstalk
-delay analysis on these buses before tape-out. The extraction is one set of
-parasitics for all three corners, and the share was read at the slow one.
-Electromigration of the signal wires and of the power straps was not
-checked, although the power grid carries 491 mA on each rail.
+Slack is in ps, the worst of the paths through the pin. The full table of
+60 nets is in ``build/checks/bus_coupling.txt`` after ``make bus-coupling``.
+Before tape-out you should run a noise and crosstalk delay analysis with
+timing windows on these buses and on the slices' compare broadcast.
+
+Not analysed
+~~~~~~~~~~~~
+
+No one has analysed glitch noise on any net, or electromigration on the
+signal, clock and supply wires, and no sign-off check covers them.

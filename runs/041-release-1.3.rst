@@ -48,7 +48,7 @@ made, because that row is open.
      - +6.9 ps
    * - Top setup, slow, func / shift
      - +6.8 ps / +651.8 ps
-     - +28.1 ps / +4,257.3 ps
+     - +28.1 ps / +639.0 ps (corrected in run 044; +4,257.3 ps was the ``scan_en`` setup)
    * - Top hold, fast
      - +5.8 ps
      - +8.7 ps

@@ -36,7 +36,9 @@ run 008 has the flow's setup, since its sign-off setup was not kept, and the
 hold of its sign-off run. Runs 019, 022 and 038 measured function and
 power, so their timing columns are empty. Run 033 read the power runs of
 runs 023 and 031 again and measured nothing of its own, so it has no row,
-and neither has run 039, which read those of runs 031 and 036.
+and neither has run 039, which read those of runs 031 and 036. Run 043 changed the
+bench and proved a scheduler change equal, and has no row either. The rows
+of run 042 are layout trials judged by the flow's own figures.
 
 Run numbers 009, 016, 017, 018 and 020 have no record and no row. No commit
 in the history names them, so there are no figures of theirs to give, and

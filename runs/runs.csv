@@ -59,3 +59,10 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 041-release-1.3,2026-12-25,wdb_top,placed,-0.0158,-0.049,-0.0051,,,,86d9e3d,flow
 041-release-1.3,2026-12-25,wdb_slice,routed,0.0112,0.000,0.0069,0,0,7514,86d9e3d,sign-off
 041-release-1.3,2026-12-25,wdb_top,routed,0.0281,0.000,0.0087,,0,7417,86d9e3d,sign-off
+042-crosstalk-bound,2026-12-25,wdb_slice,routed (clock rule),0.0157,0.000,0.0064,194,0,,5662798,flow
+042-crosstalk-bound,2026-12-25,wdb_top,routed (bus rule),-0.1387,-2.355,-0.0239,0,93951,,5662798,flow
+042-crosstalk-bound,2026-12-25,wdb_top,routed (slice clock rule views),-0.0680,-0.616,0.0066,,0,,332966e,flow
+044-release-1.4,2026-12-25,wdb_slice,placed,0.0221,0.000,-0.0024,,,,c4f50e7,flow
+044-release-1.4,2026-12-25,wdb_top,placed,-0.0155,-0.046,,,,,c4f50e7,flow
+044-release-1.4,2026-12-25,wdb_slice,routed,0.0112,0.000,0.0069,0,0,7514,c4f50e7,sign-off
+044-release-1.4,2026-12-25,wdb_top,routed,0.0136,0.000,0.0078,,0,7363,c4f50e7,sign-off
