@@ -27,16 +27,16 @@ wdb_top,bench_lookup_hammer_cycles_per_line,4
 wdb_top,bench_nofind_cycles_per_line,4
 wdb_top,bench_workload_end_ns,6864
 wdb_top,bench_workload_start_ns,1884
-wdb_top,cell_area_um2,7417.43
+wdb_top,cell_area_um2,7362.83
 wdb_top,core_area_um2,111628
 wdb_top,die_area_um2,113164
 wdb_top,excepted_endpoints,228
 wdb_top,exceptions,9
-wdb_top,hold_slack_ns,0.008662
+wdb_top,hold_slack_ns,0.007775
 wdb_top,max_delays_ns,0.833
 wdb_top,period_ns,0.833
-wdb_top,power_mw,343.929
-wdb_top,setup_slack_ns,0.028075
-wdb_top,synth_cells,31494
+wdb_top,power_mw,344.072
+wdb_top,setup_slack_ns,0.013587
+wdb_top,synth_cells,31540
 wdb_top,timed_endpoints,43013
-wdb_top,wire_length_um,1.13309e+06
+wdb_top,wire_length_um,1.13198e+06
