@@ -12,13 +12,15 @@ two rows on either side of a central spine of top logic. Its behaviour at
 the ports is given in "Flathead-WDB interface", and its design in
 "Flathead-WDB specification".
 
-The figures in these notes come from run 041-release-1.3 (commit 86d9e3d).
-It built both levels by ``make signoff`` from a clean clone with an empty
-build folder, with the slice routed at 05:27 and the top at 05:32 on
-2026-12-25 (their ECO stages wrote the routed DEFs at 05:27:52 and
-05:33:07), judged each level by its whole sign-off run and ran the project's
-checks on the result. A figure that names another run is one that run
-041-release-1.3 did not measure, and the text beside it says why.
+The layouts handed off are those of run 044-release-1.4 (commit c4f50e7),
+which built both levels by ``make signoff`` from a clean clone with an empty
+build folder, judged each level by its whole sign-off run and ran the
+project's checks on the result. The slice of release 1.4 has the RTL, flow
+inputs and layout of release 1.3, and gives the same figures. The sections
+"Flat timing", "Crosstalk" and "Read-back" and the hand-off views come from
+run 044. The other figures come from run 041-release-1.3 (commit 86d9e3d),
+whose slice is the same and whose top differs in its clock tree's routing
+rule and its repair, and a figure that names another run says why.
 
 Instantiation
 -------------
@@ -604,48 +606,46 @@ figures here differ by a few ps from sign-off's.
      - Setup, ``shift``
      - Hold, ``shift``
    * - top only
-     - +31.6 (slow)
-     - +8.7 (fast)
-     - +9,203 (slow)
-     - +8.7 (fast)
+     - +19.6 (slow)
+     - +7.8 (fast)
+     - +9,111 (slow)
+     - +7.8 (fast)
    * - top to slice
-     - +28.3 (slow, ``u_slice2``)
-     - +37.8 (fast, ``u_slice2``)
-     - +9,195 (slow)
-     - +37.8 (fast)
+     - +40.3 (slow, ``u_slice0``)
+     - +40.9 (fast, ``u_slice0``)
+     - +9,207 (slow)
+     - +40.9 (fast)
    * - slice to top
-     - +35.2 (slow, ``u_slice2``)
-     - +37.7 (fast, ``u_slice2``)
-     - +9,202 (slow)
-     - +37.7 (fast)
+     - +19.6 (slow, ``u_slice1``)
+     - +39.5 (fast, ``u_slice1``)
+     - +9,187 (slow)
+     - +39.5 (fast)
    * - slice internal
      - +28.4 (slow)
      - +6.9 (fast)
      - +9,195 (slow)
      - +6.9 (fast)
    * - input to a register
-     - +30.2 (slow, ``mon_bg[1]``)
-     - +14.9 (fast, ``csr_wdata[13]``)
-     - +639.0 (slow, ``core_rst_n``)
-     - +24.9 (fast, ``mon_row[17]``)
+     - +9.0 (slow, ``scan_in[23]``)
+     - +15.2 (fast, ``wr_valid``)
+     - +616.1 (slow, ``core_rst_n``)
+     - +20.2 (fast, ``core_rst_n``)
    * - register to output
-     - +91.4 (slow, ``lkp_hit``)
-     - +53.8 (fast, ``lkp_data[260]``)
-     - +5,593 (slow, ``scan_out[21]``)
-     - +54.0 (fast)
+     - +92.9 (slow, ``scan_out[25]``)
+     - +55.8 (fast, ``lkp_ready``)
+     - +5,565 (slow, ``scan_out[40]``)
+     - +56.2 (fast)
 
 Slack is in ps, worst over both corners, with the corner and, where it
-matters, the instance or port. In the ``func`` sessions no path misses and
-the total negative slack is 0. The worst setup path of the block runs from
-the top's ``u_ingress.compare_row[2][7]`` into ``u_slice2``'s
-``wr_rowhit_s1`` register, while the worst setup path of the top's own
-sign-off run (+28.1 ps) lies in the register front end, from
-``u_regs.hold_addr[1]`` to ``u_regs.core_rdata[16]``. The worst hold path of
-the block is a path along a chain in the data path of each slice, from
-``u_data.fwd_data[92]`` to ``u_data.fwd_data[37]``. The sessions read the
-whole sign-off runs of the slice (SIGNOFF PASS) and of the top (SIGNOFF OPEN
-on the pending drain rate goal alone, timing and DRC passed), both of commit
-86d9e3d.
+matters, the instance or port (run 044-release-1.4). In the ``func`` sessions
+no path misses and the total negative slack is 0. The worst setup paths
+between registers run from the register front end's ``u_regs.hold_addr[1]``
+to ``u_regs.core_rdata[1]`` and from ``u_slice1``'s ``prep_wr_tag[0]`` into
+the scheduler, both +19.6 ps. The worst hold path of the block lies inside
+each slice, from ``wr_addr_s1[18]`` to ``u_ctrl.sts_count[0]``. The sessions
+read the whole sign-off runs of the slice (SIGNOFF PASS) and of the top
+(SIGNOFF OPEN on the pending drain rate goal alone, timing and DRC passed),
+both of commit c4f50e7.
 
 In ``shift`` no path misses either. Its setup slacks are large because the
 shift period is 10 ns, and its least input slack is that of the reset's
