@@ -872,18 +872,18 @@ the slices by the slice's views, so they leave out the paths inside the
 slices, as the top's own sign-off does.
 
 With the minimum input delays of "Input hold", the sessions that write the
-views read +2.2 ps of hold at the slice and +8.7 ps at the top at the fast
+views read +2.2 ps of hold at the slice and +7.8 ps at the top at the fast
 corner with no driver, and the read-back meets all 78 input groups with no
-driver (``make handoff`` on the layouts of run 041-release-1.3). The least is
+driver (``make handoff`` on the layouts of run 044-release-1.4). The least is
 +2.2 ps on the slice's ``sel_`` inputs (``sel_bank[2]``) at the fast corner,
 with a minimum delay of 0. Note that this is less than the 10 ps margin that
 "Input hold" keeps for the next layout, although the group still meets hold.
 The slice's ``wr_`` inputs read +17.0 ps with their 15 ps, and with a minimum
 delay of 0 they read -1.8 ps (run 028-input-hold, not run again). The
 manifest gives the slice's run as SIGNOFF PASS and the top's as SIGNOFF
-OPEN, and it names the commit as 86d9e3d with local changes, because the
-release clone held a new layout picture and a new line of the sign-off
-record when the views were written. The Liberty views do not depend on the
+OPEN, and it names the commit as c4f50e7 with local changes, because
+sign-off's ``--record`` had rewritten ``runs/signoff.csv`` in the release
+clone when the views were written. The Liberty views do not depend on the
 input delays.
 
 Standalone constraints

@@ -27,7 +27,12 @@ Verdicts
    PASS  slack        42 of 42 items passed      (top)
    PASS  drc          3 of 3 items passed, 2459 s      (top)
 
-@@SLICE_RELEASE@@
+The slice's ``--release`` run on the same build, which also compares the
+recorded figures, passes too:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults     (--release)
 
 The slice is signed off again, and its RTL, flow inputs and layout are
 those of release 1.3, so its figures are the same. The top is open on the
@@ -160,7 +165,19 @@ share, the one that loses most is ``_08167_`` to ``u_slice1/fwd_data[10]``,
 Hand-off
 --------
 
-@@HANDOFF@@
+``make handoff`` built the hand-off views of both levels from the same
+build:
+
+.. code-block:: text
+
+   handoff_manifest: wrote build/handoff/manifest.csv, 22 views at c4f50e7cdb74592c70fc9c623168f0d0007edeaf+modified
+   handoff_readback: PASS, both layouts and 30 timing sessions read back, 78 input hold groups met
+   handoff: views in build/handoff, exit 0 after 243 s
+
+The manifest marks the tree as modified because sign-off's ``--record`` had
+rewritten ``runs/signoff.csv`` in the clone. The least input hold is still
++2.2 ps on the slice's ``sel_`` inputs at the fast corner with a minimum
+delay of 0, and the top's views read +7.8 ps of hold at the fast corner.
 
 Not run or not clean
 --------------------
@@ -169,4 +186,8 @@ Not run or not clean
 - Runs 034 and 041 measured the drain rate over seeds 2 to 48; the
   scheduler's change of this release was proven equal to the RTL before it
   (run 043), and the seeds were not run again.
-@@NOTRUN@@
+- ``make crosstalk`` fails, with 13 classes below zero under the bound
+  (design review X2 to X6).
+- The integration notes keep run 041's figures outside the sections that
+  name run 044; the slice's figures are the same, and the top's sign-off
+  figures are in the README.
