@@ -111,6 +111,10 @@ Project checks
 slow corner, setup +4,090.3 ps, and hold +81.6 ps at the fast corner; the
 slice's figures are those of run 041.
 
+The top's global route used 22.64% of its resources with 7 congested gcell
+edges (run 041: 22.61% and 17), and the router left no violation at either
+level, so the clock rule's 219 nets took no room that the top missed.
+
 The idle ratio rose by 0.42 points, all of it in the top's clock tree
 (4.99 mW in idle), whose nets above the leaves are now twice as wide.
 
