@@ -167,9 +167,11 @@ def main():
 
     lines = ["Coupling share of the bus nets: coupling over total capacitance of each net", ""]
     lines.append(f"{'group':<10} {'nets':>5} {'worst':>7} {'mean':>7}  worst net, layers by route segments")
+    shares_of = {}
     for group, _ in GROUPS:
         shares = sorted((coupled / (grounded + coupled), name)
                         for name, (grounded, coupled) in caps.items() if nets[name] == group)
+        shares_of[group] = shares
         if not shares:
             fail(f"no {group} net found")
         worst, worst_name = shares[-1]
@@ -185,9 +187,7 @@ def main():
         lines.append("and ports in ps: setup at the slow corner and hold at the fast corner, without and under the bound")
         lines.append(f"{'group':<10} {'net':<24} {'share':>7} {'setup':>8} {'bound':>8} {'hold':>8} {'bound':>8}  ends")
         for group, _ in GROUPS:
-            shares = sorted(((coupled / (grounded + coupled), name)
-                             for name, (grounded, coupled) in caps.items() if nets[name] == group), reverse=True)
-            for share, name in shares[:TOP]:
+            for share, name in reversed(shares_of[group][-TOP:]):
                 if not ends[name]:
                     fail(f"{name} reaches no slice pin or port")
                 values = [end_slack(session, ends[name])[0 if index < 2 else 1] for index, session in enumerate(sessions)]

@@ -143,9 +143,8 @@ def main():
         if not plain or not bound:
             continue
         for kind in REGISTER_CLASSES + ["slice to slice"] + PORT_CLASSES:
-            entries = [plain["classes"].get((side, kind, None)) for side in ("setup",)]
-            entries += [bound["classes"].get(("setup", kind, None)), plain["classes"].get(("hold", kind, None)),
-                        bound["classes"].get(("hold", kind, None))]
+            entries = [result["classes"].get((side, kind, None))
+                       for side in ("setup", "hold") for result in (plain, bound)]
             if not any(entries):
                 continue
             worst = bound["classes"].get((judged, kind, None))

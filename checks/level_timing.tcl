@@ -57,6 +57,9 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
+if {![info exists run]} {
+    fail "the manifest names no sign-off run of $level"
+}
 foreach {what path} [list netlist $netlist parasitics $spef] {
     if {$path eq "" || ![file readable $path]} {
         fail "the manifest gives no readable $what of $level for the $corner corner"

@@ -103,7 +103,7 @@ crosstalk_spefs := $(foreach level,$(crosstalk_levels),$(foreach corner,$(check_
 crosstalk_level_sessions := $(foreach level,$(crosstalk_levels),$(foreach session,$(check_sessions),\
   $(CROSSTALK_DIR)/plain/$(level)/$(session)/done $(CROSSTALK_DIR)/bound/$(level)/$(session)/done))
 
-.PHONY: crosstalk crosstalk-sessions crosstalk-bad
+.PHONY: crosstalk crosstalk-sessions
 crosstalk:
 	test -s $(CHECK_INPUTS)/manifest.txt || $(MAKE) --no-print-directory checks-inputs
 	status=0; \
