@@ -191,7 +191,8 @@ Not run or not clean
   scheduler's change of this release was proven equal to the RTL before it
   (run 043), and the seeds were not run again.
 - ``make crosstalk`` fails, with 13 classes below zero under the bound
-  (design review X2 to X6).
+  (design review X2 to X6), and stands in ``signoff/pending`` under the key
+  ``crosstalk``.
 - The integration notes keep run 041's figures outside the sections that
   name run 044; the slice's figures are the same, and the top's sign-off
   figures are in the README.
