@@ -14,6 +14,7 @@ include mk/sim.mk
 include mk/gate.mk
 include mk/gds.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff clean
 

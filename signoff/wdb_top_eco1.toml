@@ -1,0 +1,99 @@
+include = ["signoff/wdb_top.limits.toml", "signoff/wdb_top.bumps.toml"]
+design = "build/eco1/src/designs/wdb_top_eco1.json"
+
+# The top's DRC and mutant runs take several times the default time-outs
+patience = 3
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/wdb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wdb_top_shift.sdc"]
+
+# Staging macros
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# Entry data macros inside the slices
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# Slice partition, placed four times
+[[macro]]
+name = "wdb_slice"
+lef = "build/pd/results/asap7/wdb_slice/base/wdb_slice.lef"
+gds = "build/gds/wdb_slice.gds"
+lib = { slow = "build/pd/results/asap7/wdb_slice/base/wdb_slice_slow.lib", typical = "build/pd/results/asap7/wdb_slice/base/wdb_slice_typical.lib", fast = "build/pd/results/asap7/wdb_slice/base/wdb_slice_fast.lib" }
+report = "build/so_wdb_slice_full/report.json"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains; scan_en also opens the clock gates"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and reach only their synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan shift keeps the reset synchronizers out of the chains, so the resets still reach only them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_request*"]
+reason = "the register port's request level, which the front end holds until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_ack*"]
+reason = "the core's acknowledge level, which it holds until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.core_reset_stage*"]
+reason = "the core reset, seen by the register front end so that it repeats an interrupted access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write*", "u_regs.hold_addr*", "u_regs.hold_wdata*"]
+reason = "loaded when an access starts and held until its acknowledge is synchronized back; the core reads them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata*"]
+reason = "loaded with the acknowledge and held until the request falls; the front end takes them only under the synchronized acknowledge"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["dfi_wrdata_mask_p0", "dfi_wrdata_mask_p1"]
+reason = "writes are full lines, so the DFI write masks are tied low"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset in csr_addr bits 1:0 is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["wr_addr[30]", "wr_addr[31]", "lkp_addr[30]", "lkp_addr[31]"]
+reason = "address bits 31:30 are not used and the fabric drives them low"
+
+[files]
+synth = "build/synth/wdb_top/synth.v"
+def = "build/pd/results/asap7/wdb_top/base/7_eco.def"
+gds = "build/gds/wdb_top.gds"
