@@ -185,3 +185,23 @@ scan-enable:
 	    SCAN_NETLIST=$(SCAN_RUN)/layout/final.v SCAN_SPEF=$(SCAN_RUN)/parasitics/$(scan_corner_spef_$(corner)).spef \
 	    SCAN_SDC=constraints/$(SCAN_LEVEL)_shift.sdc SCAN_OUT=build/scan_enable/$(SCAN_LEVEL)_$(corner).txt \
 	    sta -no_init -no_splash -exit checks/scan_enable.tcl || exit 1;)
+
+# Spare cells of each level through every stage, from their insertion after global placement
+# to the ECO stage: none may be removed, moved, resized or connected
+SPARES_DIR := $(CHECKS_DIR)/spares
+spare_stages := 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_final 7_eco
+.PHONY: spare-report
+spare-report: $(foreach level,wdb_slice wdb_top,$(SPARES_DIR)/$(level).txt)
+define spare_rule
+$(SPARES_DIR)/$(1).txt: $(foreach stage,$(spare_stages),$(call results,$(1))/$(stage).odb) flow/scripts/spare_list.tcl checks/spare_report.py
+	mkdir -p $(SPARES_DIR)/$(1)
+	for stage in $(spare_stages); do \
+	  STAGE_ODB=$(call results,$(1))/$$$$stage.odb SPARE_LIST=$(SPARES_DIR)/$(1)/$$$$stage.txt \
+	    $(PNR) -exit -no_init flow/scripts/spare_list.tcl >$(SPARES_DIR)/$(1)/$$$$stage.log 2>&1 || exit 1; \
+	  tail -n 1 $(SPARES_DIR)/$(1)/$$$$stage.log; \
+	done
+	$(PYTHON) checks/spare_report.py --level $(1) --out $$@.new \
+	  $(foreach stage,$(spare_stages),--stage $(stage)=$(SPARES_DIR)/$(1)/$(stage).txt)
+	mv $$@.new $$@
+endef
+$(foreach level,wdb_slice wdb_top,$(eval $(call spare_rule,$(level))))

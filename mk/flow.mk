@@ -27,7 +27,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 slice_view_files = $(call results,wdb_slice)/wdb_slice.lef $(foreach corner,slow fast typical,$(call results,wdb_slice)/wdb_slice_$(corner).lib)
 
 shared_flow_scripts = $(addprefix flow/scripts/,cts_repair.tcl final_corners.tcl place_repair.tcl scan_stitch.tcl \
-  scan_swap.tcl macro_clocks.tcl pin_slots.tcl flow_modes.tcl grt_modes.tcl clock_rule.tcl)
+  scan_swap.tcl macro_clocks.tcl pin_slots.tcl flow_modes.tcl grt_modes.tcl clock_rule.tcl \
+  post_global_place.tcl spare_cells.tcl)
 flow_inputs_wdb_slice = flow/wdb_slice/config.mk $(shared_flow_scripts) $(wildcard flow/scripts/slice_*.tcl) \
   constraints/wdb_slice_func.sdc constraints/wdb_slice_shift.sdc
 flow_inputs_wdb_top = flow/wdb_top/config.mk $(shared_flow_scripts) $(wildcard flow/scripts/top_*.tcl) \

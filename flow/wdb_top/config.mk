@@ -38,7 +38,12 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(scripts)/post_global_place.tcl
+# Spare cell clusters on a regular grid, and at half the pitch over the logic that an ECO is
+# most likely to touch (the specification, section "Spare cells")
+export WDB_SPARE_PITCH = 48
+export WDB_SPARE_FOCUS = u_regs u_sched u_ingress u_staging
+export WDB_SPARE_FLAVOUR = L
 export PRE_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
 
 # clock tree and repair
