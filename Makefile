@@ -15,6 +15,7 @@ include mk/gate.mk
 include mk/gds.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/eco_test.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff clean
 
