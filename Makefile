@@ -53,8 +53,8 @@ eq-flow:
 # project's own checks: flat timing, budgets, skew, SLVT, utilization and channels, scan
 # shift, four-state reset, slice clock gating, the idle power ratio, the data buses' coupling
 # share and the scan_en timing of each level, each check also on its bad input, with the
-# ECO stage on a planted violation and the layout merge on layouts with cells defined twice.
-# The top's run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record renews the
+# ECO stage on a planted violation and the layout merge on layouts with cells defined twice,
+# and the spare cells of both levels through every stage. The top's run reads the slice's run for its levels check. SIGNOFF_FLAGS=--record renews the
 # figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -70,7 +70,8 @@ signoff: ci-flow-slice ci-flow-top
 	    || status=1; \
 	$(MAKE) -k bus-coupling clock-coupling scan-enable SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full || status=1; \
 	$(MAKE) -k scan-enable SCAN_LEVEL=wdb_top || status=1; \
-	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad bus-coupling-bad gds-bad eco-bad || status=1; \
+	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad bus-coupling-bad gds-bad eco-bad spare-report \
+	    || status=1; \
 	wait $$power || { echo "signoff: sim-power failed"; status=1; }; \
 	tail -n 30 $(BUILD)/sim_power.log; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \

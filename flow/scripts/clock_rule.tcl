@@ -1,13 +1,14 @@
 # Clock tree routing rule
 
-# Give every clock net above the leaf nets double width and double spacing
+# Give every clock net above the leaf nets double spacing, and the width that the level asks
 # Coupling on a branch net moves the arrival at every register below it, so these nets keep
 # a track clear on each side. The leaf nets at the registers are many and short, and keep the
 # default rule.
 set block [ord::get_db_block]
-set rule_name clock_2w2s
+set width_factor $::env(WDB_CLOCK_RULE_WIDTH)
+set rule_name clock_${width_factor}w2s
 if {[$block findNonDefaultRule $rule_name] eq "NULL"} {
-  create_ndr -name $rule_name -width *2 -spacing *2
+  create_ndr -name $rule_name -width *$width_factor -spacing *2
 }
 
 # Collect the register and macro clock pins, where the leaf nets end

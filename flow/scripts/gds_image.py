@@ -12,6 +12,7 @@ MACRO_LAYER = (1002, 0)
 SPINE_LAYER = (1003, 0)
 LABEL_LAYER = (1004, 0)
 CELL_LAYER = (1005, 0)
+MARK_LAYER = (1006, 0)
 
 
 def lef_sizes(paths):
@@ -44,6 +45,24 @@ def block_names(path, block):
     return names
 
 
+def marked_places(path, pattern):
+    """Placed origin (um) of each component of the DEF whose name matches a pattern."""
+    places = []
+    units = None
+    component = re.compile(r"^\s*- (\S+) \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            match = component.match(line)
+            if match and re.search(pattern, match.group(1)):
+                places.append((int(match.group(2)) / units, int(match.group(3)) / units))
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -55,6 +74,8 @@ def main():
     parser.add_argument("--block", default="wdb_slice", help="hardened block whose instances are outlined")
     parser.add_argument("--def", dest="def_path", required=True, help="the top's DEF, which names the block instances")
     parser.add_argument("--macro-lef", nargs="+", required=True, help="LEF files that give the macros' sizes")
+    parser.add_argument("--mark", help="names of the DEF's components to mark, such as spare cells")
+    parser.add_argument("--mark-size", type=float, default=4.0, help="side in um of each mark")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -120,6 +141,18 @@ def main():
     top.shapes(layout.layer(*CELL_LAYER)).insert(covered.merged())
     print(f"gds image: {counted} placed cells")
 
+    # Mark the asked components, each by a square about its origin
+    if args.mark:
+        places = marked_places(args.def_path, args.mark)
+        if not places:
+            raise SystemExit(f"gds image: no component of {args.def_path} matches {args.mark}")
+        marks = db.Region()
+        half = args.mark_size / 2
+        for x, y in places:
+            marks.insert(db.DBox(x - half, y - half, x + half, y + half).to_itype(layout.dbu))
+        top.shapes(layout.layer(*MARK_LAYER)).insert(marks.merged())
+        print(f"gds image: {len(places)} components marked")
+
     # Show the cells, macros, outlines and labels alone
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -139,6 +172,7 @@ def main():
         "%d/%d" % MACRO_LAYER: dict(fill=0x8c2d19, frame=0x8c2d19, dither=0, width=0),
         "%d/%d" % SLICE_LAYER: dict(fill=0x1f4e8c, frame=0x1f4e8c, dither=1, width=3),
         "%d/%d" % LABEL_LAYER: dict(fill=0x202020, frame=0x202020, dither=1, width=0),
+        "%d/%d" % MARK_LAYER: dict(fill=0xd01010, frame=0xd01010, dither=0, width=1),
     }
     shown = set()
     layers = view.begin_layers()

@@ -30,6 +30,9 @@ set pitch [expr {round($::env(WDB_SPARE_PITCH) * $dbu)}]
 set focus_modules $::env(WDB_SPARE_FOCUS)
 
 # Find the masters and the cluster's width
+# The cells stand one site apart. With every other wire held in a metal-only ECO, two abutted
+# spares left the router no way into both pins of one of them (run 046).
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set cluster_width 0
 foreach {role cell} $cluster_cells {
   set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
@@ -37,7 +40,7 @@ foreach {role cell} $cluster_cells {
     utl::error FLW 940 "no master ${cell}_ASAP7_75t_$flavour"
   }
   dict set masters $role $master
-  incr cluster_width [$master getWidth]
+  incr cluster_width [expr {[$master getWidth] + $site_width}]
 }
 
 # Find the free stretches of each row, outside fixed cells, blocks and blockages
@@ -203,7 +206,7 @@ foreach point $points {
     $inst setOrient $orient
     $inst setLocation $x $row_y
     $inst setPlacementStatus FIRM
-    incr x [$master getWidth]
+    incr x [expr {[$master getWidth] + $site_width}]
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ne "SIGNAL"} {
         continue

@@ -71,6 +71,7 @@ export TNS_END_PERCENT = 100
 # Clock nets above the leaves, on double width and spacing. M7 and M5 are the least used
 # layers at global route (12.3% and 20.6%).
 export CLOCK_ROUTING_LAYERS = M5-M7
+export WDB_CLOCK_RULE_WIDTH ?= 2
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/grt_modes.tcl
 # The slices' scan outputs, whose nets cross the die to the west edge
 export WDB_REBUFFER_PORTS = scan_out*
