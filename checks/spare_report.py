@@ -70,7 +70,7 @@ for name, spares, areas, core in stages:
     # A spare is used once any input leaves its cluster's tie net, or its output drives a net
     used = []
     for spare_name, spare in spares.items():
-        cluster_tie = "_".join(spare_name.split("_")[:2]) + "_tie_lo"
+        cluster_tie = "_".join(spare_name.split("_")[:2]) + "_low"
         for pin, net in spare["pins"].items():
             if spare_name.endswith(("_tie_lo", "_tie_hi")):
                 if net not in ("-", cluster_tie):

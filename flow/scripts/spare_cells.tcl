@@ -198,7 +198,9 @@ foreach point $points {
   set cluster "spare_$placed"
 
   # Make the cells side by side, fixed in place and kept by every repair
-  set tie_net [odb::dbNet_create $block "${cluster}_tie_lo"]
+  # The tie net's name differs from the tie cell's, since a Verilog netlist can't give a cell
+  # and a net one name.
+  set tie_net [odb::dbNet_create $block "${cluster}_low"]
   set x $left
   foreach {role cell} $cluster_cells {
     set master [dict get $masters $role]
