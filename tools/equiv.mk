@@ -14,7 +14,9 @@ empty :=
 space := $(empty) $(empty)
 quoted = [$(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))]
 
-# $(call equivalence,TOP,NETLIST,FOLDER,CLOCKS,PARAMETERS,MACRO_LIBS,SOURCES,HINTS)
+# $(call equivalence,TOP,NETLIST,FOLDER,CLOCKS,PARAMETERS,MACRO_LIBS,SOURCES,HINTS[,unequal])
+# With unequal as the ninth argument the recipe passes only when the checker proves the two
+# designs different (its exit status 1), and fails on a proof of equality or on no answer.
 # The checker refuses links and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below. Scan outputs are left out of both designs and
 # scan_en is held at 0, which compares the functional mode alone.
@@ -48,6 +50,6 @@ define equivalence
 	  "report_json: report.json" \
 	  "log_file: eq.log" > $(3)/job.yaml
 	cat $(3)/golden_x >> $(3)/job.yaml
-	cd $(3) && $(EQUIV) --config job.yaml
-	@echo "equivalence: $(1) passed"
+	cd $(3) && $(CURDIR)/scripts/expect_exit.sh $(if $(9),1,0) $(EQUIV) --config job.yaml
+	@echo "equivalence: $(1) passed, the checker found the designs $(if $(9),unequal,equal) as expected"
 endef
