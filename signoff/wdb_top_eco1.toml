@@ -1,3 +1,5 @@
+# Top level after its first functional ECO
+
 include = ["signoff/wdb_top.limits.toml", "signoff/wdb_top.bumps.toml"]
 design = "build/eco1/src/designs/wdb_top_eco1.json"
 
@@ -94,6 +96,30 @@ names = ["wr_addr[30]", "wr_addr[31]", "lkp_addr[30]", "lkp_addr[31]"]
 reason = "address bits 31:30 are not used and the fabric drives them low"
 
 [files]
-synth = "build/synth/wdb_top/synth.v"
-def = "build/pd/results/asap7/wdb_top/base/7_eco.def"
-gds = "build/gds/wdb_top.gds"
+synth = "build/synth/wdb_top_eco1/synth.v"
+def = "build/pd/results/asap7/wdb_top/eco1/7_eco.def"
+gds = "build/gds/wdb_top_eco1.gds"
+
+# The ECO starts from the routed base top and may change wiring alone. The changed nets are
+# routed on M2 to M4, so M5 to M9 and the vias above M4 must stay as they were.
+[frozen]
+start = "build/pd/results/asap7/wdb_top/base/7_eco.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "a metal-only ECO on spare cells: every cell, pin and the outline stay, and the rerouted nets use M1 to M4 alone"
+
+# No cell is added, removed or moved; the rerouted nets are recorded
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
