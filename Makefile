@@ -16,6 +16,7 @@ include mk/gds.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_test.mk
+include mk/mask.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff clean
 
