@@ -4,9 +4,12 @@ CHECKS_DIR := build/checks
 CHECK_INPUTS := $(CHECKS_DIR)/inputs
 CHECK_THREADS ?= 1
 CHECK_JOBS ?= 2
-# Whole sign-off runs of each level, whose netlist and extraction the flat timing reads
+# Whole sign-off runs of each level, whose netlist and extraction the flat timing reads, and
+# the routed results of each level
 SIGNOFF_RUNS_wdb_slice ?= build/so_wdb_slice_full
 SIGNOFF_RUNS_wdb_top ?= build/so_wdb_top_full
+CHECK_RESULTS_wdb_slice ?= $(call results,wdb_slice)
+CHECK_RESULTS_wdb_top ?= $(call results,wdb_top)
 check_corners := slow fast
 check_modes := func shift
 check_sessions := $(foreach corner,$(check_corners),$(foreach mode,$(check_modes),$(corner)_$(mode)))
@@ -35,7 +38,7 @@ checks-bad:
 checks-inputs:
 	rm -rf $(CHECK_INPUTS) $(CHECKS_DIR)/flat $(CROSSTALK_DIR) $(foreach result,$(check_results) crosstalk,$(CHECKS_DIR)/$(result).txt)
 	$(PYTHON) checks/collect_inputs.py --out $(CHECK_INPUTS) \
-	  $(foreach level,wdb_slice wdb_top,--results $(level) $(call results,$(level)) \
+	  $(foreach level,wdb_slice wdb_top,--results $(level) $(CHECK_RESULTS_$(level)) \
 	    $(foreach run,$(SIGNOFF_RUNS_$(level)),--signoff $(level) $(run)))
 	$(foreach corner,$(check_corners),set -o pipefail; \
 	  for level in wdb_slice wdb_top; do \

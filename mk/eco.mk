@@ -98,7 +98,8 @@ $(ECO_GDS): $(eco_results)/7_eco.def $(SLICE_GDS) $(PIN_PLACEHOLDER_GDS) scripts
 	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(top_gds_lefs)) \
 	  $(addprefix --gds ,$(cell_gds) $(SLICE_GDS)) --allow-empty fakeregfile_32x46 \
 	  --empty-list $(GDS_DIR)/$(ECO_NAME)_empty_cells.txt --out $(GDS_DIR)/$(ECO_NAME).new.gds
-	$(check_top_cells) --gds $(GDS_DIR)/$(ECO_NAME).new.gds
+	$(PYTHON_EXE) checks/gds_cells.py $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
+	  --placeholder $(PIN_PLACEHOLDER_GDS) --out $(GDS_DIR)/$(ECO_NAME)_cells.txt --gds $(GDS_DIR)/$(ECO_NAME).new.gds
 	mv $(GDS_DIR)/$(ECO_NAME).new.gds $@
 
 # Prove the ECO top's netlist equal to the patched RTL, and show the checker finding it unequal
@@ -109,3 +110,41 @@ eco-eq: $(eco_netlist) $(eco_design)
 	$(call equivalence,wdb_top,$(abspath $(eco_netlist)),$(EQ_DIR)/$(ECO_NAME),$(clocks_wdb_top),,$(abspath $(macro_libs_wdb_top)),$(eco_sources),)
 eco-eq-base: $(eco_netlist)
 	$(call equivalence,wdb_top,$(abspath $(eco_netlist)),$(EQ_DIR)/$(ECO_NAME)_base,$(clocks_wdb_top),,$(abspath $(macro_libs_wdb_top)),$(call design_sources,wdb_top),,unequal)
+
+# The top's spares from their insertion through the base stages to the ECO top: the spares that
+# the ECO wires are counted as used, by type and place, and the others as left
+.PHONY: eco-spare-report
+eco-spare-report: $(SPARES_DIR)/$(ECO_NAME).txt
+$(SPARES_DIR)/$(ECO_NAME).txt: $(SPARES_DIR)/wdb_top.txt $(eco_results)/7_eco.odb flow/scripts/spare_list.tcl checks/spare_report.py
+	STAGE_ODB=$(eco_results)/7_eco.odb SPARE_LIST=$(SPARES_DIR)/wdb_top/eco.txt \
+	  $(PNR) -exit -no_init flow/scripts/spare_list.tcl >$(SPARES_DIR)/wdb_top/eco.log 2>&1
+	tail -n 1 $(SPARES_DIR)/wdb_top/eco.log
+	$(PYTHON) checks/spare_report.py --level $(ECO_NAME) --out $@.new \
+	  $(foreach stage,$(spare_stages),--stage $(stage)=$(SPARES_DIR)/wdb_top/$(stage).txt) \
+	  --stage eco=$(SPARES_DIR)/wdb_top/eco.txt
+	mv $@.new $@
+
+# The ECO's test on the base top's routed netlist, which must fail it, and on the ECO top's,
+# which must pass it, each with the routed slice
+.PHONY: eco-test-netlists
+eco-test-netlists: $(eco_netlist)
+	$(MAKE) --no-print-directory eco-test-netlist NETLIST_TOP=$(call results,wdb_top)/7_eco.v \
+	  NETLIST_SLICE=$(call results,wdb_slice)/7_eco.v EXPECT=fail
+	$(MAKE) --no-print-directory eco-test-netlist NETLIST_TOP=$(eco_netlist) \
+	  NETLIST_SLICE=$(call results,wdb_slice)/7_eco.v EXPECT=pass
+
+# The ECO top from the routed base top to its sign-off, and the ECO's own checks: flat timing,
+# port budgets and the other routed-level checks with the ECO top, the mask compare and its bad
+# cases, both proofs, the ECO's test on the RTL and on both netlists, and the spares used
+ECO_CHECKS_DIR := $(BUILD)/checks_eco1
+.PHONY: eco-signoff
+eco-signoff:
+	$(MAKE) --no-print-directory eco-layout eco-gds
+	status=0; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_$(ECO_NAME)_full || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_RESULTS_wdb_top=$(eco_results) \
+	  SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_$(ECO_NAME)_full || status=1; \
+	$(MAKE) --no-print-directory -k mask-check mask-check-bad eco-eq eco-eq-base eco-test-rtl eco-test-netlists \
+	  eco-spare-report || status=1; \
+	echo "eco-signoff: sign-off run and own checks of the ECO top done, status $$status"; \
+	exit $$status

@@ -22,6 +22,22 @@ if {$added != 0} {
 check_placement
 global_connect
 
+# Keep the spares and their tie nets out of any later repair again, since DEF carries no
+# dont_touch
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "eco final: $kept spare cells kept dont_touch"
+
 # Write the ECO's layout as the routed stage of its own flow variant
 write_db $results/6_final.odb
 write_def $results/6_final.def
