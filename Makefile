@@ -13,8 +13,8 @@ include mk/checks.mk
 include mk/sim.mk
 include mk/gate.mk
 include mk/gds.mk
-include mk/handoff.mk
 include mk/eco.mk
+include mk/handoff.mk
 include mk/eco_test.mk
 include mk/mask.mk
 

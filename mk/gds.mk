@@ -77,3 +77,9 @@ doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
 	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
 	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+
+# Draw the assembled top with its spare cell clusters marked
+doc/spares.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
+	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
+	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 900 --mark '^spare_' --mark-size 3 \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef

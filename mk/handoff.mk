@@ -2,8 +2,11 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
+# The top handed off is the top after its functional ECO
 HANDOFF_SIGNOFF_wdb_slice ?= $(BUILD)/so_wdb_slice_full
-HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_wdb_top_full
+HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_$(ECO_NAME)_full
+HANDOFF_RESULTS_wdb_slice ?= $(call results,wdb_slice)
+HANDOFF_RESULTS_wdb_top ?= $(eco_results)
 handoff_corners := slow fast typical
 handoff_modes := func shift
 platform_dir = $(FLOW_HOME)/platforms/asap7
@@ -19,7 +22,7 @@ signoff_corner_typical := TT
 # Each level delivers the layout that its sign-off run judged. In both, the slice's register
 # files hold the pin placeholder.
 handoff_gds_wdb_slice = $(SLICE_GDS)
-handoff_gds_wdb_top = $(TOP_GDS)
+handoff_gds_wdb_top = $(ECO_GDS)
 handoff_gds_sources_wdb_slice = $(cell_gds)
 handoff_gds_sources_wdb_top = $(cell_gds) $(SLICE_GDS)
 
@@ -42,14 +45,14 @@ handoff-clean:
 
 # Write the views of one level. Each corner's timing view is written in a session of its own.
 handoff-wdb_slice: $(SLICE_GDS)
-handoff-wdb_top: $(TOP_GDS)
+handoff-wdb_top: $(ECO_GDS)
 handoff-wdb_slice handoff-wdb_top: handoff-%:
 	@test -n "$(PYTHON_EXE)" || { echo "handoff: PYTHON_EXE is not set"; exit 1; }
 	$(if $(filter wdb_top,$*),@test -f $(HANDOFF)/wdb_slice/wdb_slice.gds \
 	  || { echo "handoff: the top takes the slice's views; run make handoff-wdb_slice first"; exit 1; })
 	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	rm -f $(HANDOFF_WORK)/$*/rows.txt
-	$(PYTHON) scripts/handoff_inputs.py --level $* --results $(call results,$*) --gds $(handoff_gds_$*) \
+	$(PYTHON) scripts/handoff_inputs.py --level $* --results $(HANDOFF_RESULTS_$*) --gds $(handoff_gds_$*) \
 	  --signoff $(HANDOFF_SIGNOFF_$*) --out $(HANDOFF_WORK)/$*/inputs.txt
 
 # List each corner's Liberty
@@ -63,13 +66,13 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 	$(foreach corner,$(handoff_corners),\
 	  cp $(HANDOFF_SIGNOFF_$*)/parasitics/$(signoff_corner_$(corner)).spef $(HANDOFF)/$*/$*_$(corner).spef || exit 1; \
 	  echo "$(HANDOFF)/$*/$*_$(corner).spef $* SPEF $(corner) - signoff" >> $(HANDOFF_WORK)/$*/rows.txt;)
-	cp $(call results,$*)/7_eco.v $(HANDOFF)/$*/$*.v
+	cp $(HANDOFF_RESULTS_$*)/7_eco.v $(HANDOFF)/$*/$*.v
 	echo "$(HANDOFF)/$*/$*.v $* netlist - - netlist" >> $(HANDOFF_WORK)/$*/rows.txt
 
 # Resolve the constraints of each mode, and the functional ones without drivers for the views
 	$(foreach mode,$(handoff_modes),\
 	  HANDOFF_LEVEL=$* HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$*_$(mode).sdc \
-	  HANDOFF_DB=$(call results,$*)/7_eco.odb HANDOFF_OUT=$(HANDOFF)/$*/$*_$(mode).sdc \
+	  HANDOFF_DB=$(HANDOFF_RESULTS_$*)/7_eco.odb HANDOFF_OUT=$(HANDOFF)/$*/$*_$(mode).sdc \
 	  HANDOFF_VIEWS_OUT=$(if $(filter func,$(mode)),$(HANDOFF_WORK)/$*/views.sdc) \
 	  $(foreach corner,$(handoff_corners),HANDOFF_LIBS_$(corner)=$(HANDOFF_WORK)/$*/libs_$(corner).txt \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$*/$*_$(corner).spef) \
@@ -81,7 +84,7 @@ handoff-wdb_slice handoff-wdb_top: handoff-%:
 # Write the timing views, one corner a session, and the LEF with the slow one
 	$(foreach corner,$(handoff_corners),\
 	  HANDOFF_LEVEL=$* HANDOFF_CORNER=$(corner) HANDOFF_LIBS=$(HANDOFF_WORK)/$*/libs_$(corner).txt \
-	  HANDOFF_DB=$(call results,$*)/7_eco.odb HANDOFF_SPEF=$(HANDOFF)/$*/$*_$(corner).spef \
+	  HANDOFF_DB=$(HANDOFF_RESULTS_$*)/7_eco.odb HANDOFF_SPEF=$(HANDOFF)/$*/$*_$(corner).spef \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/$*/views.sdc HANDOFF_LIB_OUT=$(HANDOFF)/$*/$*_$(corner).lib \
 	  HANDOFF_LEF_OUT=$(if $(filter slow,$(corner)),$(HANDOFF)/$*/$*.lef) \
 	  $(PNR) -no_init -exit flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/$*/views_$(corner).log 2>&1 \
