@@ -1386,6 +1386,118 @@ check of ``make checks`` counts it without macros and physical-only cells.
      - 15.6%
      - 9.5%
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates, so that a late functional fix can be made in
+metal and via alone. The spares stand in clusters of 13 LVT cells, the same
+at both levels. Every gate input is tied to the cluster's own tie-low cell,
+the outputs are left open, and the tie-high cell's output stays free for a
+fix that needs a constant one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use
+   * - ``TIELOx1``
+     - 1
+     - ties the cluster's inputs, and a constant zero
+   * - ``TIEHIx1``
+     - 1
+     - a constant one
+   * - ``INVx1``
+     - 2
+     - inversion
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any function, with inverters
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a mux or an and-or in one cell
+   * - ``XOR2x1``
+     - 1
+     - compare and parity
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater on a long ECO net, or a hold delay
+
+The clusters carry no flop. A spare flop must be a clock sink, and the tree
+builder stops on a clock sink that is dont_touch. A flop left off the tree
+would need a new clock net in metal, and a flop outside the scan chains
+breaks full scan. A fix that needs a new register therefore takes a base
+layer change.
+
+The pitch comes from the longest net that an ECO gate may drive without a
+repeater. ``NAND2x1`` drives about 5.1 kOhm at the slow corner (its delay
+rises by 5.07 ps per fF), and a signal wire has 32.3 Ohm and 0.173 fF per um
+in the platform's estimate. A net of length *L* um therefore adds about
+0.88 *L* + 0.0028 *L*\ :sup:`2` ps, which reaches 83 ps, a tenth of the
+period, at 75 um. On a square grid of pitch *P* no point lies farther than
+*P* (in x plus y) from a cluster, so *P* may be at most 75 um. Within that
+bound the pitch is set by the count, roughly 1 to 2% of each level's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid pitch
+     - Dense grid
+     - Clusters
+     - Spare cells
+     - Share of cells
+   * - slice
+     - 20 um
+     - 10 um over the control (``u_ctrl``)
+     - 30 + 8
+     - 494
+     - 1.2% of 41,200
+   * - top
+     - 48 um
+     - 24 um over the register front end, the scheduler, the ingress and the staging FIFO (``u_regs``, ``u_sched``, ``u_ingress``, ``u_staging``)
+     - 26 + 21
+     - 611
+     - 1.9% of 31,500
+
+The dense grid covers the middle half of each such module's cells in x and
+in y, widened to at least one pitch each way. These modules hold the logic
+that a fix is most likely to touch: register fields and their clamping,
+scheduling rules, write steering and the drain path. A grid point that has
+no free row within 6 um (over a slice or a macro) gets no cluster.
+
+The spares are inserted after global placement, after the scan chains are
+stitched, by a hook that finds the rows, the fixed cells and the focus
+modules by query. Each cluster stands in one row on the row's sites, one
+site apart, since with every other wire held an ECO router found no way
+into both pins of two abutted spares. The cells are fixed and dont_touch,
+so that no later repair, resizing, buffering or legalization removes or
+moves one, and ``make spare-report`` counts them at every stage. The
+floorplan and its utilization are unchanged, and the spares add 0.35 points
+of routed utilization in the slice and 0.10 at the top.
+
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+A functional change after the layouts are frozen is made in metal and via
+alone, on the routed top, as a stage of its own that ``make`` runs after the
+base top is built. The change stands as patches in ``eco/`` to the RTL, the
+testbench and "Flathead-WDB interface". ``make`` applies them to a copy in
+the build folder and synthesizes the patched RTL, and that netlist is the
+reference of the ECO's equivalence.
+
+The ECO stage compares the fan-in cones of the changed registers, found by
+name, in the base top's routed netlist and the patched netlist, over every
+value of their inputs. It maps the changed cones onto the spare cells'
+masters alone, wires each new gate onto the nearest free spare of its master
+(a spare beside a slice counts 60 um farther, because the channels' tracks
+carry the slice buses), and routes only the changed nets on M2 to M4. Every
+other net is held as fixed shapes while they are routed, so that no other
+wire moves, and their wires are then spliced into the base layout. A gate
+whose output is no longer read stays in place with its output open. No cell
+is added, removed or moved, and M5 to M9 keep their masks.
+
+
 Verification
 ------------
 

@@ -47,8 +47,10 @@ export PRE_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
 # clock tree and repair
 # Repair times the functional and the shift mode, each at both corners.
 # Hold keeps 7 ps in hand, since the slice timed flat in the top reads a few ps worse, and
-# setup 5 ps. The input ports' hold padding comes out of their setup, so more hold margin
-# left an input path short of setup.
+# setup 10 ps, since sign-off's extraction puts the registers' mean clock arrival, from which
+# the port budgets count, up to 8 ps later than the flow's estimate (run 045). The input
+# ports' hold padding comes out of their setup, so more hold margin left an input path short
+# of setup.
 export WDB_FLOW_SDC = $(root)/constraints/wdb_slice_func.sdc
 export WDB_SHIFT_SDC = $(root)/constraints/wdb_slice_shift.sdc
 export PRE_CTS_TCL = $(scripts)/slice_cts.tcl
@@ -56,7 +58,7 @@ export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 7
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # global route repair
