@@ -2,11 +2,20 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-# The top handed off is the top after its functional ECO
+# The top handed off is the top after its functional ECO. HANDOFF_TOP=base hands off the base
+# top, as release 1.5 did.
+HANDOFF_TOP ?= eco
 HANDOFF_SIGNOFF_wdb_slice ?= $(BUILD)/so_wdb_slice_full
-HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_$(ECO_NAME)_full
 HANDOFF_RESULTS_wdb_slice ?= $(call results,wdb_slice)
+ifeq ($(HANDOFF_TOP),base)
+HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_wdb_top_full
+HANDOFF_RESULTS_wdb_top ?= $(call results,wdb_top)
+handoff_gds_wdb_top = $(TOP_GDS)
+else
+HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_$(ECO_NAME)_full
 HANDOFF_RESULTS_wdb_top ?= $(eco_results)
+handoff_gds_wdb_top = $(ECO_GDS)
+endif
 handoff_corners := slow fast typical
 handoff_modes := func shift
 platform_dir = $(FLOW_HOME)/platforms/asap7
@@ -22,7 +31,6 @@ signoff_corner_typical := TT
 # Each level delivers the layout that its sign-off run judged. In both, the slice's register
 # files hold the pin placeholder.
 handoff_gds_wdb_slice = $(SLICE_GDS)
-handoff_gds_wdb_top = $(ECO_GDS)
 handoff_gds_sources_wdb_slice = $(cell_gds)
 handoff_gds_sources_wdb_top = $(cell_gds) $(SLICE_GDS)
 
@@ -45,7 +53,7 @@ handoff-clean:
 
 # Write the views of one level. Each corner's timing view is written in a session of its own.
 handoff-wdb_slice: $(SLICE_GDS)
-handoff-wdb_top: $(ECO_GDS)
+handoff-wdb_top: $(handoff_gds_wdb_top)
 handoff-wdb_slice handoff-wdb_top: handoff-%:
 	@test -n "$(PYTHON_EXE)" || { echo "handoff: PYTHON_EXE is not set"; exit 1; }
 	$(if $(filter wdb_top,$*),@test -f $(HANDOFF)/wdb_slice/wdb_slice.gds \
