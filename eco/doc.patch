@@ -1,5 +1,14 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
+@@ -502,7 +502,7 @@
+    * -
+      -
+      - 23:16
+-     - RANK_RUN: most WRs in a row to one rank while the other has work
++     - RANK_RUN: most WRs in a row to one rank while the other has work (0: 255)
+      - RW
+      - 32
+    * -
 @@ -544,7 +544,9 @@
  
  Values are clamped where they are used, and read back as written.
