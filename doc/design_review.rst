@@ -10,8 +10,9 @@ H6 from a review of the hand-off of release 1.0, H7 from the release run
 of 1.1, H8 to H11 from a review of release 1.1, H12 from the layout of
 the new scheduler, H13 to H19 from release 1.2's open items and review,
 M1 to M9 from the slice's mutant survivors of release 1.2 (run 038),
-one row for each survivor, and X1 to X8 from the crosstalk bound of
-release 1.4 (runs 042 and 044). A test name
+one row for each survivor, X1 to X8 from the crosstalk bound of
+release 1.4 (runs 042 and 044), and E1 to E11 from the spare cells and the
+functional ECO of releases 1.5 and 1.5.1 and the review of release 1.4. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -620,4 +621,91 @@ bench passed every test at both levels, unless it names another run.
        routing and are buffered again from their routed length (51f8589).
      - the global route stage's log
      - done (run 044): 132 buffers taken out, the top routed at +10.7 ps setup before the ECO stage
-
+   * - E1
+     - Neither level carries a spare cell, so a late functional fix needs
+       new base layers.
+     - medium
+     - Spare clusters on a grid at both levels, denser over the logic that
+       a fix most likely touches ("Flathead-WDB specification", section
+       "Spare cells").
+     - ``make spare-report``
+     - done (run 045): 494 spares in the slice and 611 at the top, none removed, moved or resized at any stage
+   * - E2
+     - With every other wire held, the ECO router could not reach both pins
+       of two abutted spares: 3 violations left inside one cluster.
+     - medium
+     - The cells of a cluster stand one site apart (9324502).
+     - the ECO route stage's log
+     - fixed (run 046): 0 violations
+   * - E3
+     - ECO nets from spares in the west channel between ``u_slice0`` and
+       ``u_slice1`` found no free track on their way out past the slice
+       corner: 457 violations on M2 to M4, and 271 with M5 and M6 too.
+     - medium
+     - A spare within 6 um of a partition counts 60 um farther in the
+       choice of the nearest spare.
+     - the ECO route stage's log
+     - fixed (run 046): 0 violations on M2 to M4
+   * - E4
+     - Each cluster's tie net bore its tie cell's name, which no netlist can
+       hold, and sign-off's netlist reader stopped on the routed top.
+     - high
+     - The tie net is named ``spare_N_low`` (b84e657).
+     - sign-off's ``structure`` and ``frozen`` checks
+     - fixed (run 045)
+   * - E5
+     - With the spares in place the slice's input path from
+       ``wr_data[320]``, with five hold buffers, read +3.4 ps in the flow
+       and -3.2 ps at sign-off, whose mean clock arrival, from which the
+       port budgets count, lies 8 ps later.
+     - high
+     - The slice's repair keeps 10 ps of setup margin in place of 5
+       (a3681a8).
+     - sign-off's ``slack`` check on the slice
+     - fixed (run 045): +11.8 ps
+   * - E6
+     - The DEF that the ECO's router reads carries no dont_touch, so the
+       ECO top's spares lost it.
+     - low
+     - The ECO's last step sets dont_touch on every spare and tie net again.
+     - ``make eco-spare-report``
+     - fixed (run 046)
+   * - E7
+     - A RANK_RUN of 0 is used as 1, so firmware that writes 0 to turn the
+       run limit off gets a rank switch, and RANK_GAP, after every WR.
+     - medium
+     - A RANK_RUN of 0 is used as 255, as a metal-only ECO on spares
+       (``eco/``, "Flathead-WDB specification", section "Functional ECOs").
+     - ``test=rank_run_zero``, ``make eco-test-rtl``, ``make eco-test-netlists``, ``make eco-eq``
+     - done (run 046)
+   * - E8
+     - The README's "What is open" called the drain rate the one row of
+       ``signoff/pending``, which also lists the crosstalk bound.
+     - low
+     - The section names every row.
+     - the README
+     - done
+   * - E9
+     - Every section of the integration notes but "Flat timing", "Crosstalk"
+       and "Read-back" gave run 041's figures.
+     - low
+     - The notes are renewed from the release runs of 1.5 and 1.5.1.
+     - "Flathead-WDB integration notes"
+     - done (runs 047 and 048)
+   * - E10
+     - The top's clock rule of double width raised its clock nets' weighted
+       coupling share from 21.4% to 27.8%; double spacing at single width
+       was never tried.
+     - low
+     - The trial of both rules on release 1.5's build (run 047).
+     - ``make clock-coupling``, ``make crosstalk``
+     - see run 047
+   * - E11
+     - A spare flop would be a clock sink that the tree builder refuses
+       when dont_touch, and a register outside the scan chains.
+     - low
+     - none; the clusters carry no flop, and a fix that needs a new
+       register takes new base layers ("Flathead-WDB specification",
+       section "Spare cells").
+     - ``make spare-report`` (no flop in the mix)
+     - listed
