@@ -27,11 +27,11 @@ def lef_sizes(paths):
     return sizes
 
 
-def block_names(path, block):
-    """Instance name of the block at each placed origin (um), from the top's DEF."""
-    names = {}
+def placed_components(path):
+    """Name, master and placed origin (um) of each component of a DEF."""
+    components = []
     units = None
-    pattern = re.compile(rf"^\s*- (\S+) {block} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
+    pattern = re.compile(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
     with open(path) as handle:
         for line in handle:
             if units is None:
@@ -41,26 +41,19 @@ def block_names(path, block):
                 continue
             match = pattern.match(line)
             if match:
-                names[(int(match.group(2)) / units, int(match.group(3)) / units)] = match.group(1)
-    return names
+                components.append((match.group(1), match.group(2), int(match.group(3)) / units,
+                                   int(match.group(4)) / units))
+    return components
+
+
+def block_names(path, block):
+    """Instance name of the block at each placed origin (um), from the top's DEF."""
+    return {(x, y): name for name, master, x, y in placed_components(path) if master == block}
 
 
 def marked_places(path, pattern):
     """Placed origin (um) of each component of the DEF whose name matches a pattern."""
-    places = []
-    units = None
-    component = re.compile(r"^\s*- (\S+) \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
-    with open(path) as handle:
-        for line in handle:
-            if units is None:
-                match = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
-                if match:
-                    units = int(match.group(1))
-                continue
-            match = component.match(line)
-            if match and re.search(pattern, match.group(1)):
-                places.append((int(match.group(2)) / units, int(match.group(3)) / units))
-    return places
+    return [(x, y) for name, master, x, y in placed_components(path) if re.search(pattern, name)]
 
 
 def main():
