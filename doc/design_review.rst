@@ -697,9 +697,13 @@ bench passed every test at both levels, unless it names another run.
        coupling share from 21.4% to 27.8%; double spacing at single width
        was never tried.
      - low
-     - The trial of both rules on release 1.5's build (run 047).
+     - Both rules were built on the spare layout (run 047). Double width
+       is kept: single width cut the ruled nets' weighted coupling share
+       from 26.6% to 20.4% and the worst boundary skew under the bound from
+       +29.5 to +25.3 ps, but closed with 15 ps less setup and 5 ps less
+       hold after routing and a hold miss of -8.0 ps under the bound.
      - ``make clock-coupling``, ``make crosstalk``
-     - see run 047
+     - tried (run 047), double width kept
    * - E11
      - A spare flop would be a clock sink that the tree builder refuses
        when dont_touch, and a register outside the scan chains.
