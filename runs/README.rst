@@ -40,6 +40,11 @@ and neither has run 039, which read those of runs 031 and 036. Run 043 changed t
 bench and proved a scheduler change equal, and has no row either. The rows
 of run 042 are layout trials judged by the flow's own figures.
 
+The second row of run 045 is the sign-off setup of the first release 1.5
+attempt, whose hold figure was not kept. The trial row of run 047 is the
+top built with the single-width clock rule, timed by sign-off's timing
+checks alone. Runs 047 and 048 come from one build.
+
 Run numbers 009, 016, 017, 018 and 020 have no record and no row. No commit
 in the history names them, so there are no figures of theirs to give, and
 nothing in the project rests on them.

@@ -66,3 +66,14 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 044-release-1.4,2026-12-25,wdb_top,placed,-0.0155,-0.046,,,,,c4f50e7,flow
 044-release-1.4,2026-12-25,wdb_slice,routed,0.0112,0.000,0.0069,0,0,7514,c4f50e7,sign-off
 044-release-1.4,2026-12-25,wdb_top,routed,0.0136,0.000,0.0078,,0,7363,c4f50e7,sign-off
+045-spare-cells,2026-12-25,wdb_slice,routed (5 ps setup margin),0.0033,0.000,0.0051,,0,,9324502,flow
+045-spare-cells,2026-12-25,wdb_slice,routed (5 ps setup margin),-0.0032,-0.004,,,,,8c49f07,sign-off
+045-spare-cells,2026-12-25,wdb_slice,routed,0.0131,0.000,0.0058,,0,,a3681a8,flow
+045-spare-cells,2026-12-25,wdb_top,routed,0.0255,0.000,0.0085,,0,,a3681a8,flow
+046-eco-rank-run,2026-12-25,wdb_top,ECO routed,0.0255,0.000,0.0086,,0,,d394060,flow
+047-release-1.5,2026-12-25,wdb_slice,placed,0.0377,0.000,-0.0020,,,,d394060,flow
+047-release-1.5,2026-12-25,wdb_top,placed,0.0140,0.000,-0.0058,,,,d394060,flow
+047-release-1.5,2026-12-25,wdb_slice,routed,0.0118,0.000,0.0055,0,0,7687,d394060,sign-off
+047-release-1.5,2026-12-25,wdb_top,routed,0.0257,0.000,0.0082,,0,7375,d394060,sign-off
+047-release-1.5,2026-12-25,wdb_top,routed (single-width clock rule trial),0.0118,0.000,0.0069,,0,,eaac0a8,sign-off timing
+048-release-1.5.1,2026-12-25,wdb_top (ECO),routed,0.0258,0.000,0.0082,,0,7375,d394060,sign-off
