@@ -11,7 +11,7 @@ of 1.1, H8 to H11 from a review of release 1.1, H12 from the layout of
 the new scheduler, H13 to H19 from release 1.2's open items and review,
 M1 to M9 from the slice's mutant survivors of release 1.2 (run 038),
 one row for each survivor, X1 to X8 from the crosstalk bound of
-release 1.4 (runs 042 and 044), and E1 to E11 from the spare cells and the
+release 1.4 (runs 042 and 044), and E1 to E12 from the spare cells and the
 functional ECO of releases 1.5 and 1.5.1 and the review of release 1.4. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
@@ -713,3 +713,14 @@ bench passed every test at both levels, unless it names another run.
        section "Spare cells").
      - ``make spare-report`` (no flop in the mix)
      - listed
+   * - E12
+     - Under the crosstalk bound the ECO's own path from
+       ``u_regs.trank_reg[20]`` to ``u_regs.rank_run[4]`` misses setup by
+       29.8 ps: its nets run up to about 40 um from x1 spares among held
+       wires, and it has +151.7 ps without the bound.
+     - low
+     - none; listed with the crosstalk bound. The spares were chosen for
+       distance alone.
+     - ``make crosstalk`` on the ECO top
+     - open (run 048)
+
