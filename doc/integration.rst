@@ -12,15 +12,24 @@ two rows on either side of a central spine of top logic. Its behaviour at
 the ports is given in "Flathead-WDB interface", and its design in
 "Flathead-WDB specification".
 
-The layouts handed off are those of run 044-release-1.4 (commit c4f50e7),
-which built both levels by ``make signoff`` from a clean clone with an empty
-build folder, judged each level by its whole sign-off run and ran the
-project's checks on the result. The slice of release 1.4 has the RTL, flow
-inputs and layout of release 1.3, and gives the same figures. The sections
-"Flat timing", "Crosstalk" and "Read-back" and the hand-off views come from
-run 044. The other figures come from run 041-release-1.3 (commit 86d9e3d),
-whose slice is the same and whose top differs in its clock tree's routing
-rule and its repair, and a figure that names another run says why.
+The layouts handed off are those of release 1.5.1 (run 048-release-1.5.1,
+commit d394060): the slice of release 1.5 and the top after its functional
+ECO, which uses a RANK_RUN of 0 as 255 (see "Functional ECO"). Run 048
+built both levels by ``make signoff`` from a clean clone with an empty build
+folder. It judged the slice, release 1.5's top and the ECO top each by its
+whole sign-off run, ran the project's checks on both tops, and then made the
+crosstalk bound and the hand-off views of the ECO top. Release 1.5 (run
+047-release-1.5) is the top of the same build before its ECO. Its own build
+on commit dc006a5, which differs from d394060 only in the ECO's interface
+patch, was stopped when its top's sign-off run ran out of memory, and its
+slice's sign-off run gave the same figures as run 048's. The slice is signed
+off (SIGNOFF PASS, and also with ``--release``), and both tops are open on
+the pending drain rate goal alone. Figures of the top come from the ECO top. A figure that the ECO
+cannot change and that only release 1.5's top gives, such as the idle power
+ratio, the scan simulation and the coupling of the buses and clock nets,
+comes from release 1.5's top in the same build, and the text says so. A
+figure that names an older run was not measured again, and the text beside
+it says why.
 
 Instantiation
 -------------
@@ -75,7 +84,8 @@ outputs in the constraints.
 Pins
 ----
 
-Every signal pin is on the die edge, as the routed top's DEF places it.
+Every signal pin is on the die edge, as the ECO top's routed DEF places it.
+The pins are those of release 1.5, since the ECO keeps every port and pin.
 
 .. list-table::
    :header-rows: 1
@@ -132,28 +142,30 @@ arrival at the registers, with the early and late derates of 5% averaged.
      - slice registers
      - ``reg_clk`` registers
    * - slow (SS)
-     - 398.1 ps
-     - 220.9 to 229.4 ps
-     - 181.7 to 181.8 ps
-     - 402.6 to 411.2 ps
-     - 135.8 ps
+     - 419.1 ps
+     - 222.8 to 231.8 ps
+     - 190.4 to 190.5 ps
+     - 413.3 to 422.2 ps
+     - 144.3 ps
    * - fast (FF)
-     - 242.7 ps
-     - 130.1 to 145.3 ps
-     - 108.1 to 108.2 ps
-     - 238.2 to 253.5 ps
-     - 83.7 ps
+     - 253.2 ps
+     - 137.3 to 141.4 ps
+     - 113.4 to 113.5 ps
+     - 250.7 to 254.9 ps
+     - 83.2 ps
 
-The figures of the top's registers, for both clocks, are those of the top's
-whole sign-off run, and the slice figures those of the flat ``func``
-sessions of the project's checks. The slice clock pins are the input of
-each slice's first clock buffer, behind its gate.
+The figures of the top's registers, for both clocks, are those of the ECO
+top's whole sign-off run, and the slice figures those of the flat ``func``
+sessions of the project's checks with the ECO top. Release 1.5's top reads
+the same within 0.1 ps. The slice clock pins are the input of each slice's
+first clock buffer, behind its gate.
 
 When you balance ``core_clk`` to this block, use the top's figure, since the
 port budgets count from the mean arrival at the block's own registers. Each
 slice's clock branch is padded so that its registers' mean arrival lies
 within 30 ps of that of the top registers that talk to it. The flat
-sessions measured at most 13.3 ps (``u_slice0``, slow corner).
+sessions measured at most 4.5 ps (``u_slice0``, whose registers are clocked
+4.5 ps before those of the top at the slow corner).
 
 Resets
 ------
@@ -284,12 +296,16 @@ refresh it can change rank once less than the floor counts, and the floor is
 no strict bound for a single seed (seed 1 reads 4.107 over all WRs against
 its own floor of 4.110, a figure of run 034 that run 041 did not print).
 
-The bench of a sign-off run drives seed 1 alone. In both sign-off runs of
-run 041-release-1.3 it reads 4.003 cycles a line for
-``drain_cycles_per_line``, above the specification's 4.0, and 4.107 over all
-WRs, so the top's sign-off run stays open on this goal. The mean of seeds 2
-to 48 is 4.009, 5 of the 48 seeds read exactly 4.000, and the scheduler
-loses 574 cycles over seeds 1 to 48.
+The bench of a sign-off run drives seed 1 alone. In the sign-off runs of
+release 1.5's top and of the ECO top (run 048-release-1.5.1) it reads 4.003
+cycles a line for ``drain_cycles_per_line``, above the specification's 4.0,
+and 4.107 over all WRs, so both tops' sign-off runs stay open on this goal.
+The ECO leaves the scheduler as it is and the bench keeps RANK_RUN at its
+reset value, 32. The mean of seeds 2 to 48 is 4.009, 5 of the 48 seeds read
+exactly 4.000, and the scheduler loses 574 cycles over seeds 1 to 48. These
+three figures and the table below are those of run 041-release-1.3. The
+release runs do not drive seeds 2 to 48, and the scheduler's one change since
+then was proven equal to the one before it (run 043).
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +371,10 @@ buffered in the slices and not their activity.
 
 The fields and their reset values are in "Flathead-WDB interface", section
 "Registers". HIGH is used as at most ENTRIES - 8 and LOW as at most HIGH - 1.
+A RANK_RUN of 0 is used as 255, the longest run that the field can express,
+and any other value as written (see "Functional ECO"). Note that the layouts
+of release 1.5 and earlier use a RANK_RUN of 0 as 1, and so change rank,
+with its RANK_GAP, after every WR.
 
 Scan and test
 -------------
@@ -363,7 +383,8 @@ All flops are scan flops except the reset synchronizers and the first stage
 of each crossing synchronizer. The block has 41 chains, and ``scan_in[n]``
 and ``scan_out[n]`` belong to chain *n*. The lengths are those that the
 scan stitch of the routed levels reports, and the netlist simulation of a
-scan shift passed on all 41 chains of the routed top with its slices.
+scan shift passed on all 41 chains of the routed top with its slices. Both
+come from release 1.5's top, since the ECO adds, removes and moves no cell.
 
 .. list-table::
    :header-rows: 1
@@ -393,11 +414,11 @@ clock, and the paths of the register crossing are timed in that clock too.
 run while it is high. The scan ports are timed at 40% of the shift period on
 either side. In functional mode tie ``scan_en`` low.
 
-The least hold slack in the flat ``shift`` timing is +6.9 ps at the fast
+The least hold slack in the flat ``shift`` timing is +5.5 ps at the fast
 corner, on a path along a chain in the data path of each slice
 (``u_data.fwd_data``, see "Flat timing"). The whole sign-off runs, which
-time the slices by their timing views at the top, read +8.7 ps at the top
-and the same +6.9 ps in the slice.
+time the slices by their timing views at the top, read +8.2 ps at the ECO
+top and the same +5.5 ps in the slice.
 
 ``scan_en`` is timed in shift like the chains, from 40% of the shift period at
 the top's pin. It reaches 9,461 scan flops and 1,286 clock gates in each
@@ -414,21 +435,22 @@ from the pins that the port drives.
      - Setup slack
      - Hold slack
    * - slow
-     - 127.1 ps
-     - 579.8 ps
-     - +2,273.9 ps
-     - +68.9 ps
+     - 117.5 ps
+     - 691.2 ps
+     - +2,158.2 ps
+     - +72.1 ps
    * - fast
-     - 66.0 ps
-     - 301.9 ps
-     - +2,606.7 ps
-     - +28.7 ps
+     - 64.2 ps
+     - 417.2 ps
+     - +2,498.2 ps
+     - +23.6 ps
 
-At the top, ``make scan-enable`` reads the top's netlist and extraction with
-the slice's timing views. It reaches 6,677 scan flops, 966 clock gates and
-the four slices' ``scan_en`` pins. The flat ``shift`` sessions time the whole
-tree, the slices' insides included, and reach 44,521 scan flops and 6,110
-clock gates.
+At the top, ``make scan-enable`` reads the netlist and extraction of release
+1.5's top with the slice's timing views, since the ECO does not touch the
+``scan_en`` tree. It reaches 6,677 scan flops, 966 clock gates and the four
+slices' ``scan_en`` pins. The flat ``shift`` sessions with the ECO top time
+the whole tree, the slices' insides included, and reach 44,521 scan flops
+and 6,110 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -440,24 +462,25 @@ clock gates.
      - Hold slack, flat
      - Hold slack at a clock gate, flat
    * - slow
-     - 168.9 to 1,357.5 ps
-     - 1,424.5 ps
-     - +4,244.5 ps (``u_regs.write_pin$_DFF_P_/SE``)
-     - +110.5 ps
-     - +560.5 ps (``u_slice1/clockgate$_186/SE``)
+     - 204.9 to 1,428.2 ps
+     - 2,126.1 ps
+     - +3,678.7 ps (``u_slice0/clockgate$_236/SE``)
+     - +139.8 ps
+     - +649.0 ps (``u_slice3/clockgate$_684/SE``)
    * - fast
-     - 90.6 to 667.7 ps
-     - 737.0 ps
-     - +5,083.1 ps
-     - +50.9 ps (``u_banks.trp_m2[6]$_DFF_P_/SE``)
-     - +289.4 ps (``u_slice1/clockgate$_186/SE``)
+     - 106.6 to 720.1 ps
+     - 1,140.4 ps
+     - +4,752.1 ps
+     - +68.4 ps (``u_sched.place_upper[0]$_DFFE_PP_/SE``)
+     - +355.1 ps (``u_slice3/clockgate$_1284/SE``)
 
 Insertion is counted from the pins that the port drives. You must change
-``scan_en`` at least 1.5 ns, the flat slow insertion with its setup, before
-the next shift or capture edge. It may change at the edge that it follows,
-counted like the port budgets from the mean clock arrival, since the shift
-constraints give it a minimum input delay of 0 and the least hold slack is
-+50.9 ps.
+``scan_en`` at least 2.2 ns before the next shift or capture edge, which is
+the flat slow insertion of 2,126 ps with the 63 ps setup time of the clock
+gate that has the least setup slack (``u_slice0/clockgate$_236``). It may
+change at the edge that it follows, counted like the port budgets from the
+mean clock arrival, since the shift constraints give it a minimum input
+delay of 0 and the least hold slack is +68.4 ps.
 
 Power
 -----
@@ -491,16 +514,18 @@ The south row stands 18.9 um from the south edge, over the staging macros,
 with VDD pads over the two outer macros and a VSS pad between the two inner
 ones. The staging macros draw the top's densest current.
 
-The block draws an estimated 343.9 mW in the bench's sustained workload at
-the typical corner (the top's whole sign-off run), of which 323.1 mW is
-macros and the four slices, each slice counted with the 73.18 mW of its own
-run. That is 491 mA on each rail at 0.7 V. With no traffic and refresh only,
+The block draws an estimated 344.6 mW in the bench's sustained workload at
+the typical corner (the ECO top's whole sign-off run), of which 324.2 mW is
+macros and the four slices, each slice counted with the 73.44 mW of its own
+run. That is 492 mA on each rail at 0.7 V. With no traffic and refresh only,
 all four slice clocks stop at their gates, and the standard cells draw
-7.33 mW against 58.16 mW in the workload, 12.60%, within the specification's
-15% (power runs of the routed layouts, each slice with its own activity).
-Of the idle figure, the top's cells are 7.04 mW (96.1%) and each slice's
-0.07 mW (1.0%), against 39.4% and 15.0 to 15.2% of the workload figure. The
-top's own clock tree keeps running and is 4.74 mW of the idle figure.
+7.27 mW against 58.93 mW in the workload, 12.33%, within the specification's
+15%. These are the power runs of the routed layouts, each slice with its own
+activity, and they run on release 1.5's top, since the ECO changes no cell
+and only 35 nets around the RANK_RUN registers. Of the idle figure, the top's
+cells are 6.88 mW (94.7%) and each slice's 0.10 mW (1.3%), against 38.3%
+and 15.3 to 15.5% of the workload figure. The top's own clock tree keeps
+running and is 4.58 mW of the idle figure.
 
 The limit on static IR drop is 2% of the supply on each rail. The drops of
 the two levels add along the path from bump to cell, so the limit is shared:
@@ -515,20 +540,21 @@ the two levels add along the path from bump to cell, so the limit is shared:
      - Slice, limit 0.4%
      - Sum, limit 2%
    * - VDD
-     - 1.082% (7.58 mV)
+     - 1.085% (7.59 mV)
      - 0.293% (2.05 mV)
      - 1.38%
    * - VSS
-     - 1.394% (9.76 mV)
+     - 1.191% (8.34 mV)
      - 0.289% (2.02 mV)
-     - 1.68%
+     - 1.48%
 
-The drops are estimates from the whole sign-off runs of each level, static,
-at the workload's power. The top's worst drop on VDD is at the clock buffer
-of the staging macro ``u_staging.u_rf1``, and that on VSS at a leaf buffer
-of the ``core_clk`` tree (``clkbuf_leaf_65_core_clk``, at x = 221.8 um,
-y = 14.0 um) in the spine near the south edge. In the slice the worst drop
-on both rails is at the register files' supply pins.
+The drops are estimates from the whole sign-off runs of the slice and of the
+ECO top, static, at the workload's power. Release 1.5's top reads the same
+on both rails. The top's worst drop on VDD is at the clock buffer of the
+staging macro ``u_staging.u_rf1`` (x = 231.4 um, y = 26.7 um), and that on
+VSS at the clock buffer of ``u_staging.u_rf3`` (x = 258.3 um, y = 26.5 um),
+both in the south row of staging macros. In the slice the worst drop on
+both rails is at the register files' supply pins.
 
 Timing at the ports
 -------------------
@@ -538,8 +564,9 @@ the slices as their timing views, at the slow corner (SS, 0.63 V, 100 C) and
 the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
 hold uncertainty, and each input driven by a BUFx4 and each output loaded
 with 10 fF. The block's side of each port path has the rest of the
-cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
-whole sign-off run meets it at both corners.
+cycle, 833 - 375 ps at a fabric input less the uncertainty, and the whole
+sign-off runs of the ECO top and of release 1.5's top meet it at both
+corners.
 
 Input hold
 ~~~~~~~~~~
@@ -606,46 +633,49 @@ figures here differ by a few ps from sign-off's.
      - Setup, ``shift``
      - Hold, ``shift``
    * - top only
-     - +19.6 (slow)
-     - +7.8 (fast)
-     - +9,111 (slow)
-     - +7.8 (fast)
+     - +46.5 (slow)
+     - +8.2 (fast)
+     - +9,214 (slow)
+     - +8.2 (fast)
    * - top to slice
-     - +40.3 (slow, ``u_slice0``)
-     - +40.9 (fast, ``u_slice0``)
-     - +9,207 (slow)
-     - +40.9 (fast)
+     - +42.4 (slow, ``u_slice0``)
+     - +41.8 (fast, ``u_slice2``)
+     - +9,209 (slow)
+     - +41.8 (fast)
    * - slice to top
-     - +19.6 (slow, ``u_slice1``)
-     - +39.5 (fast, ``u_slice1``)
-     - +9,187 (slow)
-     - +39.5 (fast)
+     - +60.3 (slow, ``u_slice0``)
+     - +18.8 (fast, ``u_slice3``)
+     - +9,227 (slow)
+     - +18.8 (fast)
    * - slice internal
-     - +28.4 (slow)
-     - +6.9 (fast)
-     - +9,195 (slow)
-     - +6.9 (fast)
+     - +62.1 (slow)
+     - +5.5 (fast)
+     - +9,229 (slow)
+     - +5.5 (fast)
    * - input to a register
-     - +9.0 (slow, ``scan_in[23]``)
-     - +15.2 (fast, ``wr_valid``)
-     - +616.1 (slow, ``core_rst_n``)
-     - +20.2 (fast, ``core_rst_n``)
+     - +26.8 (slow, ``mon_bg[1]``)
+     - +10.5 (fast, ``wr_valid``)
+     - +598.8 (slow, ``core_rst_n``)
+     - +21.5 (fast, ``core_rst_n``)
    * - register to output
-     - +92.9 (slow, ``scan_out[25]``)
-     - +55.8 (fast, ``lkp_ready``)
-     - +5,565 (slow, ``scan_out[40]``)
-     - +56.2 (fast)
+     - +102.3 (slow, ``wr_ready``)
+     - +58.7 (fast, ``wr_ready``)
+     - +5,548 (slow, ``csr_rdata[3]``)
+     - +59.4 (fast)
 
 Slack is in ps, worst over both corners, with the corner and, where it
-matters, the instance or port (run 044-release-1.4). In the ``func`` sessions
-no path misses and the total negative slack is 0. The worst setup paths
-between registers run from the register front end's ``u_regs.hold_addr[1]``
-to ``u_regs.core_rdata[1]`` and from ``u_slice1``'s ``prep_wr_tag[0]`` into
-the scheduler, both +19.6 ps. The worst hold path of the block lies inside
-each slice, from ``wr_addr_s1[18]`` to ``u_ctrl.sts_count[0]``. The sessions
-read the whole sign-off runs of the slice (SIGNOFF PASS) and of the top
-(SIGNOFF OPEN on the pending drain rate goal alone, timing and DRC passed),
-both of commit c4f50e7.
+matters, the instance or port (run 048-release-1.5.1, with the ECO top). In
+the ``func`` sessions no path misses and the total negative slack is 0. The
+worst setup path between registers runs from the ingress's
+``u_ingress.compare_row[0][6]`` into ``u_slice0``'s ``wr_rowhit_s1``, +42.4
+ps. The worst hold path of the block lies inside each slice, along a scan
+chain in its data path from ``u_data.fwd_data[115]`` to
+``u_data.fwd_data[170]``, +5.5 ps. The sessions read the whole sign-off runs
+of the slice (SIGNOFF PASS) and of the ECO top (SIGNOFF OPEN on the pending
+drain rate goal alone, timing, DRC and the frozen layers passed), both of
+commit d394060. Release 1.5's top gives the same worst paths, with every
+``func`` figure within 0.9 ps and every ``shift`` figure within 4 ps of the
+ECO top's.
 
 In ``shift`` no path misses either. Its setup slacks are large because the
 shift period is 10 ns, and its least input slack is that of the reset's
@@ -679,114 +709,115 @@ the delay from the slice's mean clock arrival to the last cell inside.
      - in
      - 250
      - 528
-     - 208.7 / 76.1
-     - 216.7 / 254.4
-     - 208.9 / 116.8
-     - 213.6 / 270.9
+     - 211.7 / 80.1
+     - 214.1 / 282.9
+     - 213.4 / 83.8
+     - 212.8 / 234.3
    * - ``cmt_``
      - in
      - 250
      - 528
-     - 207.9 / 244.0
-     - 211.1 / 392.5
-     - 210.1 / 152.3
-     - 211.9 / 249.9
+     - 213.8 / 221.8
+     - 217.2 / 361.2
+     - 217.8 / 148.4
+     - 210.7 / 267.6
    * - ``lkp_``
      - in
      - 250
      - 528
-     - 187.5 / 137.2
-     - 187.5 / 106.8
-     - 186.6 / 130.4
-     - 190.6 / 128.1
+     - 210.7 / 134.9
+     - 223.9 / 105.7
+     - 212.1 / 105.0
+     - 215.9 / 103.7
    * - ``rst_n``
      - in
      - 250
      - 528
-     - 186.9 / 438.8
-     - 188.2 / 398.5
-     - 186.5 / 429.5
-     - 187.9 / 415.4
+     - 183.7 / 447.3
+     - 182.1 / 337.6
+     - 181.6 / 426.9
+     - 182.5 / 398.9
    * - ``scan_``
      - in
      - 250
      - 528
-     - 211.2 / 50.2
-     - 212.9 / 85.4
-     - 206.6 / 33.9
-     - 209.9 / 44.6
+     - 213.0 / 53.1
+     - 211.1 / 83.9
+     - 208.5 / 36.9
+     - 204.6 / 59.3
    * - ``sel_``
      - in
      - 250
      - 528
-     - 188.5 / 247.0
-     - 189.3 / 374.5
-     - 188.1 / 165.4
-     - 189.6 / 230.0
+     - 214.7 / 153.8
+     - 215.9 / 321.4
+     - 212.9 / 148.3
+     - 215.4 / 208.2
    * - ``wr_``
      - in
      - 250
      - 528
-     - 208.1 / 46.7
-     - 217.0 / 60.5
-     - 215.3 / 28.3
-     - 215.4 / 67.8
+     - 215.2 / 42.4
+     - 229.3 / 66.3
+     - 213.8 / 68.7
+     - 217.3 / 62.8
    * - ``drn_``
      - out
      - 250
      - 528
-     - 183.1 / 70.5
-     - 181.1 / 83.2
-     - 183.1 / 57.9
-     - 177.0 / 77.5
+     - 163.0 / 97.2
+     - 137.9 / 134.2
+     - 150.4 / 101.4
+     - 145.6 / 164.0
    * - ``fwd_``
      - out
      - 250
      - 528
-     - 192.5 / 147.8
-     - 191.5 / 50.9
-     - 195.7 / 174.6
-     - 195.3 / 106.3
+     - 170.4 / 201.3
+     - 175.8 / 93.8
+     - 171.8 / 119.0
+     - 171.1 / 106.1
    * - ``ofr_``
      - out
      - 250
      - 528
-     - 181.5 / 38.6
-     - 183.2 / 90.9
-     - 183.2 / 52.5
-     - 179.1 / 48.6
+     - 160.0 / 69.8
+     - 163.7 / 69.9
+     - 163.3 / 62.8
+     - 165.7 / 75.1
    * - ``prep_``
      - out
      - 250
      - 528
-     - 197.3 / 45.1
-     - 206.6 / 38.4
-     - 194.6 / 35.2
-     - 199.7 / 45.4
+     - 178.2 / 60.3
+     - 186.8 / 62.6
+     - 185.4 / 63.8
+     - 181.7 / 76.8
    * - ``scan_``
      - out
      - 250
      - 528
-     - 151.4 / 107.5
-     - 151.9 / 164.0
-     - 161.8 / 93.6
-     - 161.3 / 98.3
+     - 158.8 / 145.8
+     - 160.8 / 153.4
+     - 158.6 / 135.6
+     - 160.7 / 142.7
    * - ``sts_``
      - out
      - 250
      - 528
-     - 208.0 / 389.0
-     - 204.3 / 293.6
-     - 205.0 / 172.3
-     - 205.0 / 140.8
+     - 191.9 / 449.4
+     - 194.9 / 366.7
+     - 190.5 / 295.7
+     - 193.3 / 227.1
 
 Each cell gives the worst slice share and the worst setup slack in ps at the
-slow corner, from the flat ``func`` session. Every share is within the
-250 ps, the largest being 217.0 ps on ``wr_`` in ``u_slice1``, and at the
-fast corner none exceeds 125.0 ps. ``scan_en`` is constant in ``func`` and is
-not in the table. The shares of one group differ by up to 12 ps between the
-instances, because the slew at each pin and the clock arrival inside differ
-with the placement, and the budgets hold in all four.
+slow corner, from the flat ``func`` session with the ECO top. Every share is
+within the 250 ps, the largest being 229.3 ps on ``wr_`` in ``u_slice1``,
+and at the fast corner none exceeds 118.0 ps. ``scan_en`` is constant in
+``func`` and is not in the table. The shares of one group differ by up to
+25 ps between the instances (``drn_``), because the slew at each pin and the
+clock arrival inside differ with the placement, and the budgets hold in all
+four. Release 1.5's top gives the same shares within 0.2 ps.
 
 Estimates
 ---------
@@ -801,18 +832,259 @@ power, the supply current and the IR drop. The idle power ratio counts
 standard cells alone, so it does not rest on the macro power. The bump
 placement is an assumption of these notes, not the chip's bump map.
 
+Spare cells
+-----------
+
+Both levels carry spare gates, so that a late functional fix can be made in
+metal and via alone. The spares stand in clusters of 13 LVT cells, each
+cluster in one row with its cells one site apart. Every gate input is tied
+to the cluster's tie-low cell through the net ``spare_N_low``, and every
+output is left open. The cells are fixed and dont_touch, and are named
+after their cluster and role (``spare_26_nand0`` to ``spare_26_tie_lo``).
+No cluster carries a flop, so a fix that needs a new register takes new
+base layers. The counts below are those of ``make spare-report`` on release
+1.5.1's build, and the ECO leaves every spare in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Names in a cluster
+     - In a cluster
+     - ``wdb_slice``
+     - ``wdb_top``
+   * - ``TIELOx1``
+     - ``tie_lo``
+     - 1
+     - 38
+     - 47
+   * - ``TIEHIx1``
+     - ``tie_hi``
+     - 1
+     - 38
+     - 47
+   * - ``INVx1``
+     - ``inv0``, ``inv1``
+     - 2
+     - 76
+     - 94
+   * - ``NAND2x1``
+     - ``nand0``, ``nand1``
+     - 2
+     - 76
+     - 94
+   * - ``NOR2x1``
+     - ``nor0``, ``nor1``
+     - 2
+     - 76
+     - 94
+   * - ``AOI21x1``
+     - ``aoi0``
+     - 1
+     - 38
+     - 47
+   * - ``OAI21x1``
+     - ``oai0``
+     - 1
+     - 38
+     - 47
+   * - ``XOR2x1``
+     - ``xor0``
+     - 1
+     - 38
+     - 47
+   * - ``BUFx2``
+     - ``buf0``
+     - 1
+     - 38
+     - 47
+   * - ``BUFx4``
+     - ``buf1``
+     - 1
+     - 38
+     - 47
+   * - all
+     -
+     - 13
+     - 494
+     - 611
+
+The clusters stand on a square grid over each level, with a grid of half
+the pitch over the middle of the logic that a fix most likely touches. A
+grid point over a slice or a macro, with no free row within 6 um, gets no
+cluster. The pitch and the choice of modules are derived in "Flathead-WDB
+specification", section "Spare cells".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid pitch
+     - Half-pitch grid over
+     - Clusters
+     - Utilization without and with spares, routed
+   * - ``wdb_slice``
+     - 20 um
+     - the control (``u_ctrl``)
+     - 30 + 8
+     - 62.03% and 62.37%
+   * - ``wdb_top``
+     - 48 um
+     - the register front end, the scheduler, the ingress and the staging
+       FIFO (``u_regs``, ``u_sched``, ``u_ingress``, ``u_staging``)
+     - 26 + 21
+     - 13.72% and 13.81%
+
+Utilization counts the standard cells without fillers, taps and decaps over
+the core less its macros and slices. ``make spare-report`` writes
+``build/checks/spares/wdb_slice.txt`` and ``wdb_top.txt``, which give the
+counts at every stage from global placement to the ECO stage and the place
+of each cluster (x and y of its first cell, in um, in the level's own
+coordinates). The top's 47 clusters are marked in red below, on the
+assembled top. Seven of them stand in the channels between the slices
+(``spare_8`` to ``spare_10``, ``spare_15`` to ``spare_17`` and
+``spare_27``), and the other 40 in the spine.
+
+.. image:: spares.png
+   :alt: The assembled top with its four slices and its 47 spare clusters marked
+
+Functional ECO
+--------------
+
+Release 1.5.1 changes one register rule on the routed top of release 1.5,
+in metal and via alone. A RANK_RUN field of 0 is now used as 255, the
+longest run that the field can express, where release 1.5 used it as 1 and
+so changed rank, with its RANK_GAP, after every WR. Every other value is used
+as before, and the rule is stated in "Flathead-WDB interface", section
+"Registers", as the ECO patches it. The top that is handed off is this ECO
+top. It keeps the module name ``wdb_top`` and the ports, pins, outline,
+cells and placement of release 1.5, and the slice is not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.5.1
+   * - ports and pins
+     - as listed above
+     - the same
+   * - TRANK.RANK_RUN written as 0
+     - used as 1
+     - used as 255
+   * - TRANK.RANK_RUN written as 1 to 255
+     - used as written
+     - used as written
+   * - TRANK read-back
+     - as written
+     - as written
+   * - next-state logic of ``u_regs.rank_run[7:0]``
+     - a field of 0 loads 1
+     - a field of 0 loads 255, new gates in bits 1 to 7
+   * - reset value of RANK_RUN
+     - 32
+     - 32
+
+The new logic of the seven bits is 14 spare gates, 12 ``NAND2x1`` and 2
+``NOR2x1``, in six clusters in the west half of the spine. Sign-off's
+frozen check of the ECO top reads no cell added, removed or moved, 35 nets
+routed again on M2 to M4, and no change to the base layers, the placement,
+the ports, pins and pin order, the outline, M5 to M9 or V4 to V8.
+``make eco-spare-report`` writes the spares used and left to
+``build/checks/spares/wdb_top_eco1.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Spares used
+   * - ``spare_4``
+     - 167.6, 73.2
+     - ``nand0``, ``nand1``
+   * - ``spare_11``
+     - 167.6, 121.0
+     - ``nand0``, ``nand1``
+   * - ``spare_26``
+     - 146.5, 94.2
+     - ``nand0``, ``nand1``, ``nor0``
+   * - ``spare_28``
+     - 146.5, 118.3
+     - ``nand0``, ``nand1``, ``nor0``
+   * - ``spare_29``
+     - 173.7, 95.9
+     - ``nand0``, ``nand1``
+   * - ``spare_31``
+     - 173.7, 119.6
+     - ``nand0``, ``nand1``
+
+The place is that of the cluster's first used cell. Of the top's 611 spares,
+597 are left for the next fix: 47 each of ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, ``BUFx2``, ``BUFx4``, ``TIEHIx1`` and ``TIELOx1``, 94 ``INVx1``,
+82 ``NAND2x1`` and 92 ``NOR2x1``. The slice's 494 spares are all left.
+
+``make mask-check`` compares the ECO top's GDS with release 1.5's, layer by
+layer. Of the 49 layers in the two files, six differ, all of them metal or
+via, so only these six masks must be made again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Area that differs
+     - Shapes that differ
+   * - M2
+     - 20/0
+     - 1.64 um2
+     - 543
+   * - V1
+     - 21/0
+     - 0.044 um2
+     - 136
+   * - V2
+     - 25/0
+     - 0.087 um2
+     - 267
+   * - M3
+     - 30/0
+     - 8.54 um2
+     - 856
+   * - V3
+     - 35/0
+     - 0.134 um2
+     - 309
+   * - M4
+     - 40/0
+     - 7.90 um2
+     - 471
+
+The ECO top's routed netlist is proven equal to the patched RTL and unequal
+to the RTL of release 1.5. The testbench's ``test=rank_run_zero`` writes a
+RANK_RUN of 0 and checks each rank run. It fails on the RTL of release 1.5
+and on its routed top with the routed slice, and passes on the patched RTL
+and on the ECO top with the routed slice. The ECO top's sign-off run is
+open on the drain rate goal alone, as release 1.5's top is, and its timing
+is within 0.1 ps of release 1.5's (+25.8 ps setup at the slow corner and
++8.2 ps hold at the fast corner).
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder for each level. It takes each level's routed database after the ECO
-stage (``build/pd/results/asap7/LEVEL/base/7_eco.*``) and the whole sign-off
-run of that level, by default ``build/so_wdb_slice_full`` and
-``build/so_wdb_top_full``, which ``make signoff`` builds. It stops with a
-message if a database or a run is missing, or if the run did not read the
-routed DEF and judge the GDS as they are now. Set ``HANDOFF_SIGNOFF_wdb_slice`` and
-``HANDOFF_SIGNOFF_wdb_top`` to take other runs. The slice is written first,
-because the top's timing views, constraints and layout take the slice's own.
+folder for each level. For the slice it takes the routed database after the
+flow's ECO stage (``build/pd/results/asap7/wdb_slice/base/7_eco.*``) and the
+slice's whole sign-off run, ``build/so_wdb_slice_full``. For the top it takes
+the ECO top: its database (``build/pd/results/asap7/wdb_top/eco1/7_eco.*``),
+its GDS (``build/gds/wdb_top_eco1.gds``) and its whole sign-off run,
+``build/so_wdb_top_eco1_full``. ``make signoff`` builds all of them. With
+``HANDOFF_TOP=base`` it hands off release 1.5's top instead, from
+``build/pd/results/asap7/wdb_top/base``, ``build/gds/wdb_top.gds`` and
+``build/so_wdb_top_full``. It stops with a message if a database or a run is
+missing, or if the run did not read the routed DEF and judge the GDS as they
+are now. Set ``HANDOFF_SIGNOFF_wdb_slice`` and ``HANDOFF_SIGNOFF_wdb_top`` to
+take other runs. The slice is written first, because the top's timing views,
+constraints and layout take the slice's own.
 
 .. list-table::
    :header-rows: 1
@@ -825,8 +1097,9 @@ because the top's timing views, constraints and layout take the slice's own.
      - the layout that the level's sign-off DRC and LVS judged: for the slice
        the merge of its routed DEF with the kit's cell layouts, with the
        register files' LEF pins drawn in (``make slice-gds``), and for the
-       top the merge that ``make top-gds`` writes once from its routed DEF,
-       the kit's cell layouts and ``wdb_slice.gds``
+       ECO top the merge that ``make eco-gds`` writes once from its routed
+       DEF, the kit's cell layouts and ``wdb_slice.gds``, as
+       ``make top-gds`` does for release 1.5's top
    * - LEF
      - ``LEVEL.lef``
      - abstract of the routed database, with every layer in use blocked over
@@ -872,19 +1145,20 @@ the slices by the slice's views, so they leave out the paths inside the
 slices, as the top's own sign-off does.
 
 With the minimum input delays of "Input hold", the sessions that write the
-views read +2.2 ps of hold at the slice and +7.8 ps at the top at the fast
-corner with no driver, and the read-back meets all 78 input groups with no
-driver (``make handoff`` on the layouts of run 044-release-1.4). The least is
-+2.2 ps on the slice's ``sel_`` inputs (``sel_bank[2]``) at the fast corner,
-with a minimum delay of 0. Note that this is less than the 10 ps margin that
-"Input hold" keeps for the next layout, although the group still meets hold.
-The slice's ``wr_`` inputs read +17.0 ps with their 15 ps, and with a minimum
-delay of 0 they read -1.8 ps (run 028-input-hold, not run again). The
-manifest gives the slice's run as SIGNOFF PASS and the top's as SIGNOFF
-OPEN, and it names the commit as c4f50e7 with local changes, because
-sign-off's ``--record`` had rewritten ``runs/signoff.csv`` in the release
-clone when the views were written. The Liberty views do not depend on the
-input delays.
+views read +5.5 ps of hold at the slice and +7.5 ps at the ECO top at the
+fast corner with no driver, and the read-back meets all 78 input groups with
+no driver (``make handoff`` in run 048-release-1.5.1). The least is +7.2 ps
+on the slice's ``sel_`` inputs (``sel_bank[0]``) at the fast corner, with a
+minimum delay of 0, and at the top +7.5 ps on the ``csr_`` inputs
+(``csr_wdata[9]``) with their 5 ps. Note that both are less than the 10 ps
+margin that "Input hold" keeps for the next layout, although each group
+still meets hold. The slice's ``wr_`` inputs read +18.7 ps with their 15 ps,
+and with a minimum delay of 0 they read -1.8 ps (run 028-input-hold, not run
+again). The manifest lists 22 views, gives the slice's run as SIGNOFF PASS
+and the ECO top's (``build/so_wdb_top_eco1_full``) as SIGNOFF OPEN, and it
+names the commit as d394060 with local changes, because sign-off's
+``--record`` had rewritten ``runs/signoff.csv`` in the release clone when
+the views were written. The Liberty views do not depend on the input delays.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -968,8 +1242,9 @@ launch and capture branches, does not cover glitch noise, and uses one
 extraction for both corners, since sign-off writes the same parasitics at
 each.
 
-Flat ``func``, worst slack of each class in ps, from run 044-release-1.4
-(commit c4f50e7). ``shift`` adds only the hold at ``scan_in[36]`` below.
+Flat ``func``, worst slack of each class in ps, with the ECO top (run
+048-release-1.5.1, commit d394060). In ``shift`` no class goes below zero
+under the bound.
 
 .. list-table::
    :header-rows: 1
@@ -980,81 +1255,88 @@ Flat ``func``, worst slack of each class in ps, from run 044-release-1.4
      - Hold, fast
      - Under the bound
    * - top only
-     - +19.6
-     - -56.8
-     - +7.8
-     - +8.1
+     - +46.5
+     - -29.8
+     - +8.2
+     - +4.7
    * - top to slice
-     - +40.3
-     - -66.3
-     - +40.9
-     - +48.2
+     - +42.4
+     - -67.4
+     - +41.8
+     - +47.7
    * - slice to top
-     - +19.6
-     - -35.4
-     - +39.5
-     - +19.8
+     - +60.3
+     - -41.1
+     - +18.8
+     - +14.3
    * - slice internal
-     - +28.4
-     - -114.7
-     - +6.9
-     - +5.0
+     - +62.1
+     - -92.6
+     - +5.5
+     - +3.4
    * - input to top
-     - +22.1
-     - -6.6
-     - +15.2
-     - -2.4
+     - +26.8
+     - +1.0
+     - +10.5
+     - +4.8
    * - input to slice
-     - +9.0
-     - -65.2
+     - +36.9
+     - -42.7
      - 
      - 
    * - register to output
-     - +92.9
-     - +18.2
-     - +55.8
-     - +62.3
+     - +102.3
+     - +36.6
+     - +58.7
+     - +64.2
 
-The total negative setup slack under the bound is -114.9 ns. These paths stay
-negative, and the design review lists each with what limits it (rows X2 to
-X6):
+The total negative setup slack under the bound is -21.7 ns, and no hold
+slack is negative under it. ``make crosstalk`` therefore fails, with 9
+classes of the flat block and of the levels alone below zero (13 on release
+1.4). On release 1.5's top the bound gives every class but ``top only``
+within 0.9 ps of these figures, and -21.6 ns in all. These setup paths stay
+negative:
 
-- Inside each slice, the lookup compare, -114.7 ps: ``lkp_addr_s1`` drives
-  its broadcast to the 64 comparators through repair buffers, and the hit
-  reduces to ``lookup_index`` in the same cycle. A spacing rule on the 515
-  broadcast nets overflowed the slice's routing.
-- From the top's write data registers to the south slices (-66.3 ps,
-  ``write_data[219]`` into ``u_slice1``) and from the slices' forward data
-  back (-35.4 ps, ``u_slice1`` into ``combine_data[498]``), through chains
-  of repair buffers along the spine. A spacing rule on the 10,188 bus nets
-  crowded the spine and broke the scan ports' timing and the ECO route.
-- The register port's path from ``hold_addr`` to ``core_rdata`` under its
-  one-period maximum delay, -56.8 ps, which carries a chain of hold
-  buffers.
+- Inside each slice, -92.6 ps from the age matrix's
+  ``u_age.oldest_ready[48]`` to ``u_ctrl.prep_act_row[3]``, and -89.6 ps
+  into ``u_ctrl.lookup_hit``. Row X3 of "Flathead-WDB design review"
+  covers the lookup compare, the worst path of this class on release 1.4,
+  and does not list the path from the age matrix.
+- From the top's write address registers to the slices (-67.4 ps,
+  ``u_ingress.write_addr[13]`` into ``u_slice0``) and from the slices' drain
+  data back to the staging FIFO (-41.1 ps, ``u_slice0`` into
+  ``u_staging.beat_data[27]``), the bus paths of row X2.
+- The ECO's new path from ``u_regs.trank_reg[20]`` through the spare gates
+  to ``u_regs.rank_run[4]``, -29.8 ps. The spares were chosen by distance
+  and not by timing, and their nets run on M2 to M4 among the held wires
+  of the base layout. The path has no row in the design review. On
+  release 1.5's top the same class reads -10.1 ps, on the register port's
+  path from ``u_regs.hold_addr`` to ``u_regs.core_rdata`` under its
+  one-period maximum delay (row X4), which reads -14.2 ps on the ECO top.
 - The scan input ports into the slices' first scan flops in ``func``,
-  -65.2 ps at ``scan_in[26]``, and one input to the scheduler,
-  ``mon_type[1]``, -6.6 ps.
-- Hold at ``scan_in[36]`` into ``u_banks.since_group_write[11][7]``, -2.4 ps
-  in ``func`` and -2.5 ps in ``shift``.
+  -42.7 ps at ``scan_in[2]`` into ``u_slice0`` (row X5).
 
-Under the bound the slices' registers are clocked 21 to 26 ps later at the
-slow corner and the top's 12 ps later, so the boundary skew is +21.1 ps
-(``u_slice1``) at the slow corner and -5.6 ps at the fast corner, within the
+Under the bound the slices' registers are clocked 24 to 34 ps later at the
+slow corner and the top's 21 ps later, so the boundary skew is +11.6 ps
+(``u_slice2``) at the slow corner and -5.8 ps at the fast corner, within the
 30 ps budget. On the layouts of release 1.3 it was +37.5 ps.
 
-The top's clock nets above the leaves, 219 of them from the root to the
-nets that feed the leaf buffers, clock gates and slice pins, are routed
-with double width and double spacing on M5 to M7. Their coupling share,
-weighted by capacitance, is 27.8% (worst 71.4% on a 2.1 fF net), where the
-tree builder's rule on half the levels gave 21.4% in release 1.3: double
-width adds the coupling to the layers above and below. The slice's tree
-keeps the tree builder's rule on its upper half (130 nets above the leaves,
-39.7% weighted, worst 74.5%), because the rule on the slice grew its pin
-loads and the top's scan ports then missed setup ("Flathead-WDB design
-review", row X1). The leaf nets keep the default rule at both levels (top
-1,054 nets, mean 21.0%; slice 1,362 nets, mean 30.0%).
+The top's clock nets above the leaves, 155 of them in release 1.5's top
+from the root to the nets that feed the leaf buffers, clock gates and slice
+pins, are routed with double width and double spacing on M5 to M7. Their
+coupling share, weighted by capacitance, is 28.6% (worst 87.0% on a
+0.06 fF net), where the tree builder's rule on half the levels gave 21.4% in
+release 1.3. Double width adds the coupling to the layers above and below.
+The slice's tree keeps the tree builder's rule on its upper half (122 nets
+above the leaves, 39.3% weighted, worst 74.7%), because the rule on the
+slice grew its pin loads and the top's scan ports then missed setup
+("Flathead-WDB design review", row X1). The leaf nets keep the default rule
+at both levels (top 1,040 nets, mean 20.6%; slice 1,359 nets, mean 28.8%).
+These shares are measured on release 1.5's top, whose clock nets the ECO
+does not reroute.
 
-The data buses keep the default rule. ``make bus-coupling`` reads:
+The data buses keep the default rule. ``make bus-coupling`` reads, on
+release 1.5's top, whose bus nets the ECO does not reroute:
 
 .. list-table::
    :header-rows: 1
@@ -1066,22 +1348,22 @@ The data buses keep the default rule. ``make bus-coupling`` reads:
      - Route segments by layer, worst net
    * - ``wr_data``
      - 2,560
-     - 84.0%
-     - 47.1%
-     - M1 5%, M2 17%, M3 20%, M4 21%, M5 22%, M6 12%, M7 3%
+     - 83.3%
+     - 48.1%
+     - M1 5%, M2 16%, M3 19%, M4 21%, M5 24%, M6 14%, M7 3%
    * - ``fwd_data``
      - 2,048
-     - 82.1%
-     - 38.9%
-     - M1 7%, M2 16%, M3 22%, M4 25%, M5 22%, M6 7%, M7 1%
+     - 81.5%
+     - 38.6%
+     - M1 7%, M2 17%, M3 23%, M4 25%, M5 21%, M6 6%, M7 1%
    * - ``lkp_data``
      - 512
-     - 45.8%
-     - 7.2%
+     - 54.7%
+     - 7.1%
      - M1 9%, M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M7 7%
 
-Of the 20 nets of each group with the highest share, these three lose most
-setup under the bound, at their slice pins:
+Of the 20 nets of each group with the highest share, these three have the
+least setup slack under the bound, at their slice pins:
 
 .. list-table::
    :header-rows: 1
@@ -1093,32 +1375,33 @@ setup under the bound, at their slice pins:
      - Under the bound
      - Hold, fast
      - Under the bound
-   * - ``_08167_``
-     - ``u_slice1/fwd_data[10]``
-     - 77.5%
-     - +160.9
-     - -2.7
-     - +201.7
-     - +124.8
-   * - ``net26940``
-     - ``u_slice1/wr_data[61]``
-     - 79.9%
-     - +121.9
-     - +3.5
-     - +202.9
-     - +153.9
-   * - ``net6071``
-     - ``u_slice1/wr_data[30]``
+   * - ``net26082``
+     - ``u_slice1/wr_data[124]``
+     - 79.4%
+     - +94.7
+     - -33.5
+     - +221.4
+     - +165.6
+   * - ``net26374``
+     - ``u_slice3/wr_data[275]``
      - 79.7%
-     - +157.8
-     - +43.3
-     - +198.5
-     - +145.4
+     - +113.2
+     - -19.5
+     - +215.0
+     - +153.8
+   * - ``net26200``
+     - ``u_slice1/wr_data[188]``
+     - 79.1%
+     - +123.7
+     - -7.5
+     - +227.4
+     - +159.4
 
 Slack is in ps, the worst of the paths through the pin. The full table of
 60 nets is in ``build/checks/bus_coupling.txt`` after ``make bus-coupling``.
 Before tape-out you should run a noise and crosstalk delay analysis with
-timing windows on these buses and on the slices' compare broadcast.
+timing windows on these buses, on the slices' compare broadcast and on the
+ECO's 35 nets.
 
 Not analysed
 ~~~~~~~~~~~~
