@@ -574,7 +574,7 @@ bench passed every test at both levels, unless it names another run.
        loop cannot be pipelined ("Flathead-WDB specification", section
        "Write").
      - ``make crosstalk``
-     - open (run 044): -114.7 ps under the bound, +28.4 ps without it
+     - open (run 044): -114.7 ps under the bound, +28.4 ps without it; in run 048 the slices' worst path under the bound is from the age matrix, ``u_age.oldest_ready[48]`` to ``u_ctrl.prep_act_row[3]``, at -92.6 ps (+62.1 ps without it)
    * - X4
      - Under the bound the register port's path from ``u_regs.hold_addr``
        to ``u_regs.core_rdata``, under its one-period maximum delay, misses
