@@ -93,14 +93,7 @@ ECO_GDS := $(GDS_DIR)/$(ECO_NAME).gds
 .PHONY: eco-gds
 eco-gds: $(ECO_GDS)
 $(ECO_GDS): $(eco_results)/7_eco.def $(SLICE_GDS) $(PIN_PLACEHOLDER_GDS) scripts/merge_gds.py checks/gds_cells.py
-	mkdir -p $(GDS_DIR)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(eco_results)/7_eco.def --top wdb_top \
-	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(top_gds_lefs)) \
-	  $(addprefix --gds ,$(cell_gds) $(SLICE_GDS)) --allow-empty fakeregfile_32x46 \
-	  --empty-list $(GDS_DIR)/$(ECO_NAME)_empty_cells.txt --out $(GDS_DIR)/$(ECO_NAME).new.gds
-	$(PYTHON_EXE) checks/gds_cells.py $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
-	  --placeholder $(PIN_PLACEHOLDER_GDS) --out $(GDS_DIR)/$(ECO_NAME)_cells.txt --gds $(GDS_DIR)/$(ECO_NAME).new.gds
-	mv $(GDS_DIR)/$(ECO_NAME).new.gds $@
+	$(call merge_top,$(eco_results)/7_eco.def,$(ECO_NAME))
 
 # Prove the ECO top's netlist equal to the patched RTL, and show the checker finding it unequal
 # to the base RTL

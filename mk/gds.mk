@@ -20,8 +20,26 @@ top_gds_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_32x46.lef $(call res
 entry_macro_lef = $(platform_dir)/lef/fakeregfile_64x64.lef
 PIN_PLACEHOLDER_GDS := $(GDS_DIR)/fakeregfile_64x64_pins.gds
 
+# $(call check_top_cells,NAME) checks a merged top, listing its cells in NAME_cells.txt
 check_top_cells = $(PYTHON_EXE) checks/gds_cells.py $(addprefix --source ,$(cell_gds) $(SLICE_GDS)) \
-  --placeholder $(PIN_PLACEHOLDER_GDS) --out $(GDS_DIR)/wdb_top_cells.txt
+  --placeholder $(PIN_PLACEHOLDER_GDS) --out $(GDS_DIR)/$(1)_cells.txt
+
+# $(call merge_top,DEF,NAME) fills a routed top DEF with the cells' layouts and the slice's into
+# NAME.gds, and checks the result. Only the top's own register files may stay empty.
+define merge_top
+	mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --top wdb_top \
+	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(top_gds_lefs)) \
+	  $(addprefix --gds ,$(cell_gds) $(SLICE_GDS)) --allow-empty fakeregfile_32x46 \
+	  --empty-list $(GDS_DIR)/$(2)_empty_cells.txt --out $(GDS_DIR)/$(2).new.gds
+	$(call check_top_cells,$(2)) --gds $(GDS_DIR)/$(2).new.gds
+	mv $(GDS_DIR)/$(2).new.gds $(GDS_DIR)/$(2).gds
+endef
+
+# Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
+top_image = $(PYTHON_EXE) flow/scripts/gds_image.py --gds $(TOP_GDS) --def $(call results,wdb_top)/7_eco.def \
+  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 
 .PHONY: slice-gds top-gds gds-check gds-compare gds-bad
 
@@ -45,20 +63,13 @@ $(SLICE_GDS): $(SLICE_ECO_GDS) $(PIN_PLACEHOLDER_GDS) scripts/pin_placeholder.py
 	  --placeholder $(PIN_PLACEHOLDER_GDS) --out $(GDS_DIR)/wdb_slice_cells.txt
 	mv $(GDS_DIR)/wdb_slice.new.gds $@
 
-# Fill the top's routed DEF with the cells' layouts and the slice's, then check the result.
-# Only the top's own register files may stay empty.
+# Merge the top's routed DEF
 $(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) $(PIN_PLACEHOLDER_GDS) scripts/merge_gds.py checks/gds_cells.py
-	mkdir -p $(GDS_DIR)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP_FINAL_DEF) --top wdb_top \
-	  --lyt $(platform_dir)/KLayout/asap7.lyt $(addprefix --lef ,$(top_gds_lefs)) \
-	  $(addprefix --gds ,$(cell_gds) $(SLICE_GDS)) --allow-empty fakeregfile_32x46 \
-	  --empty-list $(GDS_DIR)/wdb_top_empty_cells.txt --out $(GDS_DIR)/wdb_top.new.gds
-	$(check_top_cells) --gds $(GDS_DIR)/wdb_top.new.gds
-	mv $(GDS_DIR)/wdb_top.new.gds $@
+	$(call merge_top,$(TOP_FINAL_DEF),wdb_top)
 
 # Check the merged top again, alone
 gds-check: $(TOP_GDS)
-	$(check_top_cells) --gds $(TOP_GDS)
+	$(call check_top_cells,wdb_top) --gds $(TOP_GDS)
 
 # Compare the merged top with the flow's merge, layer by layer. The flow's merge takes the
 # slice's ECO layout, whose register files are empty, so their pin placeholders are left out.
@@ -72,14 +83,8 @@ gds-bad: $(PIN_PLACEHOLDER_GDS)
 	PYTHON_EXE=$(PYTHON_EXE) SLICE_ECO_GDS=$(SLICE_ECO_GDS) PIN_PLACEHOLDER_GDS=$(PIN_PLACEHOLDER_GDS) \
 	  bash tests/cases/gds_cells_bad.sh $(call results,wdb_top)/6_final.gds $(cell_gds) $(SLICE_GDS)
 
-# Draw the assembled top from its GDS: placed logic cells, macros, slice outlines and the spine
+# Draw the assembled top, and the same with its spare cell clusters marked
 doc/layout.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
-	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
-	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 600 \
-	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
-
-# Draw the assembled top with its spare cell clusters marked
+	$(top_image) --png $@ --width 600
 doc/spares.png: $(TOP_GDS) $(call results,wdb_top)/7_eco.def
-	$(PYTHON_EXE) flow/scripts/gds_image.py --gds $< --def $(call results,wdb_top)/7_eco.def \
-	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $@ --width 900 --mark '^spare_' --mark-size 3 \
-	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+	$(top_image) --png $@ --width 900 --mark '^spare_' --mark-size 3
