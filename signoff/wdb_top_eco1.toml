@@ -1,6 +1,8 @@
 # Top level after its first functional ECO
+# It runs at commit b5e5d17, where make eco-signoff builds the ECO top; the top of later commits
+# is laid out from RTL that carries the change.
 
-include = ["signoff/wdb_top.limits.toml", "signoff/wdb_top.bumps.toml"]
+include = ["signoff/wdb_top.limits.toml", "signoff/wdb_top.bumps.toml", "signoff/wdb_top.crossings.toml"]
 design = "build/eco1/src/designs/wdb_top_eco1.json"
 
 # The top's DRC and mutant runs take several times the default time-outs
@@ -39,44 +41,6 @@ hold = { scan_en = 0 }
 ports = ["scan_en", "scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains; scan_en also opens the clock gates"
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously at the pins and reach only their synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan shift keeps the reset synchronizers out of the chains, so the resets still reach only them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cross_request*"]
-reason = "the register port's request level, which the front end holds until the acknowledge returns"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cross_ack*"]
-reason = "the core's acknowledge level, which it holds until the request falls"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clkrst.core_reset_stage*"]
-reason = "the core reset, seen by the register front end so that it repeats an interrupted access"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.hold_write*", "u_regs.hold_addr*", "u_regs.hold_wdata*"]
-reason = "loaded when an access starts and held until its acknowledge is synchronized back; the core reads them only under the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_rdata*"]
-reason = "loaded with the acknowledge and held until the request falls; the front end takes them only under the synchronized acknowledge"
 
 # Constant outputs
 [[allow]]
