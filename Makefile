@@ -13,10 +13,7 @@ include mk/checks.mk
 include mk/sim.mk
 include mk/gate.mk
 include mk/gds.mk
-include mk/eco.mk
 include mk/handoff.mk
-include mk/eco_test.mk
-include mk/mask.mk
 
 .PHONY: all model bench ci ci-flow-slice ci-flow-top flow-results eq-flow signoff clean
 
@@ -55,9 +52,8 @@ eq-flow:
 # shift, four-state reset, slice clock gating, the idle power ratio, the data buses' coupling
 # share and the scan_en timing of each level, each check also on its bad input, with the
 # ECO stage on a planted violation and the layout merge on layouts with cells defined twice,
-# and the spare cells of both levels through every stage. Beside those checks, the functional
-# ECO on the routed top, its sign-off run and its own checks (make eco-signoff). The top's run
-# reads the slice's run for its levels check. SIGNOFF_FLAGS=--record renews the figures in
+# and the spare cells of both levels through every stage. The top's run reads the slice's run
+# for its levels check. SIGNOFF_FLAGS=--record renews the figures in
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -69,8 +65,6 @@ signoff: ci-flow-slice ci-flow-top
 	echo "signoff: idle power simulation started beside the top's sign-off run, log $(BUILD)/sim_power.log"; \
 	$(MAKE) -k sim-power POWER_JOBS=$(SIGNOFF_POWER_JOBS) >$(BUILD)/sim_power.log 2>&1 & power=$$!; \
 	signoff run signoff/wdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/so_wdb_top_full || status=1; \
-	echo "signoff: functional ECO started beside the own checks, log $(BUILD)/eco_signoff.log"; \
-	$(MAKE) -k eco-signoff >$(BUILD)/eco_signoff.log 2>&1 & eco=$$!; \
 	$(MAKE) -k checks SIGNOFF_RUNS_wdb_slice=$(BUILD)/so_wdb_slice_full SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full \
 	    || status=1; \
 	$(MAKE) -k bus-coupling clock-coupling scan-enable SIGNOFF_RUNS_wdb_top=$(BUILD)/so_wdb_top_full || status=1; \
@@ -78,9 +72,7 @@ signoff: ci-flow-slice ci-flow-top
 	$(MAKE) -k sim-scan sim-reset sim-gate checks-bad sim-bad sim-gate-bad bus-coupling-bad gds-bad eco-bad spare-report \
 	    || status=1; \
 	wait $$power || { echo "signoff: sim-power failed"; status=1; }; \
-	wait $$eco || { echo "signoff: eco-signoff failed"; status=1; }; \
 	tail -n 30 $(BUILD)/sim_power.log; \
-	tail -n 40 $(BUILD)/eco_signoff.log; \
 	echo "signoff: own checks and sign-off runs done, status $$status"; \
 	exit $$status
 

@@ -2,20 +2,11 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-# The top handed off is the top after its functional ECO. HANDOFF_TOP=base hands off the base
-# top, as release 1.5 did.
-HANDOFF_TOP ?= eco
 HANDOFF_SIGNOFF_wdb_slice ?= $(BUILD)/so_wdb_slice_full
 HANDOFF_RESULTS_wdb_slice ?= $(call results,wdb_slice)
-ifeq ($(HANDOFF_TOP),base)
 HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_wdb_top_full
 HANDOFF_RESULTS_wdb_top ?= $(call results,wdb_top)
 handoff_gds_wdb_top = $(TOP_GDS)
-else
-HANDOFF_SIGNOFF_wdb_top ?= $(BUILD)/so_$(ECO_NAME)_full
-HANDOFF_RESULTS_wdb_top ?= $(eco_results)
-handoff_gds_wdb_top = $(ECO_GDS)
-endif
 handoff_corners := slow fast typical
 handoff_modes := func shift
 platform_dir = $(FLOW_HOME)/platforms/asap7

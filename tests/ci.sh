@@ -52,13 +52,6 @@ tools_present() {
 echo "ci: checks at $(git rev-parse --short HEAD)"
 step tools tools_present
 
-# The functional ECO's bench, on the RTL and bench with the patches in eco/ applied, so that a
-# change to the base that breaks a patch fails here
-eco_bench() {
-    make -s eco-sources && signoff_step wdb_top_eco1 lock,design,bench "$CI_DIR/so_wdb_top_eco1_bench"
-}
-step eco_bench eco_bench
-
 # Function checks of both levels, in the background beside the layout flow
 function_checks() {
     local level
