@@ -1497,6 +1497,13 @@ wire moves, and their wires are then spliced into the base layout. A gate
 whose output is no longer read stays in place with its output open. No cell
 is added, removed or moved, and M5 to M9 keep their masks.
 
+A change that needs a new or different register cannot be made on the
+spares, because the clusters carry no flop. The top is then laid out again
+from the changed RTL, and every earlier metal-only change is folded into
+that RTL, so that one netlist describes the top. The ECO stage and its
+patches stay in the tree for the layout that they were made on, and run at
+the commit that the README names.
+
 
 Verification
 ------------
