@@ -586,8 +586,9 @@ arbiter takes every command in the cycle in which it is presented. The
 first WR is then presented IDLE_CYCLES + 15 cycles after the cycle in which
 the last write was taken. With lines in more than one slice, each further
 WR follows in the first cycle that TCCD_S and TCCD_L_WR allow for a line
-that is still waiting. With lines in one slice only, its second WR follows
-within 13 cycles of the first.
+that is still waiting, except that a slice's second line can wait until 13
+cycles after the slice's first WR. With lines in one slice only, its second
+WR follows within 13 cycles of the first.
 
 A WR that the arbiter holds does not hold up the WRs of its rank. While it
 waits, the block goes on preparing WRs of that rank, in the held WR's own
