@@ -502,7 +502,7 @@ DDR5-4800 (tCK 0.416 ns) rounded up to whole core cycles.
    * -
      -
      - 23:16
-     - RANK_RUN: most WRs in a row to one rank while the other has work (0: 255)
+     - RANK_RUN: WRs to one rank before the block may switch to the other, if that has work (0: 255, see "Drain behaviour")
      - RW
      - 32
    * -
@@ -572,12 +572,14 @@ cycles without a taken write, hold drain mode until the buffer is empty.
 In drain mode the block keeps WRs prepared in several banks and presents
 them so that, while it stays on one rank and enough banks have row hits,
 WRs follow each other every TCCD_S cycles (one line every 4 cycles at the
-reset values). It groups WRs by rank: it stays on one rank while that rank
+reset values). It groups WRs by rank. It stays on one rank while that rank
 can fill the next slot, and switches when it cannot and the other can, or
-after RANK_RUN WRs. WRs to one bank are issued in the order in which the
-block prepared them, and two writes to one address reach DRAM in the order
-in which they were taken. After a flush or an idle drain, every buffered
-line has been written to DRAM.
+after RANK_RUN WRs while the other has work. Past RANK_RUN, a run goes on
+until the other rank has two WRs prepared, for 16 cycles at most. WRs to
+one bank are issued in the order in which the block prepared them, and two
+writes to one address reach DRAM in the order in which they were taken.
+After a flush or an idle drain, every buffered line has been written to
+DRAM.
 
 An idle drain runs at a fixed pace when every buffered line hits the open
 row of its bank, all in one rank and at most two in a slice, each of those

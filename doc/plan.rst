@@ -701,8 +701,11 @@ refresh opens its banks one ACT at a time (TRRD_S and TFAW allow one every
 four cycles), and a run started on its first row hit would stall on
 TCCD_L_WR after one or two WRs. Past RANK_RUN, the run goes on until the
 other rank has two PREPARED WRs, or for 16 cycles at most, so that the new
-run starts with WRs in hand. While both ranks have work these conditions
-hold before the run ends, and runs keep their length of RANK_RUN.
+run starts with WRs in hand. While both ranks have work and RANK_RUN is 5 or
+more, these conditions mostly hold by the time a run reaches RANK_RUN. In
+the testbench's workload most runs are then RANK_RUN WRs long and about one
+in ten is one WR longer. With RANK_RUN 2 to 4 the other rank's WRs are not
+prepared that early, and most runs are 5 WRs, the longest 6.
 
 Voiding
 ~~~~~~~
