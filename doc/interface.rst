@@ -561,7 +561,9 @@ nothing is buffered.
 A read returns the value that the register holds in the ``core_clk`` cycle
 that ends at the third rising ``core_clk`` edge after the second rising
 ``reg_clk`` edge at which ``csr_req`` is high, when the previous access has
-finished.
+finished. After a register reset, only rising ``reg_clk`` edges from the
+fourth after ``reg_rst_n`` rises count (the fifth if the synchronizer's
+first sample resolves low).
 
 Drain behaviour
 ---------------
