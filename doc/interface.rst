@@ -64,7 +64,8 @@ rises at most 8 cycles after ``core_rst_n`` rises, and so does
 ``wr_ready``, because ``CTRL.ENABLE`` resets to 1.
 
 A register port reset alone clears the ``reg_clk`` front end and leaves the
-registers and all traffic unchanged. ``csr_ack`` is low during the reset.
+registers and all traffic unchanged. ``csr_ack`` is low from the third
+rising ``reg_clk`` edge at which ``reg_rst_n`` is low until the reset ends.
 
 Either reset interrupts a register access. An access whose ``csr_ack`` has
 not risen when the reset is asserted may or may not have taken effect.
