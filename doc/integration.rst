@@ -186,11 +186,11 @@ The block does not see the commands that ``mon_`` reports while it is in
 reset. It therefore counts every DRAM timing rule from its last reset cycle,
 as if every bank had taken a command in that cycle, and sends PRE to a bank
 before its first ACT there. Its first PRE to a bank comes at least TRAS and
-WLAT + 4 + TWR after that cycle, and its first ACT to a rank at least TRFC
-and TFAW after it. Your arbiter can therefore keep issuing the commands of
-other sources during a core reset, and the block's first commands after it
-are legal against them. The rules are in "Flathead-WDB interface", section
-"Clocks and resets".
+WLAT + 4 + TWR after that cycle, its first ACT to a rank at least TRFC and
+TFAW after it, and its first WR to a rank at least TRFC after it. Your
+arbiter can therefore keep issuing the commands of other sources during a
+core reset, and the block's first commands after it are legal against them.
+The rules are in "Flathead-WDB interface", section "Clocks and resets".
 
 Command arbiter
 ---------------

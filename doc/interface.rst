@@ -54,10 +54,10 @@ the commands that ``mon_`` reports while it is in reset, which lasts a few
 cycles past the rise of ``core_rst_n``. It therefore counts every rule of
 the command port from its last reset cycle, as if every command had been
 issued to every bank in that cycle. Its first PRE to a bank comes at least
-TRAS and WLAT + 4 + TWR after that cycle, and its first ACT to a rank at
-least TRFC and TFAW after it, so that its commands are legal against every
-command reported on ``mon_``, also those reported during the reset. From the third
-``core_clk`` edge at which ``core_rst_n`` is low until the reset ends,
+TRAS and WLAT + 4 + TWR after that cycle, its first ACT to a rank at least
+TRFC and TFAW after it, and its first WR to a rank at least TRFC after it,
+so that its commands are legal against every command reported on ``mon_``,
+also those reported during the reset. From the third ``core_clk`` edge at which ``core_rst_n`` is low until the reset ends,
 ``wr_ready``, ``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``,
 ``lkp_data_valid`` and ``dfi_wrdata_en_p0``/``_p1`` are low. ``lkp_ready``
 rises at most 8 cycles after ``core_rst_n`` rises, and so does
