@@ -179,8 +179,11 @@ cover the synchronizers, the reset pipeline to the slices and the register
 crossing in both directions, and their derivation is in "Flathead-WDB
 specification", section "Resets". You can assert the two resets separately.
 A core reset alone drops all buffered lines, and you should flush the buffer
-first if the lines must reach DRAM. A register reset alone leaves the
-registers and traffic as they are.
+first if the lines must reach DRAM. It also drops the DFI data of each WR
+that has not finished on DFI, including one that the arbiter accepts in the
+first two cycles of the reset, and such a WR leaves its DRAM line without
+data. If DRAM must keep whole lines, flush with ENABLE 0 before the reset.
+A register reset alone leaves the registers and traffic as they are.
 
 The block does not see the commands that ``mon_`` reports while it is in
 reset. It therefore counts every DRAM timing rule from its last reset cycle,

@@ -57,11 +57,14 @@ issued to every bank in that cycle. Its first PRE to a bank comes at least
 TRAS and WLAT + 4 + TWR after that cycle, its first ACT to a rank at least
 TRFC and TFAW after it, and its first WR to a rank at least TRFC after it,
 so that its commands are legal against every command reported on ``mon_``,
-also those reported during the reset. From the third ``core_clk`` edge at which ``core_rst_n`` is low until the reset ends,
-``wr_ready``, ``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``,
-``lkp_data_valid`` and ``dfi_wrdata_en_p0``/``_p1`` are low. ``lkp_ready``
-rises at most 8 cycles after ``core_rst_n`` rises, and so does
-``wr_ready``, because ``CTRL.ENABLE`` resets to 1.
+also those reported during the reset. From the third ``core_clk`` edge at
+which ``core_rst_n`` is low until the reset ends, ``wr_ready``,
+``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``, ``lkp_data_valid`` and
+``dfi_wrdata_en_p0``/``_p1`` are low. A command presented in the first two
+cycles of a core reset may still be accepted. A WR accepted then loses its
+DFI data, as does every WR that has not finished on DFI, and reaches DRAM
+without it. ``lkp_ready`` rises at most 8 cycles after ``core_rst_n`` rises,
+and so does ``wr_ready``, because ``CTRL.ENABLE`` resets to 1.
 
 A register port reset alone clears the ``reg_clk`` front end and leaves the
 registers and all traffic unchanged. ``csr_ack`` is low from the third
