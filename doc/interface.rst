@@ -573,8 +573,11 @@ Drain behaviour
 ---------------
 
 Drain mode starts when the fullest slice holds HIGH lines and ends when
-every slice holds LOW or fewer. FLUSH, and an idle spell of IDLE_CYCLES
-cycles without a taken write, hold drain mode until the buffer is empty.
+every slice holds LOW or fewer. A WR that is presented when drain mode ends
+is still issued, so the fullest slice can end with LOW - 1 lines. The other
+slices are drained alongside it and can end with fewer, down to none.
+FLUSH, and an idle spell of IDLE_CYCLES cycles without a taken write, hold
+drain mode until the buffer is empty.
 In drain mode the block keeps WRs prepared in several banks and presents
 them so that, while it stays on one rank and enough banks have row hits,
 WRs follow each other every TCCD_S cycles (one line every 4 cycles at the
