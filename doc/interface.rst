@@ -546,8 +546,9 @@ DDR5-4800 (tCK 0.416 ns) rounded up to whole core cycles.
      - RO
      - 1
 
-Values are clamped where they are used, and read back as written.
-HIGH is used as at most ENTRIES - 8, and LOW as at most HIGH - 1.
+Bits outside the fields read 0, and writes to them are ignored. Values are
+clamped where they are used, and read back as written. HIGH is used as at
+most ENTRIES - 8, and LOW as at most HIGH - 1.
 TCCD_S is used as at least 4, WLAT as 12 to 28, RANK_RUN of 0 as 255 (the
 longest run that the field can express), and any other timing field of 0 as
 1.
