@@ -548,10 +548,10 @@ DDR5-4800 (tCK 0.416 ns) rounded up to whole core cycles.
 
 Bits outside the fields read 0, and writes to them are ignored. Values are
 clamped where they are used, and read back as written. HIGH is used as at
-most ENTRIES - 8, and LOW as at most HIGH - 1.
-TCCD_S is used as at least 4, WLAT as 12 to 28, RANK_RUN of 0 as 255 (the
-longest run that the field can express), and any other timing field of 0 as
-1.
+most ENTRIES - 8, and LOW as at most HIGH - 1. A HIGH of 0 is used with LOW 0
+and keeps drain mode on. TCCD_S is used as at least 4, WLAT as 12 to 28,
+RANK_RUN of 0 as 255 (the longest run that the field can express), and any
+other timing field of 0 as 1.
 
 STATUS.EMPTY falls in the second cycle after a write is taken, and it is 0
 while a line is buffered or a DFI beat is still to come. If the last DFI
