@@ -553,6 +553,9 @@ and keeps drain mode on. TCCD_S is used as at least 4, WLAT as 12 to 28,
 RANK_RUN of 0 as 255 (the longest run that the field can express), and any
 other timing field of 0 as 1.
 
+OCC counts a write taken in cycle *c* from cycle *c* + 4, and a line whose
+WR is accepted in cycle *t* up to cycle *t* + 4.
+
 STATUS.EMPTY falls in the second cycle after a write is taken, and it is 0
 while a line is buffered or a DFI beat is still to come. If the last DFI
 beat of the last line is in cycle *L*, EMPTY is 1 by cycle
