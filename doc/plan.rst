@@ -994,7 +994,7 @@ A slice's clock runs during reset and for 16 cycles after it. It stops only
 when all the conditions below hold:
 
 - the slice reports ``sts_empty`` (no entry, both slots free, no stream, no
-  request unanswered, nothing in its input pipeline),
+  request unanswered, nothing in its input pipeline but a bank event),
 - the top has taken the slice's last drain beat,
 - no write, lookup, ``sel_`` or ``cmt_`` for the slice is in the top's
   pipeline or in flight to it, and

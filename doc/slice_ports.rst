@@ -179,7 +179,7 @@ Inside a slice an address is the 28-bit ``{rank, bg[0], bank[1:0], row[17:0], co
    * - ``sts_empty``
      - 1
      - out
-     - No entry, both slots free, no stream, no request unanswered, nothing in the input pipeline.
+     - No entry, both slots free, no stream, no request unanswered, nothing in the input pipeline but a bank event.
    * - ``scan_en``
      - 1
      - in
