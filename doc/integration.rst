@@ -304,11 +304,16 @@ release 1.5's top and of the ECO top (run 048-release-1.5.1) it reads 4.003
 cycles a line for ``drain_cycles_per_line``, above the specification's 4.0,
 and 4.107 over all WRs, so both tops' sign-off runs stay open on this goal.
 The ECO leaves the scheduler as it is and the bench keeps RANK_RUN at its
-reset value, 32. The mean of seeds 2 to 48 is 4.009, 5 of the 48 seeds read
-exactly 4.000, and the scheduler loses 574 cycles over seeds 1 to 48. These
-three figures and the table below are those of run 041-release-1.3. The
-release runs do not drive seeds 2 to 48, and the scheduler's one change since
-then was proven equal to the one before it (run 043).
+reset value, 32. The mean of seeds 2 to 48 is 4.009, and a single seed of 1
+to 48 reads from 4.000 to 4.123, with 5 of the 48 at exactly 4.000. The
+scheduler loses 574 cycles over seeds 1 to 48. The range comes from
+seeds 1 to 48 of the sign-off bench's build of commit 14aeddf, which give
+run 041's mean and count at 4.000 again. The other figures and the table
+below are those of run 041-release-1.3. The release runs do not drive seeds
+2 to 48, and the scheduler's one change since then was proven equal to the
+one before it (run 043). The highest seed, 32, loses most of its cycles
+while rank 0 drains alone through rank 1's refresh and has prepared WRs
+only in bank groups that TCCD_L_WR still holds.
 
 .. list-table::
    :header-rows: 1
