@@ -41,7 +41,7 @@ Both clocks must run while either reset is asserted. The minimum lengths are:
      - What it must cover
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles and 4 ``reg_clk`` cycles (at the nominal clocks, 64 cycles)
-     - synchronizer, reset pipeline to the slices, the register front end seeing the core reset
+     - synchronizer, reset pipeline to the slices, the register front end's withdrawn request reaching the core
    * - ``reg_rst_n``
      - 16 ``reg_clk`` cycles
      - synchronizer, the register handshake in both directions
@@ -70,11 +70,23 @@ A register port reset alone clears the ``reg_clk`` front end and leaves the
 registers and all traffic unchanged. ``csr_ack`` is low from the third
 rising ``reg_clk`` edge at which ``reg_rst_n`` is low until the reset ends.
 
-Either reset interrupts a register access. An access whose ``csr_ack`` has
-not risen when the reset is asserted may or may not have taken effect.
-After a core reset alone, the front end holds an ``csr_ack`` that had already
-risen until ``csr_req`` falls, and it performs a pending, unacknowledged
-access once, after the core leaves reset, on the reset register values.
+A register reset interrupts a register access. An access whose ``csr_ack``
+has not risen when ``reg_rst_n`` is asserted may or may not have taken
+effect.
+
+A core reset alone does not lose a register access. The front end takes
+``core_rst_n`` through its own synchronizer in ``reg_clk``, which clears at
+once and releases on the second rising ``reg_clk`` edge after
+``core_rst_n`` rises (the third if its first sample resolves low). Once
+``core_rst_n`` falls, no ``csr_ack`` rises for a pending access, one whose
+``csr_ack`` has not risen, until the core has left reset and performed that
+access once, on the reset register values. At the nominal clocks its
+``csr_ack`` then rises at the sixth rising ``reg_clk`` edge after
+``core_rst_n`` rises (the seventh if the synchronizer's first sample
+resolves low), 25 to 35 ns after the rise. A ``csr_ack`` that is already
+high is held until ``csr_req`` falls. A ``csr_req`` that rises during a core
+reset is taken only once the synchronizer has released.
+
 An access whose ``csr_req`` rises in the first ``reg_clk`` cycle after
 either reset ends is performed exactly once and acknowledged.
 
@@ -571,7 +583,9 @@ that ends at the third rising ``core_clk`` edge after the second rising
 ``reg_clk`` edge at which ``csr_req`` is high, when the previous access has
 finished. After a register reset, only rising ``reg_clk`` edges from the
 fourth after ``reg_rst_n`` rises count (the fifth if the synchronizer's
-first sample resolves low).
+first sample resolves low). After a core reset, at the nominal clocks, they
+count from the second after ``core_rst_n`` rises (the third if the front
+end's synchronizer of ``core_rst_n`` first samples low).
 
 Drain behaviour
 ---------------
