@@ -820,7 +820,8 @@ The two resets are ``core_rst_n`` and ``reg_rst_n``, both active low. Each is
 synchronized in its domain by two non-scan flops that clear at once and
 release on the second edge after the input rises. The synchronized reset is
 then distributed as a synchronous reset, because no ASAP7 scan flop has an
-asynchronous reset.
+asynchronous reset. The register front end has a synchronizer of its own
+for ``core_rst_n`` in ``reg_clk`` (see "Register access").
 
 Core reset pipeline
 ~~~~~~~~~~~~~~~~~~~
@@ -838,7 +839,7 @@ samples ``core_rst_n`` high. If ``core_rst_n`` rises in cycle *r*, *b* is
      - synchronizer output
    * - *b*\ +2
      - reset pipeline stage 1 in ``wdb_clkrst``. It forces the four slice
-       clock gates open and is sent to the ``reg_clk`` front end.
+       clock gates open.
    * - *b*\ +3
      - stage 2, in the spine beside each slice and each top unit
    * - *b*\ +4
@@ -871,9 +872,12 @@ What each reset does
      - All entries are freed and all slots, WR places and commands are
        dropped, with the DFI data of each WR that has not finished on DFI. The
        registers take their reset values and all banks become UNKNOWN.
-       The ``reg_clk`` front end learns of the reset, holds a ``csr_ack``
-       that has already risen until ``csr_req`` falls, and issues an
-       unacknowledged access again once the core leaves reset.
+       The ``reg_clk`` front end sees the reset at once through its own
+       synchronizer. It withdraws the request of an unacknowledged access,
+       takes no acknowledge until the core has left reset, and then issues
+       the access again, which the core performs once on the reset values.
+       It holds a ``csr_ack`` that has already risen until ``csr_req``
+       falls.
    * - register reset alone
      - The front end returns to idle with ``csr_ack`` low. Registers and
        traffic are unchanged. A ``csr_req`` that is high when the reset ends
@@ -894,12 +898,38 @@ The front end turns the four-phase ``csr_`` handshake into an internal
 four-phase handshake with the core, on one request level from ``reg_clk`` to
 ``core_clk`` and one acknowledge level back, each through a two-flop
 synchronizer. Address, write data and read data cross as held buses that the
-handshake qualifies. The rising levels take a request crossing and the access in
-the core (5 ``core_clk`` cycles), an acknowledge crossing and the front
-end's turn (4 ``reg_clk`` cycles). The falling levels take a request
+handshake qualifies. The core loads its read data word only at the edge at
+which its acknowledge rises, and holds it while the acknowledge is high.
+The rising levels take a request crossing and the access in the core (5
+``core_clk`` cycles), an acknowledge crossing and the front end's turn (4
+``reg_clk`` cycles). The falling levels take a request
 crossing and the core's turn (4 ``core_clk`` cycles), and again 4 ``reg_clk``
 cycles. A whole internal handshake is 8 ``reg_clk`` and 9 ``core_clk``
 cycles, 47.5 ns at the nominal clocks.
+
+The front end takes ``core_rst_n`` through its own reset synchronizer in
+``reg_clk`` (``u_clkrst.u_reg_core_rst_sync``), which clears at once when
+``core_rst_n`` falls and releases on the second ``reg_clk`` edge after it
+rises. While that synchronizer is in reset, the front end starts no access
+and takes no acknowledge. At the first ``reg_clk`` edge in reset it
+withdraws the request of a pending access, one not yet acknowledged, and
+marks the access to be repeated. Once the synchronizer has released and the
+acknowledge synchronizer shows the core's acknowledge low, it raises the
+request again, and the core performs the access once, on the reset register
+values. An acknowledge that was in flight when the reset fell is never
+taken, and a ``csr_ack`` that is already high is held until ``csr_req``
+falls. A ``csr_req`` that rises during a core reset is taken only once the
+synchronizer has released. The order in which the two sides leave reset
+does not matter, because the core takes no request while it is in reset.
+
+The repeated request rises at the edge after the release, the third
+``reg_clk`` edge after ``core_rst_n`` rises, and the rest is an ordinary
+access. At the nominal clocks the core has left reset by then, and its
+acknowledge rises at most 3 ``core_clk`` cycles (2.5 ns) later, before the
+next ``reg_clk`` edge. Two edges of the acknowledge synchronizer and the
+front end's turn follow, so ``csr_ack`` rises at the sixth ``reg_clk`` edge
+after ``core_rst_n`` rises, or the seventh if the synchronizer's first
+sample resolves low. That is 25 to 35 ns after the rise.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -915,10 +945,10 @@ synchronizer flops and one for the phase of the sample.
      - Need at the nominal clocks
      - Specified minimum
    * - ``core_rst_n``
-     - core reset seen by the front end (3 ``reg_clk``), the front end drops
-       its request (1 ``reg_clk``), the dropped request seen by the core
+     - the front end drops its request at the first ``reg_clk`` edge of the
+       reset (1 ``reg_clk``), and the dropped request is seen by the core
        (3 ``core_clk``) before the core side leaves reset
-     - 4 ``reg_clk`` and 3 ``core_clk``, 22.5 ns, 27 cycles
+     - 1 ``reg_clk`` and 3 ``core_clk``, 7.5 ns, 9 cycles
      - 64 ``core_clk`` and 4 ``reg_clk`` cycles
    * - ``reg_rst_n``
      - one whole internal handshake, so that whatever phase it was in, both
@@ -930,10 +960,9 @@ The core minimum is stated in both clocks, so that it holds at any ratio,
 and at the nominal clocks the 64 ``core_clk`` cycles (53 ns) govern. Each
 minimum is at least 1.6 times its need, which leaves room for a
 synchronizer stage added in closure. The reset pipeline adds nothing to a
-minimum, because it delays release as much as assertion, and the core side
-of the crossing leaves reset two edges after the front end is told. The
-testbench applies each reset at its minimum, alone and together, from a
-random state and in each cycle of a register access.
+minimum, because it delays release as much as assertion. The testbench
+applies each reset at its minimum, alone and together, from a random state
+and in each cycle of a register access.
 
 Clocks and modes
 ----------------
