@@ -41,7 +41,7 @@ Both clocks must run while either reset is asserted. The minimum lengths are:
      - What it must cover
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles and 4 ``reg_clk`` cycles (at the nominal clocks, 64 cycles)
-     - synchronizer, reset pipeline to the slices, the register front end seeing the core reset
+     - synchronizer, reset pipeline to the slices, the register front end's withdrawn request reaching the core
    * - ``reg_rst_n``
      - 16 ``reg_clk`` cycles
      - synchronizer, the register handshake in both directions
@@ -54,23 +54,39 @@ the commands that ``mon_`` reports while it is in reset, which lasts a few
 cycles past the rise of ``core_rst_n``. It therefore counts every rule of
 the command port from its last reset cycle, as if every command had been
 issued to every bank in that cycle. Its first PRE to a bank comes at least
-TRAS and WLAT + 4 + TWR after that cycle, and its first ACT to a rank at
-least TRFC and TFAW after it, so that its commands are legal against every
-command reported on ``mon_``, also those reported during the reset. From the third
-``core_clk`` edge at which ``core_rst_n`` is low until the reset ends,
-``wr_ready``, ``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``,
-``lkp_data_valid`` and ``dfi_wrdata_en_p0``/``_p1`` are low. ``lkp_ready``
-rises at most 8 cycles after ``core_rst_n`` rises, and so does
-``wr_ready``, because ``CTRL.ENABLE`` resets to 1.
+TRAS and WLAT + 4 + TWR after that cycle, its first ACT to a rank at least
+TRFC and TFAW after it, and its first WR to a rank at least TRFC after it,
+so that its commands are legal against every command reported on ``mon_``,
+also those reported during the reset. From the third ``core_clk`` edge at
+which ``core_rst_n`` is low until the reset ends, ``wr_ready``,
+``lkp_ready``, ``cmd_valid``, ``lkp_hit_valid``, ``lkp_data_valid`` and
+``dfi_wrdata_en_p0``/``_p1`` are low. A command presented in the first two
+cycles of a core reset may still be accepted. A WR accepted then loses its
+DFI data, as does every WR that has not finished on DFI, and reaches DRAM
+without it. ``lkp_ready`` rises at most 8 cycles after ``core_rst_n`` rises,
+and so does ``wr_ready``, because ``CTRL.ENABLE`` resets to 1.
 
 A register port reset alone clears the ``reg_clk`` front end and leaves the
-registers and all traffic unchanged. ``csr_ack`` is low during the reset.
+registers and all traffic unchanged. ``csr_ack`` is low from the third
+rising ``reg_clk`` edge at which ``reg_rst_n`` is low until the reset ends.
 
-Either reset interrupts a register access. An access whose ``csr_ack`` has
-not risen when the reset is asserted may or may not have taken effect.
-After a core reset alone, the front end holds an ``csr_ack`` that had already
-risen until ``csr_req`` falls, and it performs a pending, unacknowledged
-access once, after the core leaves reset, on the reset register values.
+A register reset interrupts a register access. An access whose ``csr_ack``
+has not risen when ``reg_rst_n`` is asserted may or may not have taken
+effect.
+
+A core reset alone does not lose a register access. The front end takes
+``core_rst_n`` through its own synchronizer in ``reg_clk``, which clears at
+once and releases on the second rising ``reg_clk`` edge after
+``core_rst_n`` rises (the third if its first sample resolves low). Once
+``core_rst_n`` falls, no ``csr_ack`` rises for a pending access, one whose
+``csr_ack`` has not risen, until the core has left reset and performed that
+access once, on the reset register values. At the nominal clocks its
+``csr_ack`` then rises at the sixth rising ``reg_clk`` edge after
+``core_rst_n`` rises (the seventh if the synchronizer's first sample
+resolves low), 25 to 35 ns after the rise. A ``csr_ack`` that is already
+high is held until ``csr_req`` falls. A ``csr_req`` that rises during a core
+reset is taken only once the synchronizer has released.
+
 An access whose ``csr_req`` rises in the first ``reg_clk`` cycle after
 either reset ends is performed exactly once and acknowledged.
 
@@ -502,7 +518,7 @@ DDR5-4800 (tCK 0.416 ns) rounded up to whole core cycles.
    * -
      -
      - 23:16
-     - RANK_RUN: most WRs in a row to one rank while the other has work (0: 255)
+     - RANK_RUN: WRs to one rank before the block may switch to the other, if that has work (0: 255, see "Drain behaviour")
      - RW
      - 32
    * -
@@ -542,11 +558,15 @@ DDR5-4800 (tCK 0.416 ns) rounded up to whole core cycles.
      - RO
      - 1
 
-Values are clamped where they are used, and read back as written.
-HIGH is used as at most ENTRIES - 8, and LOW as at most HIGH - 1.
-TCCD_S is used as at least 4, WLAT as 12 to 28, RANK_RUN of 0 as 255 (the
-longest run that the field can express), and any other timing field of 0 as
-1.
+Bits outside the fields read 0, and writes to them are ignored. Values are
+clamped where they are used, and read back as written. HIGH is used as at
+most ENTRIES - 8, and LOW as at most HIGH - 1. A HIGH of 0 is used with LOW 0
+and keeps drain mode on. TCCD_S is used as at least 4, WLAT as 12 to 28,
+RANK_RUN of 0 as 255 (the longest run that the field can express), and any
+other timing field of 0 as 1.
+
+OCC counts a write taken in cycle *c* from cycle *c* + 4, and a line whose
+WR is accepted in cycle *t* up to cycle *t* + 4.
 
 STATUS.EMPTY falls in the second cycle after a write is taken, and it is 0
 while a line is buffered or a DFI beat is still to come. If the last DFI
@@ -561,23 +581,32 @@ nothing is buffered.
 A read returns the value that the register holds in the ``core_clk`` cycle
 that ends at the third rising ``core_clk`` edge after the second rising
 ``reg_clk`` edge at which ``csr_req`` is high, when the previous access has
-finished.
+finished. After a register reset, only rising ``reg_clk`` edges from the
+fourth after ``reg_rst_n`` rises count (the fifth if the synchronizer's
+first sample resolves low). After a core reset, at the nominal clocks, they
+count from the second after ``core_rst_n`` rises (the third if the front
+end's synchronizer of ``core_rst_n`` first samples low).
 
 Drain behaviour
 ---------------
 
 Drain mode starts when the fullest slice holds HIGH lines and ends when
-every slice holds LOW or fewer. FLUSH, and an idle spell of IDLE_CYCLES
-cycles without a taken write, hold drain mode until the buffer is empty.
+every slice holds LOW or fewer. A WR that is presented when drain mode ends
+is still issued, so the fullest slice can end with LOW - 1 lines. The other
+slices are drained alongside it and can end with fewer, down to none.
+FLUSH, and an idle spell of IDLE_CYCLES cycles without a taken write, hold
+drain mode until the buffer is empty.
 In drain mode the block keeps WRs prepared in several banks and presents
 them so that, while it stays on one rank and enough banks have row hits,
 WRs follow each other every TCCD_S cycles (one line every 4 cycles at the
-reset values). It groups WRs by rank: it stays on one rank while that rank
+reset values). It groups WRs by rank. It stays on one rank while that rank
 can fill the next slot, and switches when it cannot and the other can, or
-after RANK_RUN WRs. WRs to one bank are issued in the order in which the
-block prepared them, and two writes to one address reach DRAM in the order
-in which they were taken. After a flush or an idle drain, every buffered
-line has been written to DRAM.
+after RANK_RUN WRs while the other has work. Past RANK_RUN, a run goes on
+until the other rank has two WRs prepared, for 16 cycles at most. WRs to
+one bank are issued in the order in which the block prepared them, and two
+writes to one address reach DRAM in the order in which they were taken.
+After a flush or an idle drain, every buffered line has been written to
+DRAM.
 
 An idle drain runs at a fixed pace when every buffered line hits the open
 row of its bank, all in one rank and at most two in a slice, each of those
@@ -586,8 +615,9 @@ arbiter takes every command in the cycle in which it is presented. The
 first WR is then presented IDLE_CYCLES + 15 cycles after the cycle in which
 the last write was taken. With lines in more than one slice, each further
 WR follows in the first cycle that TCCD_S and TCCD_L_WR allow for a line
-that is still waiting. With lines in one slice only, its second WR follows
-within 13 cycles of the first.
+that is still waiting, except that a slice's second line can wait until 13
+cycles after the slice's first WR. With lines in one slice only, its second
+WR follows within 13 cycles of the first.
 
 A WR that the arbiter holds does not hold up the WRs of its rank. While it
 waits, the block goes on preparing WRs of that rank, in the held WR's own
