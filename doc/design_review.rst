@@ -11,8 +11,10 @@ of 1.1, H8 to H11 from a review of release 1.1, H12 from the layout of
 the new scheduler, H13 to H19 from release 1.2's open items and review,
 M1 to M9 from the slice's mutant survivors of release 1.2 (run 038),
 one row for each survivor, X1 to X8 from the crosstalk bound of
-release 1.4 (runs 042 and 044), and E1 to E12 from the spare cells and the
-functional ECO of releases 1.5 and 1.5.1 and the review of release 1.4. A test name
+release 1.4 (runs 042 and 044), E1 to E12 from the spare cells and the
+functional ECO of releases 1.5 and 1.5.1 and the review of release 1.4, and C1 to
+C4 from the register port's core reset race and the review of the documents
+that followed it. A test name
 is a run of the top-level testbench (``test=NAME``). The status gives the
 result of the release run 031-release-1.1 (commit eab19cf), whose sign-off
 bench passed every test at both levels, unless it names another run.
@@ -163,14 +165,24 @@ bench passed every test at both levels, unless it names another run.
      - ``test=lookup_hammer``
      - passes (run 031)
    * - S6
-     - A core reset alone drops the internal acknowledge while the front
-       end waits. The port then acknowledges the wrong access.
+     - A core reset alone interrupts a register access. The front end
+       waits for an acknowledge that the reset drops, or takes one that was
+       already in its synchronizer when ``core_rst_n`` fell, so that a
+       write that the reset then clears is acknowledged and lost.
      - high
-     - The front end learns of the core reset, holds a raised ``csr_ack``
-       until ``csr_req`` falls and reissues only an unacknowledged access.
-       Both reset minimums cover a crossing in each direction.
-     - ``test=core_reset``, ``test=csr``
-     - passes (run 031)
+     - The front end takes ``core_rst_n`` through its own reset
+       synchronizer in ``reg_clk``, which clears at once. While it is in
+       reset the front end starts no access and takes no acknowledge, and it
+       withdraws a pending request. Once it has released and the
+       acknowledge reads low, it raises the request again, so the core
+       performs the access once on the reset values. A ``csr_ack`` that has
+       risen is held until ``csr_req`` falls. The core loads its read data
+       only as its acknowledge rises.
+     - ``test=core_reset``, ``test=csr``, ``test=csr_core_reset`` (a core
+       reset of the minimum length in each ``core_clk`` cycle of a write and
+       of a read), and the register port monitor, which fails on any
+       ``csr_ack`` that rises while ``core_rst_n`` is low
+     - passes (run 049)
    * - L1
      - The top's input ports are repaired to the flow's 5 ps hold margin,
        and then lose about 4 ps in routing and 1.2 ps more in sign-off's
@@ -674,10 +686,11 @@ bench passed every test at both levels, unless it names another run.
      - A RANK_RUN of 0 is used as 1, so firmware that writes 0 to turn the
        run limit off gets a rank switch, and RANK_GAP, after every WR.
      - medium
-     - A RANK_RUN of 0 is used as 255, as a metal-only ECO on spares
-       (``eco/``, "Flathead-WDB specification", section "Functional ECOs").
-     - ``test=rank_run_zero``, ``make eco-test-rtl``, ``make eco-test-netlists``, ``make eco-eq``
-     - done (run 046)
+     - A RANK_RUN of 0 is used as 255. Release 1.5.1 made the change as a
+       metal-only ECO on spares ("Flathead-WDB specification", section
+       "Functional ECOs"), and the RTL carries it from release 1.6 on.
+     - ``test=rank_run_zero``
+     - done (runs 046 and 050)
    * - E8
      - The README's "What is open" called the drain rate the one row of
        ``signoff/pending``, which also lists the crosstalk bound.
@@ -712,15 +725,57 @@ bench passed every test at both levels, unless it names another run.
        register takes new base layers ("Flathead-WDB specification",
        section "Spare cells").
      - ``make spare-report`` (no flop in the mix)
-     - listed
+     - listed; the register port's core reset repair needed three new flops,
+       so release 1.6 lays the top out again (run 049)
    * - E12
      - Under the crosstalk bound the ECO's own path from
        ``u_regs.trank_reg[20]`` to ``u_regs.rank_run[4]`` misses setup by
        29.8 ps: its nets run up to about 40 um from x1 spares among held
        wires, and it has +151.7 ps without the bound.
      - low
-     - none; listed with the crosstalk bound. The spares were chosen for
-       distance alone.
-     - ``make crosstalk`` on the ECO top
-     - open (run 048)
-
+     - The spares were chosen for distance alone. Release 1.6 synthesizes
+       and places this logic with the rest of the top.
+     - ``make crosstalk``
+     - RESULT_E12
+   * - C1
+     - The testbench's register port monitor let ``csr_ack`` rise up to
+       four ``reg_clk`` periods into a core reset for an access pending at
+       its assertion, which is the window in which a write was lost.
+     - high
+     - The monitor fails on any ``csr_ack`` that rises while
+       ``core_rst_n`` is low, and on the acknowledge of an access pending at
+       the assertion that comes sooner than 4 ``core_clk`` and 2 ``reg_clk``
+       periods after ``core_rst_n`` rises.
+     - every run of the testbench; it fails ``test=core_reset`` and
+       ``test=csr_core_reset`` on the RTL before the repair of S6
+     - done (run 049)
+   * - C2
+     - The reasons of three register port crossings were not true during a
+       core reset: ``core_rdata`` was reloaded in every core cycle while the
+       reset held the acknowledge low, the acknowledge fell while the
+       request was high, and the copy of the core reset stage reached the
+       front end too late to repeat an access.
+     - medium
+     - The crossings are declared once for both top configurations, and
+       each reason states the repaired front end. The reset stage's copy is
+       gone with its synchronizer.
+     - sign-off's ``crossings`` check
+     - passes (runs 049 and 050)
+   * - C3
+     - "Flathead-WDB specification", section "Drain", gives each step after
+       a WR's acceptance one edge earlier than the RTL: the ``cmt_`` flop at
+       *t*\ +2, the entry freed at *t*\ +4 and the slice's beats at *t*\ +5
+       to *t*\ +8. DFI still starts at *t* + WLAT.
+     - low
+     - none yet
+     - a simulation of the drain at the slice ports
+     - open
+   * - C4
+     - "Flathead-WDB specification", section "Register access", gives 5
+       ``core_clk`` cycles for the request crossing and the access in the
+       core, where at most 3 cycles to the acknowledge (4 to the write
+       landing) are counted from the RTL.
+     - low
+     - none yet
+     - a simulation of a register access
+     - open
