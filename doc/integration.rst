@@ -12,24 +12,36 @@ two rows on either side of a central spine of top logic. Its behaviour at
 the ports is given in "Flathead-WDB interface", and its design in
 "Flathead-WDB specification".
 
-The layouts handed off are those of release 1.5.1 (run 048-release-1.5.1,
-commit d394060): the slice of release 1.5 and the top after its functional
-ECO, which uses a RANK_RUN of 0 as 255 (see "Functional ECO"). Run 048
-built both levels by ``make signoff`` from a clean clone with an empty build
-folder. It judged the slice, release 1.5's top and the ECO top each by its
-whole sign-off run, ran the project's checks on both tops, and then made the
-crosstalk bound and the hand-off views of the ECO top. Release 1.5 (run
-047-release-1.5) is the top of the same build before its ECO. Its own build
-on commit dc006a5, which differs from d394060 only in the ECO's interface
-patch, was stopped when its top's sign-off run ran out of memory, and its
-slice's sign-off run gave the same figures as run 048's. The slice is signed
-off (SIGNOFF PASS, and also with ``--release``), and both tops are open on
-the pending drain rate goal alone. Figures of the top come from the ECO top. A figure that the ECO
-cannot change and that only release 1.5's top gives, such as the idle power
-ratio, the scan simulation and the coupling of the buses and clock nets,
-comes from release 1.5's top in the same build, and the text says so. A
-figure that names an older run was not measured again, and the text beside
-it says why.
+The layouts handed off are those of release 1.6 (run 050-release-1.6, commit
+b873f27). The top is laid out from RTL that carries the repaired register
+port and uses a RANK_RUN of 0 as 255, and the slice is built from the RTL
+and layout settings of release 1.5 (see "Changes in release 1.6"). Run 050
+built both levels with ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone with an empty build folder. That command judges the slice and then the
+top, each by its whole sign-off run, and runs the project's checks on the
+routed block: flat timing, slice port budgets, boundary skew, SLVT share,
+utilization and channels, ``scan_en`` timing, scan shift, the four-state
+reset, the gating bench, the idle power ratio, the coupling of the buses and
+clock nets, the spare report, and their bad cases. ``make crosstalk`` and
+``make handoff`` then ran in the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open
+   * - ``wdb_slice``
+     - SIGNOFF PASS, 28 checks passed
+     - none
+   * - ``wdb_top``
+     - SIGNOFF OPEN, 28 checks passed
+     - ``goals``: ``bench_drain_cycles_per_line`` 4.003 against at most 4.0,
+       a pending row of sign-off's configuration (see "Drain rate")
+
+Every project check of ``make signoff`` passed. The figures in these notes
+are those of run 050. A figure that names an older run was not measured
+again, and the text beside it says why.
 
 Instantiation
 -------------
@@ -84,8 +96,7 @@ outputs in the constraints.
 Pins
 ----
 
-Every signal pin is on the die edge, as the ECO top's routed DEF places it.
-The pins are those of release 1.5, since the ECO keeps every port and pin.
+Every signal pin is on the die edge, as the top's routed DEF places it.
 
 .. list-table::
    :header-rows: 1
@@ -142,30 +153,30 @@ arrival at the registers, with the early and late derates of 5% averaged.
      - slice registers
      - ``reg_clk`` registers
    * - slow (SS)
-     - 419.1 ps
-     - 222.8 to 231.8 ps
-     - 190.4 to 190.5 ps
-     - 413.3 to 422.2 ps
-     - 144.3 ps
+     - 411.0 ps
+     - 224.0 to 226.2 ps
+     - 190.4 to 190.6 ps
+     - 414.6 to 416.7 ps
+     - 124.6 ps
    * - fast (FF)
-     - 253.2 ps
-     - 137.3 to 141.4 ps
+     - 254.9 ps
+     - 130.5 to 141.7 ps
      - 113.4 to 113.5 ps
-     - 250.7 to 254.9 ps
-     - 83.2 ps
+     - 243.9 to 255.3 ps
+     - 70.9 ps
 
-The figures of the top's registers, for both clocks, are those of the ECO
-top's whole sign-off run, and the slice figures those of the flat ``func``
-sessions of the project's checks with the ECO top. Release 1.5's top reads
-the same within 0.1 ps. The slice clock pins are the input of each slice's
-first clock buffer, behind its gate.
+The figures of the top's registers, for both clocks, are those of the top's
+whole sign-off run, and the slice figures those of the flat ``func``
+sessions of the project's checks. The slice clock pins are the input of each
+slice's first clock buffer, behind its gate.
 
 When you balance ``core_clk`` to this block, use the top's figure, since the
 port budgets count from the mean arrival at the block's own registers. Each
 slice's clock branch is padded so that its registers' mean arrival lies
 within 30 ps of that of the top registers that talk to it. The flat
-sessions measured at most 4.5 ps (``u_slice0``, whose registers are clocked
-4.5 ps before those of the top at the slow corner).
+sessions measured at most 10.4 ps (``u_slice3``, whose registers are clocked
+10.4 ps before those of the top at the fast corner). At the slow corner the
+slices' registers are clocked 5.3 to 7.3 ps after the top's.
 
 Resets
 ------
@@ -299,15 +310,15 @@ refresh it can change rank once less than the floor counts, and the floor is
 no strict bound for a single seed (seed 1 reads 4.107 over all WRs against
 its own floor of 4.110, a figure of run 034 that run 041 did not print).
 
-The bench of a sign-off run drives seed 1 alone. In the sign-off runs of
-release 1.5's top and of the ECO top (run 048-release-1.5.1) it reads 4.003
-cycles a line for ``drain_cycles_per_line``, above the specification's 4.0,
-and 4.107 over all WRs, so both tops' sign-off runs stay open on this goal.
-The ECO leaves the scheduler as it is and the bench keeps RANK_RUN at its
-reset value, 32. The mean of seeds 2 to 48 is 4.009, and a single seed of 1
-to 48 reads from 4.000 to 4.123, with 5 of the 48 at exactly 4.000. The
-scheduler loses 574 cycles over seeds 1 to 48. The range comes from
-seeds 1 to 48 of the sign-off bench's build of commit 14aeddf, which give
+The bench of a sign-off run drives seed 1 alone. In the top's sign-off run
+(run 050-release-1.6) it reads 4.003 cycles a line for
+``drain_cycles_per_line``, above the specification's 4.0, and 4.107 over all
+WRs, so the top's sign-off run stays open on this goal. The workload keeps
+RANK_RUN at its reset value, 32. The mean of seeds 2 to 48 is 4.009, and a
+single seed of 1 to 48 reads from 4.000 to 4.123, with 5 of the 48 at
+exactly 4.000. The scheduler loses 574 cycles over seeds 1 to 48. The range
+comes from seeds 1 to 48 of the sign-off bench's build of commit 14aeddf
+(run 049-csr-core-reset), whose RTL is that of release 1.6, and they give
 run 041's mean and count at 4.000 again. The other figures and the table
 below are those of run 041-release-1.3. The release runs do not drive seeds
 2 to 48, and the scheduler's one change since then was proven equal to the
@@ -380,9 +391,10 @@ buffered in the slices and not their activity.
 The fields and their reset values are in "Flathead-WDB interface", section
 "Registers". HIGH is used as at most ENTRIES - 8 and LOW as at most HIGH - 1.
 A RANK_RUN of 0 is used as 255, the longest run that the field can express,
-and any other value as written (see "Functional ECO"). Note that the layouts
-of release 1.5 and earlier use a RANK_RUN of 0 as 1, and so change rank,
-with its RANK_GAP, after every WR.
+and any other value as written. Note that the layouts of release 1.5 and
+earlier use a RANK_RUN of 0 as 1, and so change rank, with its RANK_GAP,
+after every WR. Firmware that must also run on those layouts should write
+255, not 0, for the longest run.
 
 Scan and test
 -------------
@@ -391,8 +403,7 @@ All flops are scan flops except the reset synchronizers and the first stage
 of each crossing synchronizer. The block has 41 chains, and ``scan_in[n]``
 and ``scan_out[n]`` belong to chain *n*. The lengths are those that the
 scan stitch of the routed levels reports, and the netlist simulation of a
-scan shift passed on all 41 chains of the routed top with its slices. Both
-come from release 1.5's top, since the ECO adds, removes and moves no cell.
+scan shift passed on all 41 chains of the routed top with its slices.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +422,7 @@ come from release 1.5's top, since the ECO adds, removes and moves no cell.
      - ``core_clk``
    * - 40
      - the top's ``reg_clk`` chain
-     - 118
+     - 117
      - ``reg_clk``
 
 To shift, drive ``scan_en`` high and both clock ports from one shift clock of
@@ -422,11 +433,12 @@ clock, and the paths of the register crossing are timed in that clock too.
 run while it is high. The scan ports are timed at 40% of the shift period on
 either side. In functional mode tie ``scan_en`` low.
 
-The least hold slack in the flat ``shift`` timing is +5.5 ps at the fast
-corner, on a path along a chain in the data path of each slice
-(``u_data.fwd_data``, see "Flat timing"). The whole sign-off runs, which
-time the slices by their timing views at the top, read +8.2 ps at the ECO
-top and the same +5.5 ps in the slice.
+The least hold slack in the flat ``shift`` timing is +2.1 ps at the fast
+corner, on a hop along a chain in the top's scheduler, from
+``u_sched.sel_bank[11]`` to the scan input of ``u_sched.sel_valid[2]`` (see
+"Flat timing"). The whole sign-off runs, which time the slices by their
+timing views at the top, read the same +2.1 ps at the top and +5.5 ps in the
+slice.
 
 ``scan_en`` is timed in shift like the chains, from 40% of the shift period at
 the top's pin. It reaches 9,461 scan flops and 1,286 clock gates in each
@@ -453,12 +465,11 @@ from the pins that the port drives.
      - +2,498.2 ps
      - +23.6 ps
 
-At the top, ``make scan-enable`` reads the netlist and extraction of release
-1.5's top with the slice's timing views, since the ECO does not touch the
-``scan_en`` tree. It reaches 6,677 scan flops, 966 clock gates and the four
-slices' ``scan_en`` pins. The flat ``shift`` sessions with the ECO top time
-the whole tree, the slices' insides included, and reach 44,521 scan flops
-and 6,110 clock gates.
+At the top, ``make scan-enable`` reads the netlist and extraction of the
+top's whole sign-off run with the slice's timing views. It reaches 6,676
+scan flops, 966 clock gates and the four slices' ``scan_en`` pins. The flat
+``shift`` sessions time the whole tree, the slices' insides included, and
+reach 44,520 scan flops and 6,110 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -470,25 +481,25 @@ and 6,110 clock gates.
      - Hold slack, flat
      - Hold slack at a clock gate, flat
    * - slow
-     - 204.9 to 1,428.2 ps
-     - 2,126.1 ps
-     - +3,678.7 ps (``u_slice0/clockgate$_236/SE``)
-     - +139.8 ps
-     - +649.0 ps (``u_slice3/clockgate$_684/SE``)
+     - 134.1 to 1,213.0 ps
+     - 1,543.1 ps
+     - +4,260.8 ps (``u_slice3/clockgate$_236/SE``)
+     - +69.9 ps
+     - +370.1 ps (``u_slice1/clockgate$_684/SE``)
    * - fast
-     - 106.6 to 720.1 ps
-     - 1,140.4 ps
-     - +4,752.1 ps
-     - +68.4 ps (``u_sched.place_upper[0]$_DFFE_PP_/SE``)
-     - +355.1 ps (``u_slice3/clockgate$_1284/SE``)
+     - 72.7 to 587.4 ps
+     - 842.2 ps
+     - +5,038.9 ps
+     - +27.3 ps (``u_ingress.slice_count[6]$_DFF_P_/SE``)
+     - +205.3 ps (``u_slice1/clockgate$_1284/SE``)
 
 Insertion is counted from the pins that the port drives. You must change
-``scan_en`` at least 2.2 ns before the next shift or capture edge, which is
-the flat slow insertion of 2,126 ps with the 63 ps setup time of the clock
-gate that has the least setup slack (``u_slice0/clockgate$_236``). It may
-change at the edge that it follows, counted like the port budgets from the
-mean clock arrival, since the shift constraints give it a minimum input
-delay of 0 and the least hold slack is +68.4 ps.
+``scan_en`` at least 1.7 ns before the next shift or capture edge, which
+covers the flat slow insertion of 1,543 ps with the 63 ps setup time of the
+clock gate that has the least setup slack (``u_slice3/clockgate$_236``). It
+may change at the edge that it follows, counted like the port budgets from
+the mean clock arrival, since the shift constraints give it a minimum input
+delay of 0 and the least hold slack is +27.3 ps.
 
 Power
 -----
@@ -522,18 +533,17 @@ The south row stands 18.9 um from the south edge, over the staging macros,
 with VDD pads over the two outer macros and a VSS pad between the two inner
 ones. The staging macros draw the top's densest current.
 
-The block draws an estimated 344.6 mW in the bench's sustained workload at
-the typical corner (the ECO top's whole sign-off run), of which 324.2 mW is
+The block draws an estimated 344.8 mW in the bench's sustained workload at
+the typical corner (the top's whole sign-off run), of which 324.2 mW is
 macros and the four slices, each slice counted with the 73.44 mW of its own
-run. That is 492 mA on each rail at 0.7 V. With no traffic and refresh only,
+run. That is 493 mA on each rail at 0.7 V. With no traffic and refresh only,
 all four slice clocks stop at their gates, and the standard cells draw
-7.27 mW against 58.93 mW in the workload, 12.33%, within the specification's
+7.46 mW against 59.09 mW in the workload, 12.62%, within the specification's
 15%. These are the power runs of the routed layouts, each slice with its own
-activity, and they run on release 1.5's top, since the ECO changes no cell
-and only 35 nets around the RANK_RUN registers. Of the idle figure, the top's
-cells are 6.88 mW (94.7%) and each slice's 0.10 mW (1.3%), against 38.3%
-and 15.3 to 15.5% of the workload figure. The top's own clock tree keeps
-running and is 4.58 mW of the idle figure.
+activity. Of the idle figure, the top's cells are 7.07 mW (94.8%) and each
+slice's 0.10 mW (1.3%), against 38.5% and 15.3 to 15.5% of the workload
+figure. The top's own clock tree keeps running and is 4.78 mW of the idle
+figure.
 
 The limit on static IR drop is 2% of the supply on each rail. The drops of
 the two levels add along the path from bump to cell, so the limit is shared:
@@ -548,21 +558,20 @@ the two levels add along the path from bump to cell, so the limit is shared:
      - Slice, limit 0.4%
      - Sum, limit 2%
    * - VDD
-     - 1.085% (7.59 mV)
+     - 1.108% (7.75 mV)
      - 0.293% (2.05 mV)
-     - 1.38%
+     - 1.40%
    * - VSS
-     - 1.191% (8.34 mV)
+     - 1.207% (8.45 mV)
      - 0.289% (2.02 mV)
-     - 1.48%
+     - 1.50%
 
 The drops are estimates from the whole sign-off runs of the slice and of the
-ECO top, static, at the workload's power. Release 1.5's top reads the same
-on both rails. The top's worst drop on VDD is at the clock buffer of the
-staging macro ``u_staging.u_rf1`` (x = 231.4 um, y = 26.7 um), and that on
-VSS at the clock buffer of ``u_staging.u_rf3`` (x = 258.3 um, y = 26.5 um),
-both in the south row of staging macros. In the slice the worst drop on
-both rails is at the register files' supply pins.
+top, static, at the workload's power. The top's worst drop on VDD is at the
+clock buffer of the staging macro ``u_staging.u_rf1`` (x = 231.4 um, y =
+26.7 um), and that on VSS at the clock buffer of ``u_staging.u_rf3`` (x =
+258.3 um, y = 26.5 um), both in the south row of staging macros. In the
+slice the worst drop on both rails is at the register files' supply pins.
 
 Timing at the ports
 -------------------
@@ -572,21 +581,25 @@ the slices as their timing views, at the slow corner (SS, 0.63 V, 100 C) and
 the fast corner (FF), with 5% early and late derates, 25 ps setup and 8 ps
 hold uncertainty, and each input driven by a BUFx4 and each output loaded
 with 10 fF. The block's side of each port path has the rest of the
-cycle, 833 - 375 ps at a fabric input less the uncertainty, and the whole
-sign-off runs of the ECO top and of release 1.5's top meet it at both
-corners.
+cycle, 833 - 375 ps at a fabric input less the uncertainty, and the top's
+whole sign-off run meets it at both corners. Its least output slack is
++90.3 ps of setup at ``lkp_ready`` (slow) and +48.4 ps of hold at
+``lkp_data[253]`` (fast). The input paths are in "Flat timing" below.
 
 Input hold
 ~~~~~~~~~~
 
 Sign-off assumes a BUFx4 driver at every input. If you drive an input with
 no such driver, keep the earliest arrival at each input at or after the
-minimum delay below, counted like the budgets from the mean clock arrival
-at the block's registers. The figures hold every input with no driver, with
-the 8 ps hold uncertainty and a margin of 10 ps for the layouts of the next
-release. Their derivation is in "Flathead-WDB specification", section
-"Input hold budgets". The hand-off constraints carry them as
-``set_input_delay -min``, in both modes.
+minimum delay below, counted like the budgets from the mean clock arrival at
+the block's registers. The figures are set to hold every input with no
+driver, with the 8 ps hold uncertainty and a margin of 10 ps for the layouts
+of the next release. Their derivation is in "Flathead-WDB specification",
+section "Input hold budgets". The hand-off constraints carry them as
+``set_input_delay -min``, in both modes. On the layouts of release 1.6 every
+group meets hold with no driver, but the top's ``mon_`` and ``wr_`` inputs
+and the slice's ``sel_`` inputs keep less than the 10 ps margin (see
+"Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -641,49 +654,47 @@ figures here differ by a few ps from sign-off's.
      - Setup, ``shift``
      - Hold, ``shift``
    * - top only
-     - +46.5 (slow)
-     - +8.2 (fast)
-     - +9,214 (slow)
-     - +8.2 (fast)
+     - +34.7 (slow)
+     - +2.1 (fast)
+     - +9,202 (slow)
+     - +2.1 (fast)
    * - top to slice
-     - +42.4 (slow, ``u_slice0``)
-     - +41.8 (fast, ``u_slice2``)
-     - +9,209 (slow)
-     - +41.8 (fast)
+     - +26.2 (slow, ``u_slice0``)
+     - +45.3 (fast, ``u_slice2``)
+     - +9,193 (slow)
+     - +45.3 (fast)
    * - slice to top
-     - +60.3 (slow, ``u_slice0``)
-     - +18.8 (fast, ``u_slice3``)
-     - +9,227 (slow)
-     - +18.8 (fast)
+     - +54.2 (slow, ``u_slice3``)
+     - +8.1 (fast, ``u_slice1``)
+     - +9,221 (slow)
+     - +8.1 (fast)
    * - slice internal
      - +62.1 (slow)
      - +5.5 (fast)
      - +9,229 (slow)
      - +5.5 (fast)
    * - input to a register
-     - +26.8 (slow, ``mon_bg[1]``)
-     - +10.5 (fast, ``wr_valid``)
-     - +598.8 (slow, ``core_rst_n``)
-     - +21.5 (fast, ``core_rst_n``)
+     - +31.4 (slow, ``scan_in[22]``)
+     - +4.6 (fast, ``mon_row[12]``)
+     - +673.2 (slow, ``core_rst_n``)
+     - +4.2 (fast, ``mon_row[12]``)
    * - register to output
-     - +102.3 (slow, ``wr_ready``)
-     - +58.7 (fast, ``wr_ready``)
-     - +5,548 (slow, ``csr_rdata[3]``)
-     - +59.4 (fast)
+     - +90.7 (slow, ``lkp_ready``)
+     - +53.6 (fast, ``lkp_data[253]``)
+     - +5,574 (slow, ``scan_out[40]``)
+     - +54.0 (fast, ``lkp_data[253]``)
 
 Slack is in ps, worst over both corners, with the corner and, where it
-matters, the instance or port (run 048-release-1.5.1, with the ECO top). In
-the ``func`` sessions no path misses and the total negative slack is 0. The
-worst setup path between registers runs from the ingress's
-``u_ingress.compare_row[0][6]`` into ``u_slice0``'s ``wr_rowhit_s1``, +42.4
-ps. The worst hold path of the block lies inside each slice, along a scan
-chain in its data path from ``u_data.fwd_data[115]`` to
-``u_data.fwd_data[170]``, +5.5 ps. The sessions read the whole sign-off runs
-of the slice (SIGNOFF PASS) and of the ECO top (SIGNOFF OPEN on the pending
-drain rate goal alone, timing, DRC and the frozen layers passed), both of
-commit d394060. Release 1.5's top gives the same worst paths, with every
-``func`` figure within 0.9 ps and every ``shift`` figure within 4 ps of the
-ECO top's.
+matters, the instance or port. In the ``func`` sessions no path misses and
+the total negative slack is 0. The worst setup path between registers runs
+from the ingress's ``u_ingress.compare_row[0][13]`` into ``u_slice0``'s
+``wr_rowhit_s1``, +26.2 ps. The worst hold path of the block is a hop along
+a scan chain in the top's scheduler, from ``u_sched.sel_bank[11]`` to the
+scan input of ``u_sched.sel_valid[2]``, +2.1 ps in both modes. Inside each
+slice the least hold slack is +5.5 ps, along a scan chain in its data path
+from ``u_data.fwd_data[115]`` to ``u_data.fwd_data[170]``. The sessions read
+the whole sign-off runs of the slice (SIGNOFF PASS) and of the top (SIGNOFF
+OPEN on the pending drain rate goal alone), both of commit b873f27.
 
 In ``shift`` no path misses either. Its setup slacks are large because the
 shift period is 10 ns, and its least input slack is that of the reset's
@@ -717,115 +728,114 @@ the delay from the slice's mean clock arrival to the last cell inside.
      - in
      - 250
      - 528
-     - 211.7 / 80.1
-     - 214.1 / 282.9
-     - 213.4 / 83.8
-     - 212.8 / 234.3
+     - 214.9 / 66.7
+     - 216.9 / 283.4
+     - 215.2 / 91.0
+     - 213.4 / 241.0
    * - ``cmt_``
      - in
      - 250
      - 528
-     - 213.8 / 221.8
-     - 217.2 / 361.2
-     - 217.8 / 148.4
-     - 210.7 / 267.6
+     - 212.2 / 169.5
+     - 214.5 / 385.6
+     - 210.6 / 138.0
+     - 219.1 / 221.6
    * - ``lkp_``
      - in
      - 250
      - 528
-     - 210.7 / 134.9
-     - 223.9 / 105.7
-     - 212.1 / 105.0
-     - 215.9 / 103.7
+     - 209.4 / 126.9
+     - 221.2 / 108.0
+     - 211.6 / 162.1
+     - 216.7 / 95.3
    * - ``rst_n``
      - in
      - 250
      - 528
-     - 183.7 / 447.3
-     - 182.1 / 337.6
-     - 181.6 / 426.9
-     - 182.5 / 398.9
+     - 183.7 / 463.7
+     - 182.9 / 365.2
+     - 181.2 / 414.9
+     - 184.2 / 431.3
    * - ``scan_``
      - in
      - 250
      - 528
-     - 213.0 / 53.1
-     - 211.1 / 83.9
-     - 208.5 / 36.9
-     - 204.6 / 59.3
+     - 208.6 / 62.8
+     - 213.8 / 101.2
+     - 208.1 / 31.4
+     - 212.3 / 45.0
    * - ``sel_``
      - in
      - 250
      - 528
-     - 214.7 / 153.8
-     - 215.9 / 321.4
-     - 212.9 / 148.3
-     - 215.4 / 208.2
+     - 211.8 / 173.8
+     - 217.0 / 353.1
+     - 215.6 / 142.0
+     - 216.2 / 252.4
    * - ``wr_``
      - in
      - 250
      - 528
-     - 215.2 / 42.4
-     - 229.3 / 66.3
-     - 213.8 / 68.7
-     - 217.3 / 62.8
+     - 211.9 / 26.2
+     - 222.3 / 33.0
+     - 215.0 / 44.1
+     - 216.5 / 58.2
    * - ``drn_``
      - out
      - 250
      - 528
-     - 163.0 / 97.2
-     - 137.9 / 134.2
-     - 150.4 / 101.4
-     - 145.6 / 164.0
+     - 151.7 / 104.8
+     - 148.6 / 166.4
+     - 152.5 / 94.1
+     - 145.9 / 108.0
    * - ``fwd_``
      - out
      - 250
      - 528
-     - 170.4 / 201.3
-     - 175.8 / 93.8
-     - 171.8 / 119.0
-     - 171.1 / 106.1
+     - 177.6 / 224.7
+     - 173.5 / 109.0
+     - 171.4 / 201.1
+     - 173.3 / 108.3
    * - ``ofr_``
      - out
      - 250
      - 528
-     - 160.0 / 69.8
-     - 163.7 / 69.9
-     - 163.3 / 62.8
-     - 165.7 / 75.1
+     - 159.9 / 57.2
+     - 163.8 / 66.8
+     - 159.7 / 56.2
+     - 164.1 / 54.5
    * - ``prep_``
      - out
      - 250
      - 528
-     - 178.2 / 60.3
-     - 186.8 / 62.6
-     - 185.4 / 63.8
-     - 181.7 / 76.8
+     - 178.7 / 69.7
+     - 183.3 / 61.7
+     - 176.6 / 75.4
+     - 180.1 / 54.2
    * - ``scan_``
      - out
      - 250
      - 528
-     - 158.8 / 145.8
-     - 160.8 / 153.4
-     - 158.6 / 135.6
-     - 160.7 / 142.7
+     - 159.0 / 149.3
+     - 160.1 / 163.4
+     - 157.7 / 124.8
+     - 161.1 / 122.8
    * - ``sts_``
      - out
      - 250
      - 528
-     - 191.9 / 449.4
-     - 194.9 / 366.7
-     - 190.5 / 295.7
-     - 193.3 / 227.1
+     - 193.5 / 387.7
+     - 193.8 / 390.6
+     - 192.2 / 197.6
+     - 190.6 / 184.1
 
 Each cell gives the worst slice share and the worst setup slack in ps at the
-slow corner, from the flat ``func`` session with the ECO top. Every share is
-within the 250 ps, the largest being 229.3 ps on ``wr_`` in ``u_slice1``,
-and at the fast corner none exceeds 118.0 ps. ``scan_en`` is constant in
-``func`` and is not in the table. The shares of one group differ by up to
-25 ps between the instances (``drn_``), because the slew at each pin and the
-clock arrival inside differ with the placement, and the budgets hold in all
-four. Release 1.5's top gives the same shares within 0.2 ps.
+slow corner, from the flat ``func`` session. Every share is within the
+250 ps, the largest being 222.3 ps on ``wr_`` in ``u_slice1``, and at the
+fast corner none exceeds 118.3 ps. ``scan_en`` is constant in ``func`` and
+is not in the table. The shares of one group differ by up to 12 ps between
+the instances (``lkp_``), because the slew at each pin and the clock arrival
+inside differ with the placement, and the budgets hold in all four.
 
 Estimates
 ---------
@@ -850,8 +860,8 @@ to the cluster's tie-low cell through the net ``spare_N_low``, and every
 output is left open. The cells are fixed and dont_touch, and are named
 after their cluster and role (``spare_26_nand0`` to ``spare_26_tie_lo``).
 No cluster carries a flop, so a fix that needs a new register takes new
-base layers. The counts below are those of ``make spare-report`` on release
-1.5.1's build, and the ECO leaves every spare in place.
+base layers. The counts below are those of ``make spare-report`` in run
+050, and every spare of both levels is left for a fix.
 
 .. list-table::
    :header-rows: 1
@@ -941,7 +951,7 @@ specification", section "Spare cells".
      - the register front end, the scheduler, the ingress and the staging
        FIFO (``u_regs``, ``u_sched``, ``u_ingress``, ``u_staging``)
      - 26 + 21
-     - 13.72% and 13.81%
+     - 13.64% and 13.74%
 
 Utilization counts the standard cells without fillers, taps and decaps over
 the core less its macros and slices. ``make spare-report`` writes
@@ -956,125 +966,45 @@ assembled top. Seven of them stand in the channels between the slices
 .. image:: spares.png
    :alt: The assembled top with its four slices and its 47 spare clusters marked
 
-Functional ECO
---------------
+Changes in release 1.6
+----------------------
 
-Release 1.5.1 changes one register rule on the routed top of release 1.5,
-in metal and via alone. A RANK_RUN field of 0 is now used as 255, the
-longest run that the field can express, where release 1.5 used it as 1 and
-so changed rank, with its RANK_GAP, after every WR. Every other value is used
-as before, and the rule is stated in "Flathead-WDB interface", section
-"Registers", as the ECO patches it. The top that is handed off is this ECO
-top. It keeps the module name ``wdb_top`` and the ports, pins, outline,
-cells and placement of release 1.5, and the slice is not changed.
+Release 1.6 keeps the ports, pins and outline of release 1.5, and its slice
+is built from the same RTL and layout settings. It changes two rules of the
+register port, as stated in "Flathead-WDB interface", sections "Registers"
+and "Clocks and resets". The register front end now takes ``core_rst_n``
+through a reset synchronizer of its own and holds a flag for the access it
+must repeat. These are new flops, which the spare clusters do not carry, so
+the top is laid out again from its RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.5
-     - Release 1.5.1
-   * - ports and pins
+     - Release 1.6
+   * - ports, pins and outline
      - as listed above
      - the same
    * - TRANK.RANK_RUN written as 0
      - used as 1
      - used as 255
-   * - TRANK.RANK_RUN written as 1 to 255
-     - used as written
-     - used as written
-   * - TRANK read-back
+   * - TRANK.RANK_RUN written as 1 to 255, and read back
      - as written
      - as written
-   * - next-state logic of ``u_regs.rank_run[7:0]``
-     - a field of 0 loads 1
-     - a field of 0 loads 255, new gates in bits 1 to 7
-   * - reset value of RANK_RUN
-     - 32
-     - 32
+   * - register access whose ``csr_ack`` has not risen when a core reset
+       alone is asserted
+     - a write whose ``csr_ack`` rose during the reset could be lost, and a
+       read could return the value from before the reset
+     - performed once after the reset, on the reset values, with
+       ``csr_ack`` at the sixth rising ``reg_clk`` edge after ``core_rst_n``
+       rises (the seventh if the synchronizer's first sample resolves low)
 
-The new logic of the seven bits is 14 spare gates, 12 ``NAND2x1`` and 2
-``NOR2x1``, in six clusters in the west half of the spine. Sign-off's
-frozen check of the ECO top reads no cell added, removed or moved, 35 nets
-routed again on M2 to M4, and no change to the base layers, the placement,
-the ports, pins and pin order, the outline, M5 to M9 or V4 to V8.
-``make eco-spare-report`` writes the spares used and left to
-``build/checks/spares/wdb_top_eco1.txt``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Place (um)
-     - Spares used
-   * - ``spare_4``
-     - 167.6, 73.2
-     - ``nand0``, ``nand1``
-   * - ``spare_11``
-     - 167.6, 121.0
-     - ``nand0``, ``nand1``
-   * - ``spare_26``
-     - 146.5, 94.2
-     - ``nand0``, ``nand1``, ``nor0``
-   * - ``spare_28``
-     - 146.5, 118.3
-     - ``nand0``, ``nand1``, ``nor0``
-   * - ``spare_29``
-     - 173.7, 95.9
-     - ``nand0``, ``nand1``
-   * - ``spare_31``
-     - 173.7, 119.6
-     - ``nand0``, ``nand1``
-
-The place is that of the cluster's first used cell. Of the top's 611 spares,
-597 are left for the next fix: 47 each of ``AOI21x1``, ``OAI21x1``,
-``XOR2x1``, ``BUFx2``, ``BUFx4``, ``TIEHIx1`` and ``TIELOx1``, 94 ``INVx1``,
-82 ``NAND2x1`` and 92 ``NOR2x1``. The slice's 494 spares are all left.
-
-``make mask-check`` compares the ECO top's GDS with release 1.5's, layer by
-layer. Of the 49 layers in the two files, six differ, all of them metal or
-via, so only these six masks must be made again:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - GDS layer
-     - Area that differs
-     - Shapes that differ
-   * - M2
-     - 20/0
-     - 1.64 um2
-     - 543
-   * - V1
-     - 21/0
-     - 0.044 um2
-     - 136
-   * - V2
-     - 25/0
-     - 0.087 um2
-     - 267
-   * - M3
-     - 30/0
-     - 8.54 um2
-     - 856
-   * - V3
-     - 35/0
-     - 0.134 um2
-     - 309
-   * - M4
-     - 40/0
-     - 7.90 um2
-     - 471
-
-The ECO top's routed netlist is proven equal to the patched RTL and unequal
-to the RTL of release 1.5. The testbench's ``test=rank_run_zero`` writes a
-RANK_RUN of 0 and checks each rank run. It fails on the RTL of release 1.5
-and on its routed top with the routed slice, and passes on the patched RTL
-and on the ECO top with the routed slice. The ECO top's sign-off run is
-open on the drain rate goal alone, as release 1.5's top is, and its timing
-is within 0.1 ps of release 1.5's (+25.8 ps setup at the slow corner and
-+8.2 ps hold at the fast corner).
+Both levels keep all their spares, 494 in the slice and 611 in the top (see
+"Spare cells"). Release 1.5.1 made the RANK_RUN change on release 1.5's
+routed top in metal and via alone. That ECO and its scripts and
+configuration stay in the repository, but they run at commit b5e5d17 only,
+outside the build and CI.
 
 Hand-off views
 --------------
@@ -1082,16 +1012,15 @@ Hand-off views
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
 folder for each level. For the slice it takes the routed database after the
 flow's ECO stage (``build/pd/results/asap7/wdb_slice/base/7_eco.*``) and the
-slice's whole sign-off run, ``build/so_wdb_slice_full``. For the top it takes
-the ECO top: its database (``build/pd/results/asap7/wdb_top/eco1/7_eco.*``),
-its GDS (``build/gds/wdb_top_eco1.gds``) and its whole sign-off run,
-``build/so_wdb_top_eco1_full``. ``make signoff`` builds all of them. With
-``HANDOFF_TOP=base`` it hands off release 1.5's top instead, from
-``build/pd/results/asap7/wdb_top/base``, ``build/gds/wdb_top.gds`` and
-``build/so_wdb_top_full``. It stops with a message if a database or a run is
-missing, or if the run did not read the routed DEF and judge the GDS as they
-are now. Set ``HANDOFF_SIGNOFF_wdb_slice`` and ``HANDOFF_SIGNOFF_wdb_top`` to
-take other runs. The slice is written first, because the top's timing views,
+slice's whole sign-off run, ``build/so_wdb_slice_full``. For the top it
+takes the database after the same stage
+(``build/pd/results/asap7/wdb_top/base/7_eco.*``), the merged GDS
+``build/gds/wdb_top.gds`` and the top's whole sign-off run,
+``build/so_wdb_top_full``. ``make signoff`` builds all of them. It stops
+with a message if a database or a run is missing, or if the run did not read
+the routed DEF and judge the GDS as they are now. Set
+``HANDOFF_SIGNOFF_wdb_slice`` and ``HANDOFF_SIGNOFF_wdb_top`` to take other
+runs. The slice is written first, because the top's timing views,
 constraints and layout take the slice's own.
 
 .. list-table::
@@ -1105,9 +1034,8 @@ constraints and layout take the slice's own.
      - the layout that the level's sign-off DRC and LVS judged: for the slice
        the merge of its routed DEF with the kit's cell layouts, with the
        register files' LEF pins drawn in (``make slice-gds``), and for the
-       ECO top the merge that ``make eco-gds`` writes once from its routed
-       DEF, the kit's cell layouts and ``wdb_slice.gds``, as
-       ``make top-gds`` does for release 1.5's top
+       top the merge that ``make top-gds`` writes once from its routed DEF,
+       the kit's cell layouts and ``wdb_slice.gds``
    * - LEF
      - ``LEVEL.lef``
      - abstract of the routed database, with every layer in use blocked over
@@ -1153,20 +1081,22 @@ the slices by the slice's views, so they leave out the paths inside the
 slices, as the top's own sign-off does.
 
 With the minimum input delays of "Input hold", the sessions that write the
-views read +5.5 ps of hold at the slice and +7.5 ps at the ECO top at the
-fast corner with no driver, and the read-back meets all 78 input groups with
-no driver (``make handoff`` in run 048-release-1.5.1). The least is +7.2 ps
-on the slice's ``sel_`` inputs (``sel_bank[0]``) at the fast corner, with a
-minimum delay of 0, and at the top +7.5 ps on the ``csr_`` inputs
-(``csr_wdata[9]``) with their 5 ps. Note that both are less than the 10 ps
-margin that "Input hold" keeps for the next layout, although each group
-still meets hold. The slice's ``wr_`` inputs read +18.7 ps with their 15 ps,
-and with a minimum delay of 0 they read -1.8 ps (run 028-input-hold, not run
-again). The manifest lists 22 views, gives the slice's run as SIGNOFF PASS
-and the ECO top's (``build/so_wdb_top_eco1_full``) as SIGNOFF OPEN, and it
-names the commit as d394060 with local changes, because sign-off's
-``--record`` had rewritten ``runs/signoff.csv`` in the release clone when
-the views were written. The Liberty views do not depend on the input delays.
+views read +5.5 ps of hold at the slice and +2.2 ps at the top at the fast
+corner with no driver. The read-back meets all 78 input groups with no
+driver (``make handoff`` in run 050-release-1.6). The least at the slice is
++7.2 ps on the ``sel_`` inputs (``sel_bank[0]``) at the fast corner, with a
+minimum delay of 0, and the ``wr_`` inputs read +18.7 ps with their 15 ps.
+With a minimum delay of 0 the slice's ``wr_`` inputs read -1.8 ps (run
+028-input-hold, not run again, since the read-back times each group at its
+own minimum delay only). At the top the least is on the ``mon_`` inputs
+(``mon_row[12]``) with a minimum delay of 0, +0.2 ps in ``shift`` and +4.5
+ps in ``func`` at the fast corner. The top's ``wr_`` inputs read +3.8 ps in
+``shift`` (``wr_addr[26]``) and the ``csr_`` inputs +11.9 ps with their 5
+ps. The manifest lists 22 views, gives the slice's run as SIGNOFF PASS and
+the top's as SIGNOFF OPEN, and it names the commit as b873f27 with local
+changes, because sign-off's ``--record`` had rewritten ``runs/signoff.csv``
+and the layout pictures had been drawn in the release clone when the views
+were written. The Liberty views do not depend on the input delays.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1220,18 +1150,19 @@ manifest. Any failure below fails the target, and the results are in
        against the functional port budgets counted from the mean clock
        arrival
 
-``make handoff-bad`` runs the read-back on four broken copies of the views: a
-slice Liberty cut off after 200 lines, a top netlist that places
+``make handoff-bad`` runs the read-back on four broken copies of the views:
+a slice Liberty cut off after 200 lines, a top netlist that places
 ``u_slice2`` under a module that nothing defines, slice constraints that
 state -50 ps for the ``wr_`` inputs, and top constraints with one ``csr_``
-input off its group's figure. It passes only when the
-read-back fails on each, and it also gives the slice's input check a layout
-that no sign-off run judged, which must stop it. The read-back runs no DRC or
-LVS of its own, since each GDS is the file that sign-off judged. Before it is
+input off its group's figure. It passes only when the read-back fails on
+each, and it also gives the slice's input check a layout that no sign-off
+run judged, which must stop it. Run 050 did not run ``make handoff-bad``,
+which last ran in run 031-release-1.1. The read-back runs no DRC or LVS of
+its own, since each GDS is the file that sign-off judged. Before it is
 copied, each GDS is checked for cells defined twice (see "Checks on the
 routed levels", section "Cells of the merged layouts"). The read-back does
-not compare the Liberty views with flat timing, which ``make checks`` runs on
-the netlists and parasitics.
+not compare the Liberty views with flat timing, which ``make checks`` runs
+on the netlists and parasitics.
 
 Crosstalk
 ~~~~~~~~~
@@ -1250,9 +1181,7 @@ launch and capture branches, does not cover glitch noise, and uses one
 extraction for both corners, since sign-off writes the same parasitics at
 each.
 
-Flat ``func``, worst slack of each class in ps, with the ECO top (run
-048-release-1.5.1, commit d394060). In ``shift`` no class goes below zero
-under the bound.
+Flat ``func``, worst slack of each class in ps (run 050-release-1.6):
 
 .. list-table::
    :header-rows: 1
@@ -1263,88 +1192,88 @@ under the bound.
      - Hold, fast
      - Under the bound
    * - top only
-     - +46.5
-     - -29.8
-     - +8.2
-     - +4.7
+     - +34.7
+     - -48.6
+     - +2.1
+     - +0.8
    * - top to slice
-     - +42.4
-     - -67.4
-     - +41.8
-     - +47.7
+     - +26.2
+     - -103.4
+     - +45.3
+     - +41.9
    * - slice to top
-     - +60.3
-     - -41.1
-     - +18.8
-     - +14.3
+     - +54.2
+     - -32.6
+     - +8.1
+     - +7.9
    * - slice internal
      - +62.1
      - -92.6
      - +5.5
      - +3.4
    * - input to top
-     - +26.8
-     - +1.0
-     - +10.5
-     - +4.8
+     - +48.0
+     - -2.1
+     - +4.6
+     - -2.6
    * - input to slice
-     - +36.9
-     - -42.7
-     - 
-     - 
+     - +31.4
+     - -48.2
+     -
+     -
    * - register to output
-     - +102.3
-     - +36.6
-     - +58.7
-     - +64.2
+     - +90.7
+     - +42.4
+     - +53.6
+     - +57.2
 
-The total negative setup slack under the bound is -21.7 ns, and no hold
-slack is negative under it. ``make crosstalk`` therefore fails, with 9
-classes of the flat block and of the levels alone below zero (13 on release
-1.4). On release 1.5's top the bound gives every class but ``top only``
-within 0.9 ps of these figures, and -21.6 ns in all. These setup paths stay
-negative:
+The total negative setup slack under the bound is -23.0 ns. ``make
+crosstalk`` therefore fails, with 13 classes of the flat block and of the
+levels alone below zero. These paths stay negative:
 
 - Inside each slice, -92.6 ps from the age matrix's
   ``u_age.oldest_ready[48]`` to ``u_ctrl.prep_act_row[3]``, and -89.6 ps
   into ``u_ctrl.lookup_hit``. Row X3 of "Flathead-WDB design review"
-  covers the lookup compare, the worst path of this class on release 1.4,
-  and does not list the path from the age matrix.
-- From the top's write address registers to the slices (-67.4 ps,
-  ``u_ingress.write_addr[13]`` into ``u_slice0``) and from the slices' drain
-  data back to the staging FIFO (-41.1 ps, ``u_slice0`` into
-  ``u_staging.beat_data[27]``), the bus paths of row X2.
-- The ECO's new path from ``u_regs.trank_reg[20]`` through the spare gates
-  to ``u_regs.rank_run[4]``, -29.8 ps. The spares were chosen by distance
-  and not by timing, and their nets run on M2 to M4 among the held wires
-  of the base layout. The path has no row in the design review. On
-  release 1.5's top the same class reads -10.1 ps, on the register port's
-  path from ``u_regs.hold_addr`` to ``u_regs.core_rdata`` under its
-  one-period maximum delay (row X4), which reads -14.2 ps on the ECO top.
-- The scan input ports into the slices' first scan flops in ``func``,
-  -42.7 ps at ``scan_in[2]`` into ``u_slice0`` (row X5).
+  covers the lookup compare and does not list the path from the age
+  matrix.
+- From the top's write data registers to the slices (-103.4 ps,
+  ``u_ingress.write_data[135]`` into ``u_slice1``) and from the slices'
+  forward data back to the ingress (-32.6 ps, ``u_slice3`` into
+  ``u_ingress.combine_data[20]``), the bus paths of row X2.
+- The register port's path from ``u_regs.hold_addr[5]`` to
+  ``u_regs.core_rdata[6]`` under its one-period maximum delay, -48.6 ps
+  (row X4).
+- The scan input ports in ``func``: -48.2 ps at ``scan_in[16]`` into
+  ``u_slice2``'s first scan flop, and -2.1 ps at ``scan_in[38]`` into the
+  top's ``u_clkrst.slice_rst_n[0]`` (row X5).
+- Hold at ``scan_in[36]`` into ``u_banks.since_group_write[7][7]``, -2.6 ps
+  in ``func`` and -3.1 ps in ``shift`` (row X6). It is the only class of
+  the flat block below zero in ``shift``.
 
-Under the bound the slices' registers are clocked 24 to 34 ps later at the
-slow corner and the top's 21 ps later, so the boundary skew is +11.6 ps
-(``u_slice2``) at the slow corner and -5.8 ps at the fast corner, within the
-30 ps budget. On the layouts of release 1.3 it was +37.5 ps.
+Each level alone, with its own constraints, adds the slice's inputs
+(-30.4 ps at ``wr_addr[5]``) and the top's own classes with the slices as
+their timing views (-98.0 ps into ``u_slice1/wr_data[104]``, -44.3 ps at
+``scan_in[22]``, and -0.6 ps of hold at ``scan_in[36]`` in ``shift``).
 
-The top's clock nets above the leaves, 155 of them in release 1.5's top
-from the root to the nets that feed the leaf buffers, clock gates and slice
-pins, are routed with double width and double spacing on M5 to M7. Their
-coupling share, weighted by capacitance, is 28.6% (worst 87.0% on a
-0.06 fF net), where the tree builder's rule on half the levels gave 21.4% in
+Under the bound the slices' registers are clocked 22 to 31 ps later at the
+slow corner and the top's 21 ps later, so the boundary skew is +18.4 ps
+(``u_slice2``) at the slow corner and -9.5 ps (``u_slice3``) at the fast
+corner, within the 30 ps budget. On the layouts of release 1.3 it was
++37.5 ps.
+
+The top's clock nets above the leaves, 170 of them from the root to the
+nets that feed the leaf buffers, clock gates and slice pins, are routed
+with double width and double spacing on M5 to M7. Their coupling share,
+weighted by capacitance, is 26.9% (313 of 1,165 fF, worst 62.9% on a
+3.4 fF net), where the tree builder's rule on half the levels gave 21.4% in
 release 1.3. Double width adds the coupling to the layers above and below.
 The slice's tree keeps the tree builder's rule on its upper half (122 nets
 above the leaves, 39.3% weighted, worst 74.7%), because the rule on the
 slice grew its pin loads and the top's scan ports then missed setup
 ("Flathead-WDB design review", row X1). The leaf nets keep the default rule
-at both levels (top 1,040 nets, mean 20.6%; slice 1,359 nets, mean 28.8%).
-These shares are measured on release 1.5's top, whose clock nets the ECO
-does not reroute.
+at both levels (top 1,074 nets, mean 20.8%; slice 1,359 nets, mean 28.8%).
 
-The data buses keep the default rule. ``make bus-coupling`` reads, on
-release 1.5's top, whose bus nets the ECO does not reroute:
+The data buses keep the default rule. ``make bus-coupling`` reads:
 
 .. list-table::
    :header-rows: 1
@@ -1356,18 +1285,18 @@ release 1.5's top, whose bus nets the ECO does not reroute:
      - Route segments by layer, worst net
    * - ``wr_data``
      - 2,560
-     - 83.3%
-     - 48.1%
-     - M1 5%, M2 16%, M3 19%, M4 21%, M5 24%, M6 14%, M7 3%
+     - 83.4%
+     - 48.5%
+     - M1 5%, M2 17%, M3 19%, M4 20%, M5 23%, M6 14%, M7 3%
    * - ``fwd_data``
      - 2,048
-     - 81.5%
-     - 38.6%
-     - M1 7%, M2 17%, M3 23%, M4 25%, M5 21%, M6 6%, M7 1%
+     - 80.3%
+     - 38.1%
+     - M1 7%, M2 17%, M3 22%, M4 25%, M5 22%, M6 7%, M7 1%
    * - ``lkp_data``
      - 512
-     - 54.7%
-     - 7.1%
+     - 60.5%
+     - 8.0%
      - M1 9%, M2 17%, M3 17%, M4 25%, M5 16%, M6 9%, M7 7%
 
 Of the 20 nets of each group with the highest share, these three have the
@@ -1383,33 +1312,32 @@ least setup slack under the bound, at their slice pins:
      - Under the bound
      - Hold, fast
      - Under the bound
-   * - ``net26082``
-     - ``u_slice1/wr_data[124]``
-     - 79.4%
-     - +94.7
-     - -33.5
-     - +221.4
-     - +165.6
-   * - ``net26374``
-     - ``u_slice3/wr_data[275]``
-     - 79.7%
-     - +113.2
-     - -19.5
-     - +215.0
-     - +153.8
-   * - ``net26200``
-     - ``u_slice1/wr_data[188]``
-     - 79.1%
-     - +123.7
-     - -7.5
-     - +227.4
-     - +159.4
+   * - ``net25513``
+     - ``u_slice1/wr_data[116]``
+     - 80.1%
+     - +106.7
+     - -38.6
+     - +228.1
+     - +159.9
+   * - ``net26577``
+     - ``u_slice1/wr_data[186]``
+     - 81.4%
+     - +132.5
+     - +6.6
+     - +217.8
+     - +157.7
+   * - ``net28027``
+     - ``u_slice3/wr_data[168]``
+     - 80.7%
+     - +127.8
+     - +9.3
+     - +235.6
+     - +172.8
 
 Slack is in ps, the worst of the paths through the pin. The full table of
 60 nets is in ``build/checks/bus_coupling.txt`` after ``make bus-coupling``.
 Before tape-out you should run a noise and crosstalk delay analysis with
-timing windows on these buses, on the slices' compare broadcast and on the
-ECO's 35 nets.
+timing windows on these buses and on the slices' compare broadcast.
 
 Not analysed
 ~~~~~~~~~~~~
