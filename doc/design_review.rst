@@ -736,7 +736,7 @@ bench passed every test at both levels, unless it names another run.
      - The spares were chosen for distance alone. Release 1.6 synthesizes
        and places this logic with the rest of the top.
      - ``make crosstalk``
-     - RESULT_E12
+     - closed (run 050): the ECO's path is gone, and no ``rank_run`` register is among the worst endpoints listed under the bound
    * - C1
      - The testbench's register port monitor let ``csr_ack`` rise up to
        four ``reg_clk`` periods into a core reset for an access pending at

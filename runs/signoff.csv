@@ -27,37 +27,16 @@ wdb_top,bench_lookup_hammer_cycles_per_line,4
 wdb_top,bench_nofind_cycles_per_line,4
 wdb_top,bench_workload_end_ns,6864
 wdb_top,bench_workload_start_ns,1884
-wdb_top,cell_area_um2,7374.96
+wdb_top,cell_area_um2,7336.93
 wdb_top,core_area_um2,111628
 wdb_top,die_area_um2,113164
-wdb_top,excepted_endpoints,228
+wdb_top,excepted_endpoints,234
 wdb_top,exceptions,9
-wdb_top,hold_slack_ns,0.008203
+wdb_top,hold_slack_ns,0.002146
 wdb_top,max_delays_ns,0.833
 wdb_top,period_ns,0.833
-wdb_top,power_mw,344.644
-wdb_top,setup_slack_ns,0.025708
-wdb_top,synth_cells,31520
-wdb_top,timed_endpoints,43013
-wdb_top,wire_length_um,1.13379e+06
-wdb_top_eco1,bench_drain_cycles_per_line,4.003
-wdb_top_eco1,bench_drain_cycles_per_line_all,4.107
-wdb_top_eco1,bench_idle_end_ns,6446.8
-wdb_top_eco1,bench_idle_start_ns,3110.8
-wdb_top_eco1,bench_lookup_hammer_cycles_per_line,4
-wdb_top_eco1,bench_nofind_cycles_per_line,4
-wdb_top_eco1,bench_workload_end_ns,6864
-wdb_top_eco1,bench_workload_start_ns,1884
-wdb_top_eco1,cell_area_um2,7374.96
-wdb_top_eco1,core_area_um2,111628
-wdb_top_eco1,die_area_um2,113164
-wdb_top_eco1,excepted_endpoints,228
-wdb_top_eco1,exceptions,9
-wdb_top_eco1,hold_slack_ns,0.008202
-wdb_top_eco1,max_delays_ns,0.833
-wdb_top_eco1,period_ns,0.833
-wdb_top_eco1,power_mw,344.646
-wdb_top_eco1,setup_slack_ns,0.025813
-wdb_top_eco1,synth_cells,31510
-wdb_top_eco1,timed_endpoints,43013
-wdb_top_eco1,wire_length_um,1.13459e+06
+wdb_top,power_mw,344.796
+wdb_top,setup_slack_ns,0.025177
+wdb_top,synth_cells,31555
+wdb_top,timed_endpoints,43014
+wdb_top,wire_length_um,1.12972e+06
