@@ -43,7 +43,9 @@ of run 042 are layout trials judged by the flow's own figures.
 The second row of run 045 is the sign-off setup of the first release 1.5
 attempt, whose hold figure was not kept. The trial row of run 047 is the
 top built with the single-width clock rule, timed by sign-off's timing
-checks alone. Runs 047 and 048 come from one build.
+checks alone. Runs 047 and 048 come from one build. Run 049's row is the
+top of a development build whose sign-off run missed the bench's newest test;
+run 050 judged the same layout inputs again from a clean clone.
 
 Run numbers 009, 016, 017, 018 and 020 have no record and no row. No commit
 in the history names them, so there are no figures of theirs to give, and

@@ -78,3 +78,5 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 047-release-1.5,2026-12-25,wdb_top,routed (single-width clock rule trial),0.0118,0.000,0.0069,,0,,eaac0a8,sign-off timing
 048-release-1.5.1,2026-12-25,wdb_top (ECO),routed,0.0258,0.000,0.0082,,0,7375,d394060,sign-off
 049-csr-core-reset,2026-12-26,wdb_top,routed,0.0252,0.000,0.0021,0,0,7337,23162ad,sign-off
+050-release-1.6,2026-12-26,wdb_slice,routed,0.0118,0.000,0.0055,0,0,7687,b873f27,sign-off
+050-release-1.6,2026-12-26,wdb_top,routed,0.0252,0.000,0.0021,0,0,7337,b873f27,sign-off
