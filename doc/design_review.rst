@@ -573,7 +573,7 @@ bench passed every test at both levels, unless it names another run.
        ECO stage left 93,951 router violations, so the rule was dropped
        (run 042). No fix is in the layout.
      - ``make crosstalk``, ``make bus-coupling``
-     - open (run 044): -66.3 ps top to slice, -35.4 ps slice to top under the bound; +40.3 and +19.6 ps without it
+     - open (run 044): -66.3 ps top to slice, -35.4 ps slice to top under the bound; +40.3 and +19.6 ps without it; run 050: -103.4 ps and -32.6 ps
    * - X3
      - Under the bound the slice's lookup compare misses setup by 114.7 ps:
        ``lkp_addr_s1[27]`` drives 20.8 fF of broadcast wire through repair
@@ -586,7 +586,7 @@ bench passed every test at both levels, unless it names another run.
        loop cannot be pipelined ("Flathead-WDB specification", section
        "Write").
      - ``make crosstalk``
-     - open (run 044): -114.7 ps under the bound, +28.4 ps without it; in run 048 the slices' worst path under the bound is from the age matrix, ``u_age.oldest_ready[48]`` to ``u_ctrl.prep_act_row[3]``, at -92.6 ps (+62.1 ps without it)
+     - open (run 044): -114.7 ps under the bound, +28.4 ps without it; in run 048 the slices' worst path under the bound is from the age matrix, ``u_age.oldest_ready[48]`` to ``u_ctrl.prep_act_row[3]``, at -92.6 ps (+62.1 ps without it), and so in run 050
    * - X4
      - Under the bound the register port's path from ``u_regs.hold_addr``
        to ``u_regs.core_rdata``, under its one-period maximum delay, misses
@@ -595,7 +595,7 @@ bench passed every test at both levels, unless it names another run.
      - low
      - none; listed
      - ``make crosstalk``
-     - open (run 044): -56.8 ps under the bound, +19.6 ps without it
+     - open (run 044): -56.8 ps under the bound, +19.6 ps without it; run 050: -48.6 ps
    * - X5
      - Under the bound the scan paths miss setup in ``func`` on release
        1.3: from ``scan_in`` ports into the slices' first scan flops (-47.7
@@ -605,7 +605,7 @@ bench passed every test at both levels, unless it names another run.
      - none; listed. In ``shift`` the same paths have over 2 ns of slack
        under the bound.
      - ``make crosstalk``
-     - open (run 044): -65.2 ps at ``scan_in[26]`` into ``u_slice3`` under the bound; the scan outputs keep +18.2 ps
+     - open (run 044): -65.2 ps at ``scan_in[26]`` into ``u_slice3`` under the bound; the scan outputs keep +18.2 ps; run 050: -48.2 ps at ``scan_in[16]`` into ``u_slice2``
    * - X6
      - Under the bound at the fast corner (no coupling) hold at an input
        register of the register port misses, ``csr_wdata[21]`` into
@@ -613,7 +613,7 @@ bench passed every test at both levels, unless it names another run.
      - low
      - none; listed
      - ``make crosstalk``
-     - open (run 044): the worst hold under the bound is now ``scan_in[36]`` into ``u_banks.since_group_write[11][7]``, -2.4 ps in ``func`` and -2.5 ps in ``shift``
+     - open (run 044): the worst hold under the bound is now ``scan_in[36]`` into ``u_banks.since_group_write[11][7]``, -2.4 ps in ``func`` and -2.5 ps in ``shift``; run 050: ``scan_in[36]`` into ``u_banks.since_group_write[7][7]``, -2.6 ps and -3.1 ps
    * - X7
      - With the slice's clock rule the top's slice branch padding did not
        settle: tap delays and pads grew together for 60 rounds and put the
