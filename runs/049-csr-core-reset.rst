@@ -1,5 +1,5 @@
 049: register port, a write lost to a core reset
-===============================================
+================================================
 
 A register write whose ``csr_ack`` rose during a core reset was lost. The
 host wrote IDLE with 0x135 and held ``csr_req``. The core performed the
