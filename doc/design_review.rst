@@ -767,9 +767,19 @@ bench passed every test at both levels, unless it names another run.
        *t*\ +2, the entry freed at *t*\ +4 and the slice's beats at *t*\ +5
        to *t*\ +8. DFI still starts at *t* + WLAT.
      - low
-     - none yet
-     - a simulation of the drain at the slice ports
-     - open
+     - The section gives the RTL's edges: the ``cmt_`` flop, the freed WR
+       place and the delay line's stage 0 at *t*\ +2, the entry freed at
+       *t*\ +4, the ``drn_`` beats at *t*\ +5 to *t*\ +8, the staging
+       writes at *t*\ +7 to *t*\ +10 and the staging reads at
+       *t*\ +WLAT-1 to *t*\ +WLAT+2. WLAT is still at least 9, so the range
+       from 12 still leaves three cycles for register stages.
+     - the RTL, read edge by edge; a trace of the first WR of
+       ``test=idle`` (seed 1, WLAT 19) at the slice ports and in the staging
+       FIFO; the staging FIFO alone, whose DFI data is stale at WLAT 8 and
+       correct at 9, and correct at WLAT 28 with 40 lines 4 cycles apart.
+       These traces are not part of the testbench, so no regression holds
+       the inner edges.
+     - closed
    * - C4
      - "Flathead-WDB specification", section "Register access", gives 5
        ``core_clk`` cycles for the request crossing and the access in the

@@ -412,7 +412,7 @@ Lookup
 A lookup in the same cycle as a coalescing write to its entry reads the
 macro at the edge at which the write lands, and the macro returns the old
 line. The wrapper's model states this behaviour. A lookup of an entry that
-is being freed reads at *t*\ +4 at the latest (see "Drain"), one edge before
+is being freed reads at *t*\ +5 at the latest (see "Drain"), one edge before
 a new write to that entry can land, so it cannot return the line of another
 address.
 
@@ -488,29 +488,34 @@ The arbiter accepts a WR in cycle *t*.
      - Step
    * - *t*\ +1
      - top
-     - issued-command register. ``cmt_`` accept flop. The WR place is freed.
-       The DFI start cycle *t*\ +WLAT and the rank are queued.
+     - issued-command register
    * - *t*\ +2
+     - top
+     - ``cmt_`` accept flop. The WR place is freed. The WR and its rank
+       enter stage 0 of the delay line that times the DFI data.
+   * - *t*\ +3
      - slice S1
      - ``cmt_``
-   * - *t*\ +3
+   * - *t*\ +4
      - slice
      - entry FREE
-   * - *t*\ +4 to *t*\ +7
+   * - *t*\ +5 to *t*\ +8
      - slice
      - beats 0 to 3 in the ``drn_`` flops, ``drn_last`` with beat 3
-   * - *t*\ +5 to *t*\ +8
+   * - *t*\ +6 to *t*\ +9
      - top
      - drain input flops, the OR of the four slices' streams
-   * - *t*\ +6 to *t*\ +9
+   * - *t*\ +7 to *t*\ +10
      - top
      - beats written into the staging macros, one word a beat
    * - *t*\ +WLAT-2
      - top
-     - beat 0 read from the staging macros
-   * - *t*\ +WLAT-1
+     - the WR reaches stage WLAT-4 of the delay line, which enables the
+       read of beat 0
+   * - *t*\ +WLAT-1 to *t*\ +WLAT+2
      - top
-     - read data flops
+     - beats 0 to 3 read from the staging macros, which register their read
+       data
    * - *t*\ +WLAT to *t*\ +WLAT+3
      - top
      - DFI output flops, ``dfi_wrdata_en_p0`` and ``_p1`` high, rank select
@@ -520,12 +525,16 @@ The streams of two slices do not overlap, because WRs are at least TCCD_S
 (at least 4) cycles apart and all streams start at the same edge after
 acceptance. The top can therefore OR the four ``drn_`` buses.
 
-The first read must follow the first write, so WLAT is at least 9 with these
-stages. The register's range starts at 12, which leaves three cycles for
-register stages on the drain path from the north row, should timing closure
-need them, without a change at the ports. The staging FIFO has 32 words,
-eight lines. A line is counted from its acceptance to its last DFI beat,
-WLAT + 4 cycles, and WRs are at least 4 cycles apart. At WLAT 28 that is
+Beat 0 is written at *t*\ +7 and read at *t*\ +WLAT-1. A read at the edge
+of the write returns the old word, so the read must come at least one edge
+later, and WLAT is at least 9 with these stages. The register's range
+starts at 12, which leaves three cycles for register stages on the drain
+path from the north row, should timing closure need them, without a change
+at the ports.
+
+The staging FIFO has 32 words, eight lines. A line holds its words from
+*t*\ +7 to *t*\ +WLAT+2, inside the WLAT + 4 cycles from its acceptance to
+its last DFI beat, and WRs are at least 4 cycles apart. At WLAT 28 that is
 32 cycles, eight lines, so the FIFO cannot fill and the scheduler needs no
 credit for it.
 
