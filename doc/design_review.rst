@@ -786,6 +786,17 @@ bench passed every test at both levels, unless it names another run.
        core, where at most 3 cycles to the acknowledge (4 to the write
        landing) are counted from the RTL.
      - low
-     - none yet
-     - a simulation of a register access
-     - open
+     - The section counts the rising request as the other levels, a
+       crossing and the core's turn (4 ``core_clk`` cycles), with the
+       acknowledge at the third ``core_clk`` edge after the request (the
+       fourth if the first sample resolves low) and the write one edge
+       later. A whole handshake is 8 ``reg_clk`` and 8 ``core_clk`` cycles,
+       46.7 ns, which is the ``reg_rst_n`` need in "Minimum lengths". The
+       repeated access's acknowledge comes at most 4 ``core_clk`` cycles
+       (3.3 ns) after its request, still before the next ``reg_clk`` edge.
+     - the RTL, read edge by edge; a trace of the first 12 accesses of
+       ``test=csr`` (seed 1), in which the acknowledge rose at the third
+       ``core_clk`` edge after the request, and the select flop of the one
+       write among them at the same edge. The trace is not part of the testbench, and a first
+       sample that resolves low cannot occur in this simulation.
+     - closed

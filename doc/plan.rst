@@ -909,12 +909,15 @@ four-phase handshake with the core, on one request level from ``reg_clk`` to
 synchronizer. Address, write data and read data cross as held buses that the
 handshake qualifies. The core loads its read data word only at the edge at
 which its acknowledge rises, and holds it while the acknowledge is high.
-The rising levels take a request crossing and the access in the core (5
-``core_clk`` cycles), an acknowledge crossing and the front end's turn (4
-``reg_clk`` cycles). The falling levels take a request
-crossing and the core's turn (4 ``core_clk`` cycles), and again 4 ``reg_clk``
-cycles. A whole internal handshake is 8 ``reg_clk`` and 9 ``core_clk``
-cycles, 47.5 ns at the nominal clocks.
+Each crossing is counted as in "Minimum lengths". The rising request takes
+a crossing and the core's turn, 4 ``core_clk`` cycles. The acknowledge
+rises at the third ``core_clk`` edge after the request, or the fourth if
+the first synchronizer flop samples low. A write sets its register's select
+flop at the edge of the acknowledge and lands one edge later, while the
+acknowledge crosses back. The rising acknowledge takes a crossing and the
+front end's turn (4 ``reg_clk`` cycles), and the falling levels take the
+same, 4 ``core_clk`` and 4 ``reg_clk`` cycles. A whole internal handshake
+is 8 ``reg_clk`` and 8 ``core_clk`` cycles, 46.7 ns at the nominal clocks.
 
 The front end takes ``core_rst_n`` through its own reset synchronizer in
 ``reg_clk`` (``u_clkrst.u_reg_core_rst_sync``), which clears at once when
@@ -934,11 +937,13 @@ does not matter, because the core takes no request while it is in reset.
 The repeated request rises at the edge after the release, the third
 ``reg_clk`` edge after ``core_rst_n`` rises, and the rest is an ordinary
 access. At the nominal clocks the core has left reset by then, and its
-acknowledge rises at most 3 ``core_clk`` cycles (2.5 ns) later, before the
-next ``reg_clk`` edge. Two edges of the acknowledge synchronizer and the
-front end's turn follow, so ``csr_ack`` rises at the sixth ``reg_clk`` edge
-after ``core_rst_n`` rises, or the seventh if the synchronizer's first
-sample resolves low. That is 25 to 35 ns after the rise.
+acknowledge rises at the third ``core_clk`` edge after the request, or the
+fourth if the core's first synchronizer flop samples low. That is at most 4
+``core_clk`` cycles (3.3 ns) later, before the next ``reg_clk`` edge. Two
+edges of the acknowledge synchronizer and the front end's turn follow, so
+``csr_ack`` rises at the sixth ``reg_clk`` edge after ``core_rst_n`` rises,
+or the seventh if the synchronizer's first sample resolves low. That is 25
+to 35 ns after the rise.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -962,7 +967,7 @@ synchronizer flops and one for the phase of the sample.
    * - ``reg_rst_n``
      - one whole internal handshake, so that whatever phase it was in, both
        levels are low before the front end leaves reset
-     - 8 ``reg_clk`` and 9 ``core_clk``, 47.5 ns, 9.5 ``reg_clk`` cycles
+     - 8 ``reg_clk`` and 8 ``core_clk``, 46.7 ns, 9.3 ``reg_clk`` cycles
      - 16 ``reg_clk`` cycles
 
 The core minimum is stated in both clocks, so that it holds at any ratio,
