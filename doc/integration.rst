@@ -388,13 +388,12 @@ under steady traffic may not finish, because it waits for an empty buffer.
 Lookups alone do not hold it up, because ``STATUS.EMPTY`` counts the lines
 buffered in the slices and not their activity.
 
-The fields and their reset values are in "Flathead-WDB interface", section
-"Registers". HIGH is used as at most ENTRIES - 8 and LOW as at most HIGH - 1.
-A RANK_RUN of 0 is used as 255, the longest run that the field can express,
-and any other value as written. Note that the layouts of release 1.5 and
-earlier use a RANK_RUN of 0 as 1, and so change rank, with its RANK_GAP,
-after every WR. Firmware that must also run on those layouts should write
-255, not 0, for the longest run.
+The fields, their reset values and the rules by which the block clamps a
+value where it uses it are in "Flathead-WDB interface", section
+"Registers". Note that the layouts of release 1.5 and earlier use a
+RANK_RUN of 0 as 1, and so change rank, with its RANK_GAP, after every WR.
+Firmware that must also run on those layouts should write 255, not 0, for
+the longest run.
 
 Scan and test
 -------------

@@ -559,11 +559,18 @@ DDR5-4800 (tCK 0.416 ns) rounded up to whole core cycles.
      - 1
 
 Bits outside the fields read 0, and writes to them are ignored. Values are
-clamped where they are used, and read back as written. HIGH is used as at
-most ENTRIES - 8, and LOW as at most HIGH - 1. A HIGH of 0 is used with LOW 0
-and keeps drain mode on. TCCD_S is used as at least 4, WLAT as 12 to 28,
-RANK_RUN of 0 as 255 (the longest run that the field can express), and any
-other timing field of 0 as 1.
+clamped where they are used, and read back as written. The block uses:
+
+- HIGH as at most 56, eight less than the 64 lines that a slice holds
+- LOW as at most HIGH - 1, with HIGH as used
+- LOW as 0 when HIGH is 0, which keeps drain mode on
+- TCCD_S and RANK_GAP as at least 4
+- WLAT as 12 to 28
+- a RANK_RUN of 0 as 255, the longest run that the field can express
+- a 0 in any other field of TACT, TCCD, TRANK and TRFC, or in IDLE_CYCLES,
+  as 1
+
+ENABLE and FLUSH are used as written.
 
 OCC counts a write taken in cycle *c* from cycle *c* + 4, and a line whose
 WR is accepted in cycle *t* up to cycle *t* + 4.
