@@ -690,7 +690,7 @@ bench passed every test at both levels, unless it names another run.
        metal-only ECO on spares ("Flathead-WDB specification", section
        "Functional ECOs"), and the RTL carries it from release 1.6 on.
      - ``test=rank_run_zero``
-     - done (runs 046 and 050)
+     - done (runs 046, 050 and 051)
    * - E8
      - The README's "What is open" called the drain rate the one row of
        ``signoff/pending``, which also lists the crosstalk bound.

@@ -34,7 +34,7 @@ holds the figures that sign-off's ``--record`` wrote.
 The trial synthesis gives the estimated setup slack alone. The top row of
 run 008 has the flow's setup, since its sign-off setup was not kept, and the
 hold of its sign-off run. Runs 019, 022 and 038 measured function and
-power, so their timing columns are empty. Run 033 read the power runs of
+power, and run 051 function alone, so their timing columns are empty. Run 033 read the power runs of
 runs 023 and 031 again and measured nothing of its own, so it has no row,
 and neither has run 039, which read those of runs 031 and 036. Run 043 changed the
 bench and proved a scheduler change equal, and has no row either. The rows

@@ -80,3 +80,5 @@ synth-trial,2026-12-23,wdb_top,synthesized,0.014,,,,,,be59225,synthesis
 049-csr-core-reset,2026-12-26,wdb_top,routed,0.0252,0.000,0.0021,0,0,7337,23162ad,sign-off
 050-release-1.6,2026-12-26,wdb_slice,routed,0.0118,0.000,0.0055,0,0,7687,b873f27,sign-off
 050-release-1.6,2026-12-26,wdb_top,routed,0.0252,0.000,0.0021,0,0,7337,b873f27,sign-off
+051-rank-run-check,2026-12-26,wdb_top,function,,,,,,,0060437,sign-off
+051-rank-run-check,2026-12-26,wdb_slice,function,,,,,,,0060437,sign-off
