@@ -88,5 +88,15 @@ Not checked
 Each part of the test gives the checker one run end to judge. The rule is
 not judged on runs that end within 20 cycles of another source's command,
 and no other test starts the judgement. The bench's own run tracker, which
-the run-length checks use, does not restart at a core reset. No test that
-uses it applies one.
+counts the WRs that a run takes while the other rank waits and holds
+``test=rank_run`` to its limit, does not restart at a core reset. No test
+that uses it applies one.
+
+After this run
+--------------
+
+The testbench kept a second list of the ended runs beside the checker's.
+A later commit reads the lengths that the test prints and checks from the
+checker's list alone. The test prints the same runs as above, and the
+sign-off bench passes again at both levels (16 of 16 and 15 of 15, RTL
+only).
